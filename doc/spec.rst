@@ -211,6 +211,10 @@ hash functions, and the host moves entries between them.
 
 Each wrapper registers the macro's read data beside the macro and compares it
 against the BIST pattern there, so only a mismatch bit travels to ``mbist``.
+``mbist`` sends the compare strobe and the expected bit one cycle ahead, and
+each wrapper registers them before the compare, because a single controller
+register cannot reach the 64 compare gates of all fourteen macros in one cycle
+(the first routed layout missed setup by 0.227 ns on that path).
 ``A_DLY`` is tied high as the datasheet asks, and the bit masks are tied high
 because every write is a whole word.
 

@@ -206,9 +206,8 @@ module mbist (
 
   // BIST PORT REGISTERS
   // Every shared BIST net starts at a flop here because it runs to all fourteen macros.
+  // The compare strobe and expected bit leave one cycle ahead of the compare, and each wrapper registers them beside its macro.
   logic run_access;
-  logic check_next;
-  logic expect_next;
   logic read_expect;
 
   assign run_access = (state == RUN);
@@ -221,8 +220,6 @@ module mbist (
       bist_addr    <= '0;
       bist_pattern <= 1'b0;
       read_expect  <= 1'b0;
-      check_next   <= 1'b0;
-      expect_next  <= 1'b0;
       bist_check   <= 1'b0;
       bist_expect  <= 1'b0;
     end else begin
@@ -232,10 +229,8 @@ module mbist (
       bist_addr    <= address;
       bist_pattern <= write_value;
       read_expect  <= read_value;
-      check_next   <= bist_ren;
-      expect_next  <= read_expect;
-      bist_check   <= check_next;
-      bist_expect  <= expect_next;
+      bist_check   <= bist_ren;
+      bist_expect  <= read_expect;
     end
   end
 

@@ -17,7 +17,7 @@ module sram_512x64 (
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic        bist_pattern,     // write data bit, expanded below
-  input  logic        bist_check,       // compare rdata in this cycle
+  input  logic        bist_check,       // compare rdata in the next cycle
   input  logic        bist_expect,      // expected bit for that compare
   input  logic        bist_clear,
   output logic        bist_mismatch
@@ -26,10 +26,12 @@ module sram_512x64 (
   // PATTERN EXPANSION
   logic [63:0] bist_wdata;
   logic [63:0] bist_expected;
+  logic        check_local;
+  logic        expect_local;
   logic [63:0] macro_dout;
 
   assign bist_wdata = {32{bist_pattern, ~bist_pattern}};
-  assign bist_expected = {32{bist_expect, ~bist_expect}};
+  assign bist_expected = {32{expect_local, ~expect_local}};
 
   // MACRO
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
@@ -63,12 +65,23 @@ module sram_512x64 (
   end
 
   // BIST COMPARE
+  // The strobe and expected bit are registered here because they come from one controller across the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_local  <= 1'b0;
+      expect_local <= 1'b0;
+    end else begin
+      check_local  <= bist_check;
+      expect_local <= bist_expect;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_mismatch <= 1'b0;
     end else if (bist_clear) begin
       bist_mismatch <= 1'b0;
-    end else if (bist_check && (rdata != bist_expected)) begin
+    end else if (check_local && (rdata != bist_expected)) begin
       bist_mismatch <= 1'b1;
     end
   end

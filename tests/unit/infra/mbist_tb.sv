@@ -126,10 +126,10 @@ module mbist_tb;
     for (int row = 0; row < 512; row++) expected.push_back('{1'b0, row[8:0], 1'b0});
   endtask
 
-  // Every BIST access is taken from the front of the list, and each compare must follow its read by
-  // two cycles with that read's expected value.
-  logic [1:0] check_pipe;
-  logic [1:0] value_pipe;
+  // Every BIST access is taken from the front of the list, and each compare strobe must follow its
+  // read by one cycle with that read's expected value.
+  logic check_pipe;
+  logic value_pipe;
 
   always @(posedge clk) begin
     logic read_now;
@@ -153,11 +153,11 @@ module mbist_tb;
       if (!bist_en) fail("BIST access with bist_en low");
     end
     if (rst_n) begin
-      if (bist_check !== check_pipe[1]) fail($sformatf("bist_check %b, expected %b", bist_check, check_pipe[1]));
-      if (check_pipe[1] && bist_expect !== value_pipe[1]) fail("bist_expect does not match the read it checks");
+      if (bist_check !== check_pipe) fail($sformatf("bist_check %b, expected %b", bist_check, check_pipe));
+      if (check_pipe && bist_expect !== value_pipe) fail("bist_expect does not match the read it checks");
     end
-    check_pipe <= {check_pipe[0], read_now};
-    value_pipe <= {value_pipe[0], read_value};
+    check_pipe <= read_now;
+    value_pipe <= read_value;
   end
 
   // ENABLE SWITCH RULE
@@ -230,7 +230,7 @@ module mbist_tb;
     access_history = '0;
     change_history = '0;
     bist_en_seen = 1'b0;
-    check_pipe = '0;
+    check_pipe = 1'b0;
     value_pipe = '0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;

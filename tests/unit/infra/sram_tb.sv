@@ -88,7 +88,7 @@ module sram_tb;
     bist_pattern = ~value;
   endtask
 
-  // Read at edge k, register at k+1, compare at k+2.
+  // Read at edge k, register at k+1, compare at k+2 with the strobe taken in at k+1.
   task automatic bist_read(input logic [8:0] row, input logic value);
     @(negedge clk);
     bist_men = 1'b1;
@@ -97,7 +97,6 @@ module sram_tb;
     @(negedge clk);
     bist_men = 1'b0;
     bist_ren = 1'b0;
-    @(negedge clk);
     bist_check = 1'b1;
     bist_expect = value;
     @(negedge clk);
