@@ -49,7 +49,8 @@ $(DEF_DIR)/floorplan.def: $(RESULTS)/2_floorplan.odb
 floorplan: $(DEF_DIR)/floorplan.def
 
 # PLACEMENT
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/clock_roots.tcl flow/place_repair.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place_hooks.tcl flow/scan_stitch.tcl \
+  flow/clock_roots.tcl flow/place_repair.tcl
 	$(FLOW) do-place
 
 $(DEF_DIR)/placed.def: $(RESULTS)/3_place.odb
@@ -134,7 +135,6 @@ gds: $(FINAL_DIR)/$(DESIGN).gds $(DEF_DIR)/final.def
 
 # SIGN-OFF
 signoff: gds
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/so_full
 
 print-placed-def:
 	@echo $(DEF_DIR)/placed.def

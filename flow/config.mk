@@ -63,11 +63,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# Scan chains are stitched by location after the first global placement.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
-
-# Clock roots and the rx_ready register go beside their pads.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)clock_roots.tcl
+# Clock roots and the rx_ready register go beside their pads, and the scan
+# chains are then stitched by location.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_hooks.tcl
 
 # Setup is repaired once the cells are legal.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl

@@ -110,7 +110,45 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $io_pads
 
-# Each port gets one pin, on its bond pad. A second pin on the I/O cell's own
-# pad pin stops the router's checker (DRT-0302).
-place_io_terminals IO_BOND_*/pad
+# PORT PINS
+# Each port gets one pin, on the Metal5 shape of its I/O cell's pad pin. The
+# pin on the bond pad would sit on TopMetal2, above the signal layers, and a
+# second pin stops the router's checker (DRT-0302).
+set pin_layer [[$block getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set pad_iterm ""
+  foreach iterm [$net getITerms] {
+    if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
+      set pad_iterm $iterm
+    }
+  }
+  if { $pad_iterm eq "" } {
+    utl::error FLW 105 "Port [$bterm getName] has no I/O cell."
+  }
+  set shape ""
+  foreach mpin [[$pad_iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [$box getTechLayer] eq $pin_layer } {
+        set shape $box
+      }
+    }
+  }
+  if { $shape eq "" } {
+    utl::error FLW 106 "The pad pin of [[$pad_iterm getInst] getName] has no Metal5 shape."
+  }
+  set transform [[$pad_iterm getInst] getTransform]
+  set rect [odb::Rect]
+  $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+  $transform apply $rect
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $pin_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  $bpin setPlacementStatus FIRM
+}
 remove_io_rows
