@@ -148,3 +148,9 @@ reason = "request and response words are held from before the request or acknowl
 [power]
 workload = "test=workload"
 mode = "func"
+
+# DRC
+# The kit's extra rules take over an hour on this die and a release run of a
+# design of this size leaves them out, so every run does.
+[decks]
+extra_rules = false
