@@ -1,0 +1,4 @@
+read_db $::env(ODB)
+
+# ABSTRACT
+write_abstract_lef $::env(LEF)

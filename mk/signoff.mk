@@ -1,0 +1,48 @@
+# SIGN-OFF
+# The sign-off command runs whole on the final layout, followed by the
+# project's own scripts, the netlist simulations and the hand-off views. Every
+# step runs whatever the earlier ones gave, and the run fails if the command's
+# verdict is neither PASS nor OPEN or if any step fails.
+
+SIGNOFF_OUT = $(BUILD)/so_full
+SIGNOFF_LOG = $(BUILD)/signoff.log
+SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
+SIGNOFF_DFT = chain-check scan-sim mbist-sim reset-xcheck
+SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views
+
+# The scripts take the command's own extraction and workload activity. The
+# netlist simulations run on the final layout, in a folder of their own so
+# that a netlist written from the placed database is never taken for it.
+SIGNOFF_STEP_VARS = IR_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+  SCAN_ODB=$(ECO_RESULTS)/6_final.odb DFT_BUILD=$(BUILD)/dft_final
+
+# Every step judges the layout that the command read. None of them remakes
+# it, even where a source has changed during the run.
+SIGNOFF_KEEP = -o $(ECO_RESULTS)/6_final.def -o $(FINAL_DIR)/$(DESIGN).gds
+
+.PHONY: signoff-run signoff-steps
+
+signoff: gds
+	@$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
+	@mkdir -p $(BUILD)
+	@rm -f $(SIGNOFF_SUMMARY)
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if env SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(MAKE) --no-print-directory $(SIGNOFF_KEEP) $$step $(SIGNOFF_STEP_VARS); then \
+	    echo "PASS  $$step" >> $(SIGNOFF_SUMMARY); \
+	  else \
+	    echo "FAIL  $$step" >> $(SIGNOFF_SUMMARY); \
+	  fi; \
+	done
+	@echo "== summary"
+	@verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOG) 2>/dev/null | tail -n 1 | cut -c1-200); \
+	  echo "$${verdict:-no verdict in $(SIGNOFF_LOG)}"
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# A run empties its output folder, so its log is kept beside it.
+signoff-run:
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
+	@grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'
