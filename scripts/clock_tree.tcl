@@ -46,15 +46,32 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # PARASITICS
-set spef_dir [expr { [info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$root/build/signoff/tevel_chip/parasitics" }]
+# A SPEF older than the layout belongs to an earlier one, so it is not read.
+# A routed layout is never timed from placement estimates, which put the
+# clocks' insertion up to 1 ns above the extracted figure.
+set spef_dir [expr { [info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$root/build/flow/so_full/parasitics" }]
 set spef [lindex [glob -nocomplain $spef_dir/*$corner_name*.spef] 0]
+if { $spef ne "" && [file mtime $spef] < [file mtime $def_file] } {
+  puts "      [file tail $spef] is older than the layout and is not read"
+  set spef ""
+}
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
 if { $spef ne "" } {
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
+} elseif { $routed } {
+  puts "FAIL  no extracted SPEF for corner $corner_name of the routed layout in $spef_dir"
+  exit 1
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
-  set parasitics "estimated from placement, as no extracted SPEF was found"
+  set parasitics "estimated from placement"
 }
 
 # SINKS
