@@ -2,15 +2,15 @@ Sign-off scripts
 ================
 
 The sign-off command does not measure five of the specification's targets, so
-we measure them with short scripts of our own. Each reads the final layout
-(``build/flow/def/final.def``, or the GDS for TopMetal2), prints its figures
-and a PASS or FAIL line, and fails when a figure misses its limit or an input
-is missing or unreadable. ``make signoff-scripts`` runs all five and fails if
-any fails. ``CHECK_DEF`` and ``CHECK_GDS`` point them at another layout.
+we measure them with short scripts of our own. Each reads the final layout,
+prints its figures and a PASS or FAIL line, and fails when a figure misses its
+limit or an input is missing or unreadable. ``make signoff-scripts`` runs all
+five and fails if any fails. ``CHECK_DEF`` and ``CHECK_GDS`` point them at
+another layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 16 22 62
 
    * - Target
      - Script
@@ -37,6 +37,104 @@ any fails. ``CHECK_DEF`` and ``CHECK_GDS`` point them at another layout.
      - ``scripts/ir_drop.tcl``
      - Static drop under 2% of 1.08 V on VDD and on VSS, at 1.25 times the
        workload's power and in shift.
+
+Full sign-off run
+-----------------
+
+``make signoff`` builds the layout from the checkout through the ECO round to
+the final GDS, and then runs these steps in order:
+
+#. The sign-off command, whole, as ``signoff run signoff/tevel_chip.toml
+   --out build/flow/so_full``. The run empties its output folder first, so its
+   log is kept beside it in ``build/flow/signoff.log``.
+#. The five scripts above.
+#. The chain check and the netlist simulations of scan shift, memory BIST and
+   reset (``chain-check``, ``scan-sim``, ``mbist-sim``, ``reset-xcheck``) on
+   the netlist of the final layout, written to ``build/flow/dft_final``.
+#. The hand-off views (``make views``).
+
+Every step runs whatever the earlier ones gave. The run ends with the
+command's verdict line and a PASS or FAIL line for each step, kept in
+``build/flow/signoff_summary.txt``, and it fails unless the verdict is
+SIGNOFF PASS or SIGNOFF OPEN and every step passes. No step remakes the
+layout, even where a source changed during the run, so all of them judge the
+layout that the command read. ``make signoff-steps`` runs the steps alone on
+the existing layout, and ``SIGNOFF_STEPS`` narrows them, e.g.
+``make signoff-steps SIGNOFF_STEPS="clock-tree ir-drop"``.
+
+The scripts take some of their inputs from the command's output folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Reads
+   * - ``die-util``
+     - ``build/flow/def/final.def`` with the kit's LEF views
+   * - ``hold-buffers``
+     - ``build/flow/def/final.def``
+   * - ``tm2-spacing``
+     - ``build/flow/final/tevel_chip.gds``
+   * - ``clock-tree``
+     - ``build/flow/def/final.def``, the modes' constraints, the slow and fast
+       Liberty, and ``build/flow/so_full/parasitics/CORNER.spef``
+       (``SPEF_DIR``)
+   * - ``ir-drop``
+     - ``build/flow/def/final.def``, slow-corner Liberty,
+       ``build/flow/so_full/parasitics/slow_1p08V_125C.spef`` and the
+       workload activity ``build/flow/so_full/activity/activity.tcl``
+       (``IR_ACTIVITY``)
+   * - netlist checks
+     - ``build/flow/results/ihp-sg13g2/tevel_chip/eco/6_final.odb``
+       (``SCAN_ODB``), with the kit's cell and SRAM models
+   * - ``views``
+     - the final database and GDS, ``constraints/*.sdc`` and the command's
+       three SPEF files
+
+The command writes one SPEF for each corner to ``parasitics/`` and, in its
+power check, the workload's activity to ``activity/activity.tcl``. That file is
+not a VCD or SAIF. It sets a toggle rate (per second) and a high fraction for
+every pin of the final netlist, and the IR drop script sources it. The file is
+only written when the workload runs on the final netlist, so a run whose
+netlist cannot be read leaves the workload case without activity, and it
+fails.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the final
+database, with the layout tool:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Content
+   * - ``tevel_chip.gds``
+     - the final GDS with seal ring and fill
+   * - ``tevel_chip.lef``
+     - abstract of the die (``write_abstract_lef``)
+   * - ``tevel_chip.v``
+     - netlist of the final layout, without bond pads, corners and pad fillers
+   * - ``tevel_chip_CORNER.lib``
+     - timing model of mode func at slow, typ and fast
+       (``write_timing_model``)
+   * - ``tevel_chip_CORNER.spef``
+     - the sign-off command's extraction at that corner
+   * - ``sdc/MODE.sdc``
+     - the constraints of each mode as written, with ``scan.sdc``, which
+       shift and capture read
+
+Each timing model is written in a session of its own with that corner's SPEF,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output. The model reads the constraints without
+``set_driving_cell``, which it would otherwise count into every input arc,
+and without the OCV derates, which the integrator applies. It leaves out the
+path exceptions that use ``-through`` or ``-to``, so it can be tighter than
+the layout. The SPEF comes from the sign-off run, so ``make views`` fails when
+the command's SPEF is missing or older than the layout.
 
 Utilization tolerance
 ---------------------
@@ -71,9 +169,12 @@ clocks). Registers behind an inverter count under the clock's falling edge.
 * The registers under ``[[timing.offset]]`` in the sign-off configuration, and
   registers whose outputs case analysis holds (the shift-clock divider outside
   scan), count for insertion but are left out of the skew.
-* Parasitics come from the sign-off command's SPEF in
-  ``build/signoff/tevel_chip/parasitics`` when it exists, else from placement,
-  and the script says which.
+* Parasitics come from the sign-off command's SPEF of the corner
+  (``SPEF_DIR``, by default ``build/flow/so_full/parasitics``). A SPEF older
+  than the layout is not read. A placed layout without one is timed from
+  placement estimates, and a routed layout without one fails, because the
+  estimates put the clocks' insertion up to 1 ns above the extracted
+  figure on layout r19.
 * The constraints set no slew limit on clock paths. If one is added
   (``set_max_transition -clock_path``), the script counts every pin over its
   limit, clock-tree pins included.
@@ -88,9 +189,9 @@ voltage source: a square of the pad's width centred on its core-side TopMetal2
 pin, from which the solver takes the grid's TopMetal2 nodes, or the nearest
 one. The rest of the ring is not a source.
 
-* Workload. The activity is a VCD or SAIF of the bench's workload run on the
-  netlist (``IR_ACTIVITY``, or the file that the sign-off command's power run
-  leaves). The drop is linear in the load current, so the figure is 1.25 times
+* Workload. The activity is the bench's workload run on the final netlist,
+  from the sign-off command's power run (``activity/activity.tcl``) or from a
+  VCD or SAIF named by ``IR_ACTIVITY``. The drop is linear in the load current, so the figure is 1.25 times
   the drop at the workload's power. The map shows the drop at the workload's
   power.
 * Shift. Every flop output toggles in half of the 40 ns shift cycles. The shift

@@ -56,14 +56,25 @@ illegal macro or an unconnected supply), the equivalence check of the placed
 netlist against the RTL, the early sign-off run on the placed DEF and the
 floorplan check, and ends with a count of passed and failed steps.
 
-Other targets: `make model` runs the two Murphi models (needs Debian's rumur),
-`make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make eco` and `make gds` run the flow stages, `make signoff` runs the whole
-sign-off command, `make signoff-scripts` runs the project's own checks (IR drop,
-TopMetal2 spacing, hold buffers, die and utilization, clock trees), and
-`make scan-sim`, `make mbist-sim`, `make reset-xcheck` and `make chain-check`
-run the netlist simulations and the chain check. `tests/unit/*/run.sh` run the
+## Build and sign-off
+
+`make model` runs the two Murphi models (needs Debian's rumur). `make synth`,
+`make floorplan`, `make place`, `make cts`, `make route`, `make eco` and
+`make gds` run the flow stages. `make chain-check`, `make scan-sim`,
+`make mbist-sim` and `make reset-xcheck` run the chain check and the netlist
+simulations alone, on the placed database, and `tests/unit/*/run.sh` run the
 unit benches.
+
+`make signoff` builds the layout from the checkout to the final GDS and then
+runs the sign-off command whole (output in `build/flow/so_full`), the
+project's own checks (`make signoff-scripts`: die and utilization, hold
+buffers, TopMetal2 spacing, clock trees, IR drop), the chain check, the
+netlist simulations of scan shift, memory BIST and reset, and `make views`.
+It runs every step, prints a PASS or FAIL line for each, and fails unless
+the command's verdict is SIGNOFF PASS or OPEN and every step passes.
+`make views` writes the hand-off views into `build/flow/views`: GDS, LEF,
+netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC
+of each mode. `doc/signoff_scripts.rst` says what each step reads.
 
 ## Tools
 
