@@ -47,6 +47,10 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $$(SIGNOFF_OUT)/parasitics/%.spef $$(ECO_RESULTS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+$(SIGNOFF_OUT)/parasitics/%.spef:
+	@echo "$@ is missing: the sign-off command writes it (make signoff)"
+	@exit 1
+
 # TIMING MODELS
 # The model reads the mode's constraints without set_driving_cell, which it
 # would otherwise count into every arc from an input.
