@@ -93,14 +93,27 @@ finish: $(RESULTS)/6_final.odb
 
 # ECO
 # A round of repair on the routed database, written as the fill stage of the
-# eco variant, from which the final views are made.
+# eco variant, from which the final views are made. It times the routed layout
+# with the sign-off command's own extraction of it: the flow's extraction read
+# 0.41 ns more setup slack than sign-off on a long BIST compare net (r20).
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
+ROUTE_EXTRACTION = $(BUILD)/so_route
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+$(DEF_DIR)/route.def: $(RESULTS)/5_route.odb
+	mkdir -p $(DEF_DIR)
+	env ODB=$< DEF=$@ $(LAYOUT_TOOL) -exit -no_init flow/write_def.tcl < /dev/null > $(DEF_DIR)/route.log 2>&1
+
+$(ROUTE_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(DEF_DIR)/route.def
+	signoff run signoff/$(DESIGN).toml --only parasitics -D layout=route --out $(ROUTE_EXTRACTION) \
+	  > $(BUILD)/so_route.log 2>&1 || { tail -n 20 $(BUILD)/so_route.log; exit 1; }
+	test -s $@ && test -s $(ROUTE_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(ROUTE_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(FLOW) FLOW_VARIANT=eco ECO_PARASITICS=$(abspath $(ROUTE_EXTRACTION))/parasitics \
+	  run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report

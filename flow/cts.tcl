@@ -168,9 +168,32 @@ foreach name [array names parent_count] {
     set tap $name
   }
 }
+
+# The tree builds levels from inverters too, so the tap moves up the tree
+# until an even number of inverters stands between it and the clock mux.
+proc inverted_net { net } {
+  set inverted 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      return $inverted
+    }
+    if { [string match sg13g2_inv_* [[$driver getMaster] getName]] } {
+      set inverted [expr { 1 - $inverted }]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::error FLW 180 "No clock mux within 64 cells above [$net getName]."
+}
+
+set tap_net [$block findNet $tap]
+while { [inverted_net $tap_net] } {
+  set tap_net [[[net_driver $tap_net] findITerm A] getNet]
+}
+set tap [$tap_net getName]
 set tx_clock_pin [[pad_of_port $block tx_clk] findITerm c2p]
-move_load $tx_clock_pin [$block findNet $tap]
-utl::info FLW 185 "tx_clk pad tapped from $tap, above $parent_count($tap) of the [llength $transmit_ports] transmit registers."
+move_load $tx_clock_pin $tap_net
+utl::info FLW 185 "tx_clk pad tapped from $tap, in phase with rx_clk."
 
 # Timing repair below keeps both branches as they are.
 set_dont_touch [get_nets [list [$rx_root getName] $tap]]

@@ -4,8 +4,7 @@ set block [ord::get_db_block]
 
 # NET NAMES
 # A net that shares its name with a cell cannot be written as a Verilog
-# netlist. The scan stitch names each lockup latch's output net after the
-# latch, so such nets take a suffix.
+# netlist, so such a net takes a suffix.
 foreach net [$block getNets] {
   if { [$block findInst [$net getName]] ne "NULL" } {
     $net rename "[$net getName]_net"
@@ -70,8 +69,9 @@ set cells_before [cell_state $block]
 set pins_before [net_pins $block]
 
 # REPAIR
-# Sign-off's extraction read 0.35 ns less setup slack than this one on the
-# memory test's compare paths, so setup repair keeps 0.3 ns in hand. The test
+# The cells that repair adds get estimated wires, which read up to 0.35 ns
+# short of sign-off's extraction on the memory test's compare paths, so setup
+# repair keeps 0.3 ns in hand. The test
 # mode nets are held constant in every mode, so their loads are buffered only
 # with the tool's own option for nets under case analysis.
 global_route -start_incremental

@@ -438,7 +438,8 @@ foreach group {0 1 2 3} {
 }
 
 # STITCH
-# Chain k shifts in on rx_data[k] and out on tx_data[k]. A lockup latch joins
+# Chain k shifts in on rx_data[k] and out on tx_data[k]. New nets never take a
+# cell's name, which a Verilog netlist cannot hold. A lockup latch joins
 # two clock trees: it is transparent while the launching clock is low, so the
 # next tree's flop, whose edge may come late, still takes the old bit.
 set lockup_master [$db findMaster sg13g2_dllrq_1]
@@ -497,8 +498,8 @@ foreach entry $chain_runs {
       set name "scan_chain${chain}_lockup$chain_lockups"
       set latch [odb::dbInst_create $block $lockup_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-      set latch_out [odb::dbNet_create $block $name]
-      set tie_out [odb::dbNet_create $block "${name}_tie"]
+      set latch_out [odb::dbNet_create $block "${name}_q"]
+      set tie_out [odb::dbNet_create $block "${name}_high"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect $tie_out

@@ -75,10 +75,15 @@ proc pad_net { block port pin } {
 }
 
 # CLOCK ROOTS
+# A mux's shift input is traced back through the branch buffers of the tree
+# stage to its divider register's net.
 array set mux_group {}
 foreach inst [$block getInsts] {
   if { [string match sg13g2_mux2_* [[$inst getMaster] getName]] } {
     set shift [[$inst findITerm A1] getNet]
+    if { $shift ne "NULL" } {
+      set shift [lindex [net_source $shift] 0]
+    }
     if { $shift ne "NULL" && [regexp {shift_clk\\?\[([0-3])\\?\]$} [$shift getName] -> group] } {
       set mux_group($inst) $group
     }

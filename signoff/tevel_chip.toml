@@ -1,9 +1,14 @@
 include = "signoff/tevel_chip.limits.toml"
 design = "design.json"
 
+# The ECO round reads this command's extraction of the routed layout, named
+# with -D layout=route.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth/tevel_chip.v"
-def = "build/flow/def/final.def"
+def = "build/flow/def/$layout.def"
 gds = "build/flow/final/tevel_chip.gds"
 
 # The pad ring's cells and bond pads join the kit's standard cells.
@@ -90,9 +95,9 @@ names = ["scan_chain*_lockup*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another; each is transparent while its launching clock is low, so the next tree's flop takes the old bit"
 
 [[inserted]]
-hold = { test_mode = 0, scan_en = 0 }
+hold = { test_mode = 0, scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
 stage = "layout"
-reason = "scan flops and chains are added after the floorplan, so the layout is compared with the RTL in functional mode"
+reason = "scan flops and chains are added after the floorplan, so the layout is compared with the RTL in functional mode; the scan flops' enables come from the scan enable registers of test_clocks, which test_mode = 0 holds cleared"
 
 # CROSSINGS
 
