@@ -18,7 +18,23 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} 
 }
 
 # PARASITICS
-set spef [lindex [glob -nocomplain $root/build/signoff/tevel_chip/parasitics/*slow_1p08V_125C*.spef] 0]
+# An extracted SPEF belongs to one routed layout. It is read only for a
+# routed layout that is older than the SPEF, so that a placed layout, or one
+# routed again since the extraction, takes placement estimates instead of
+# another layout's nets.
+set spef_dir [expr { [info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "$root/build/flow/so_full/parasitics" }]
+set spef [lindex [glob -nocomplain $spef_dir/*slow_1p08V_125C*.spef] 0]
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $spef ne "" && (!$routed || [file mtime $spef] < [file mtime $def_file]) } {
+  puts "      [file tail $spef] does not belong to this layout and is not read"
+  set spef ""
+}
 
 # ACTIVITY
 switch $case {
@@ -31,8 +47,7 @@ switch $case {
     set scale 1.25
     set activity [expr { [info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : "" }]
     if { $activity eq "" } {
-      set activity [lindex [glob -nocomplain $root/build/signoff/tevel_chip/power/*.saif \
-        $root/build/signoff/tevel_chip/power/*.vcd] 0]
+      set activity [lindex [glob -nocomplain $root/build/flow/so_full/activity/activity.tcl] 0]
     }
     set scope [expr { [info exists ::env(ACTIVITY_SCOPE)] ? $::env(ACTIVITY_SCOPE) : "" }]
     if { $activity eq "vectorless" } {
@@ -40,6 +55,12 @@ switch $case {
     } elseif { $activity eq "" || ![file exists $activity] } {
       puts "FAIL  no workload activity: name a VCD or SAIF of the workload run in ACTIVITY"
       exit 1
+    } elseif { [string match *.tcl $activity] } {
+      # The sign-off command's power run leaves the activity of every pin as
+      # a Tcl file that sets it in the namespace so.
+      namespace eval ::so {}
+      source $activity
+      set activity_note "workload activity of the sign-off command's power run"
     } elseif { [string match *.saif $activity] } {
       read_saif -scope $scope $activity
       set activity_note "workload SAIF [file tail $activity]"
@@ -74,7 +95,11 @@ if { $spef ne "" } {
 sta::redirect_string_begin
 report_power
 set power_report [sta::redirect_string_end]
-regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total_power
+if { ![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total_power]
+     || ![string is double -strict $total_power] || $total_power <= 0.0 } {
+  puts "FAIL  no total power in the power report"
+  exit 1
+}
 puts [format "      case %s, %s, total power %.1f mW, parasitics %s" $case $activity_note \
   [expr { $total_power * 1e3 }] [expr { $spef ne "" ? [file tail $spef] : "estimated from placement" }]]
 
@@ -144,6 +169,10 @@ foreach { net_name pad_master pin_name voltage } {
   set worst_at ""
   while { [gets $in line] >= 0 } {
     lassign [split $line ,] instance terminal layer x y node_voltage
+    if { ![string is double -strict $node_voltage] } {
+      puts "FAIL  $net_name: unreadable line in the solver's voltage file: $line"
+      exit 1
+    }
     set drop [expr { $net_name eq "VDD" ? $voltage - $node_voltage : $node_voltage }]
     if { $drop > $worst } {
       set worst $drop
