@@ -198,6 +198,12 @@ one. The rest of the ring is not a source.
   clock trees take their rates from the mode's clock definitions, and the logic
   behind the flops is propagated from the flops.
 
+Parasitics come from the sign-off command's SPEF in
+``build/flow/so_full/parasitics`` only when the layout is routed and older
+than the SPEF, else from placement, and the script says which. The script
+fails when the power report or a line of the solver's voltage file cannot be
+read.
+
 The script writes a map of each rail and case (``CASE_NET.png``) and the
 solver's pin voltages to ``build/checks/ir_drop``.
 
@@ -210,4 +216,10 @@ What the scripts leave out
 * ``IR_ACTIVITY=vectorless`` runs the workload case without a workload file.
   Its figure is an estimate from default input activity and never a sign-off
   figure.
+* Activity is propagated from the flops without a bound. Deep XOR trees, such
+  as those of the AES rounds, then read up to a few transitions per ns, far
+  above the four launching edges of a 40 ns shift cycle, and the local peaks
+  of the maps sit on those cells. The shift figure is pessimistic there.
+* The pad cells' power, most of which is drawn from IOVDD, is counted on VDD
+  at the pads (about 16 mW in shift).
 * The clock skew is global per clock edge, and does not credit common paths.

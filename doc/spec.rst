@@ -368,6 +368,109 @@ than 50 um keep 5 um apart (the kit's rule TM2.bR), in the ring and the straps
 too. Static IR drop must stay under 2% per rail at 1.25 times the functional
 peak and in shift with all four groups at 50% flop toggle.
 
+Grid sizes
+~~~~~~~~~~
+
+We size the grid for shift, which draws about 180 to 200 mW at the slow
+corner, so about 180 mA on each rail. The pads are fixed by the pinout. The
+west and east sides each have one VDD pad, 360 um north of the side's middle,
+and the north and south sides two each. Resistances are the technology LEF's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Resistance
+   * - ring, TopMetal1 on west and east, TopMetal2 on north and south
+     - two 15 um lines 5 um apart, 2 um outside the core
+     - 1.4 mOhm/um (TopMetal1)
+   * - TopMetal2 straps
+     - 9.0 um at a 30 um pitch for each rail
+     - 0.048 Ohm/sq for each rail
+   * - TopMetal1 straps
+     - 4.8 um at a 30 um pitch for each rail
+     - 0.13 Ohm/sq for each rail
+   * - TopVia2 where straps of one rail cross
+     - 2 x 4 cuts
+     - 0.28 Ohm
+   * - via stack from a TopMetal1 strap to a Metal1 rail
+     - 12 cuts on Via1 to Via4, 5 on TopVia1
+     - 7.5 Ohm
+
+* The ring fills the 40 um between the pads' inner edge and the core, with
+  3 um left to the pads.
+* The TopMetal2 straps leave 6 um between VDD and VSS, above the 5 um of
+  TM2.bR, and cover 60% of the layer, under its maximum density of 70%.
+* The TopMetal1 straps stay at 4.8 um. A via stack is as wide as its strap
+  and blocks Metal2 to Metal5 under it, so a wider strap would take signal
+  tracks. The grid change leaves every stack where it was.
+
+On the west and east sides the grid generator joins few TopMetal2 straps to
+the ring. It stops the others at the last TopMetal1 strap of their rail
+instead of carrying them across the pad joins. On layout r19, 3 of 81 VDD
+straps and 38 of 81 VSS straps reached the ring, and with this grid none of
+the VDD straps and about 35 of the VSS straps do. The west and east pads
+therefore feed the core mostly through the pad ring's rails round the
+corners and through the north and south rings, which join every TopMetal1
+strap. With the 10 um ring and 4.8 um TopMetal2 straps of layout r19, the
+cells nearest the pads already read 8 mV of the 17.6 mV shift drop on VDD,
+and the TopMetal2 strap next to the west VDD pad carried 23 mA. With the wider
+ring and TopMetal2 straps the cells nearest the pads read under 2 mV in the
+workload estimate, and the mean drop of r19's cells falls from 10.8 to
+4.6 mV. What is left of the worst figures is local, at cells of high current.
+
+IR drop
+~~~~~~~
+
+The project's IR drop script measures both cases (see the sign-off scripts).
+Figures below are from placement-estimated parasitics. The workload case has
+no workload activity yet, so its figures are vectorless estimates only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Grid
+     - Shift VDD
+     - Shift VSS
+     - Workload VDD (estimate)
+     - Workload VSS (estimate)
+   * - placed, before the clock tree
+     - r19 (10 um ring, 4.8 um TopMetal2)
+     - 2.06%
+     - 1.53%
+     - 2.24%
+     - 1.58%
+   * - placed, before the clock tree
+     - this one
+     - 1.29%
+     - 1.37%
+     - 1.53%
+     - 1.43%
+   * - routed r19
+     - r19
+     - 1.63%
+     - 1.99% (1)
+     - 1.99%
+     - 2.74% (1)
+   * - routed r19, grid redrawn
+     - this one
+     - 0.92%
+     - 1.82% (1)
+     - 1.20%
+     - 2.53% (1)
+
+(1) The worst VSS pin lies on one Metal1 rail where the solver reads a step of
+12.5 mV between neighbouring cells 0.8 um apart, which a continuous rail
+cannot carry. Away from that rail the worst VSS pin of r19 reads 1.35% in
+shift and 1.68% in the workload estimate with the old grid, and 1.18% and
+1.47% with this one.
+
+The placed design's worst VDD pin is a clock mux of ``test_clocks`` at the
+west core edge, which drives its whole clock net until the tree is built. The
+routed figures rest on 178 mW (workload estimate) and 199 mW (shift).
+
 Model checking
 --------------
 
