@@ -137,6 +137,115 @@ set ready_clock [[register_of_output $block rx_ready] findITerm CLK]
 move_load $ready_clock $rx_root
 utl::info FLW 184 "rx_ready register clocked from [$rx_root getName]; [llength $buffers] buffers taken out ahead of the mux."
 
+# CORE CLOCK ROOT
+# The tree builder counts the shift-clock divider among the sinks of core_clk
+# and balances it against the group trees below the clock muxes. It put a dozen
+# buffers ahead of the divider and led the trunk from the pad 500 um east and
+# back before the muxes, so the divider was clocked 2.7 ns after the pad edge
+# and every shift clock started that late. The divider is held in reset in
+# functional mode and needs no balance, and the muxes sit together beside the
+# pad. The common trunk and the divider's branch are taken out, and one
+# buffer beside the muxes drives the divider and the branches that the tree
+# builder left for each mux, which keep the groups balanced.
+proc is_tree_cell { inst } {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc cell_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc net_loads { net } {
+  lmap iterm [$net getITerms] { expr { [$iterm getIoType] eq "INPUT" ? $iterm : [continue] } }
+}
+
+# Tree cells below a net, each with whether a clock mux lies below it.
+proc collect_tree { net cells_name } {
+  upvar 1 $cells_name cells
+  set reaches_mux 0
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if { [is_tree_cell $inst] } {
+      set below [collect_tree [cell_output $inst] cells]
+      set cells($inst) $below
+      set reaches_mux [expr { $reaches_mux || $below }]
+    } elseif { [string match sg13g2_mux2_* [[$inst getMaster] getName]] } {
+      set reaches_mux 1
+    }
+  }
+  return $reaches_mux
+}
+
+set core_pad_net [[[pad_of_port $block core_clk] findITerm p2c] getNet]
+set trunk {}
+set branch_net $core_pad_net
+while { [llength [net_loads $branch_net]] == 1 } {
+  set cell [[lindex [net_loads $branch_net] 0] getInst]
+  if { ![is_tree_cell $cell] } {
+    break
+  }
+  lappend trunk $cell
+  set branch_net [cell_output $cell]
+}
+array set tree {}
+collect_tree $branch_net tree
+
+set divider_pins {}
+set divider_cells {}
+foreach inst [array names tree] {
+  if { $tree($inst) } {
+    continue
+  }
+  lappend divider_cells $inst
+  foreach iterm [net_loads [cell_output $inst]] {
+    if { ![is_tree_cell [$iterm getInst]] } {
+      if { ![[[$iterm getInst] getMaster] isSequential] } {
+        utl::error FLW 193 "[[$iterm getInst] getName] hangs on the core_clk tree beside the divider."
+      }
+      lappend divider_pins $iterm
+    }
+  }
+}
+foreach inst $divider_cells {
+  set output [cell_output $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set inverters [llength [lsearch -all -glob [lmap cell $trunk { [$cell getMaster] getName }] *_inv_*]]
+set divider_net $core_pad_net
+if { [llength $trunk] > 0 } {
+  set location [[lindex $trunk end] getLocation]
+  foreach cell $trunk {
+    set output [cell_output $cell]
+    odb::dbInst_destroy $cell
+    if { $output ne $branch_net } {
+      odb::dbNet_destroy $output
+    }
+  }
+  if { $inverters % 2 == 0 } {
+    set root_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] core_clk_root_buffer]
+    [$root_cell findITerm X] connect $branch_net
+    set divider_net $branch_net
+  } else {
+    set root_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] core_clk_root_inverter]
+    [$root_cell findITerm Y] connect $branch_net
+  }
+  [$root_cell findITerm A] connect $core_pad_net
+  $root_cell setLocation {*}$location
+  $root_cell setPlacementStatus PLACED
+  $root_cell setDoNotTouch 1
+}
+foreach iterm $divider_pins {
+  $iterm connect $divider_net
+}
+utl::info FLW 194 "core_clk root: [llength $trunk] trunk cells and [llength $divider_cells] divider branch cells removed, [llength $divider_pins] divider registers on [$divider_net getName]."
+
 # FORWARDED TRANSMIT CLOCK
 # The tx_clk pad is tapped from the tree one level above the leaves that clock
 # the transmit output registers, so the forwarded clock leaves the tree ahead
@@ -195,8 +304,8 @@ set tx_clock_pin [[pad_of_port $block tx_clk] findITerm c2p]
 move_load $tx_clock_pin $tap_net
 utl::info FLW 185 "tx_clk pad tapped from $tap, in phase with rx_clk."
 
-# Timing repair below keeps both branches as they are.
-set_dont_touch [get_nets [list [$rx_root getName] $tap]]
+# Timing repair below keeps these clock nets as they are.
+set_dont_touch [get_nets [list [$rx_root getName] $tap [$core_pad_net getName] [$branch_net getName]]]
 
 # CONSTRAINTS WITH THE TREE
 # The port delays count from each clock's pad, so the constraints are read
