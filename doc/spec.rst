@@ -424,8 +424,11 @@ IR drop
 ~~~~~~~
 
 The project's IR drop script measures both cases (see the sign-off scripts).
-Figures below are from placement-estimated parasitics. The workload case has
-no workload activity yet, so its figures are vectorless estimates only.
+Figures below are from placement-estimated parasitics, except where the
+layout is marked extracted (the sign-off command's SPEF of r19). The workload
+case has no workload activity yet, so its figures are vectorless estimates
+only. The redrawn grid leaves every via stack and all signal routing of r19
+in place.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +463,18 @@ no workload activity yet, so its figures are vectorless estimates only.
      - 1.82% (1)
      - 1.20%
      - 2.53% (1)
+   * - routed r19, extracted
+     - r19
+     - 1.99%
+     - 1.20% (1)
+     - 2.39%
+     - 1.51% (1)
+   * - routed r19, extracted, grid redrawn
+     - this one
+     - 0.91%
+     - 1.02% (1)
+     - 1.17%
+     - 1.28% (1)
 
 (1) The worst VSS pin lies on one Metal1 rail where the solver reads a step of
 12.5 mV between neighbouring cells 0.8 um apart, which a continuous rail
