@@ -1,8 +1,8 @@
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so each leaf drives at
-# most eight sinks. The trunks from the corner pads are buffered by the tree
-# builder itself: a fixed distance of 100 um between buffers made a tree of
-# 39 levels with 3.5 to 4.3 ns of insertion.
+# most eight sinks. The trunks from the clock muxes to the middle of the die
+# are buffered by the tree builder itself: a fixed distance of 100 um between
+# buffers made a tree of 39 levels with 3.5 to 4.3 ns of insertion.
 # CTS_ARGS replaces the cluster settings, so they are repeated there, with the
 # skew bound of the tree builder that the tool settings give.
 export CTS_CLUSTER_SIZE = 8
@@ -11,8 +11,8 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_SKEW_ARGS)
 
 # Port budgets count from each clock's edge at its pad, so timing is repaired
-# only once the hook has built the short rx_ready branch, tapped tx_clk and
-# read the constraints again with the tree in place.
+# only once the hook has built the short rx_ready branch and the core_clk
+# root, tapped tx_clk and read the constraints again with the tree in place.
 export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)cts.tcl
