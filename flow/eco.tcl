@@ -11,34 +11,30 @@ foreach net [$block getNets] {
   }
 }
 
+# PARASITICS
+# The sign-off command's SPEF of this routed layout, one file for each corner,
+# from the folder that ECO_PARASITICS names. Nets that repair adds are
+# estimated from the global route.
+if { ![info exists ::env(ECO_PARASITICS)] || $::env(ECO_PARASITICS) eq "" } {
+  utl::error FLW 192 "ECO_PARASITICS names no folder of sign-off SPEF files."
+}
+read_spef -name slow_spef $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -name fast_spef $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+
 # MODES
 # The scan modes check hold on the scan inputs and tx_ready, which the
 # functional constraints leave without one: there the inputs change at the
 # shift clock's edge at the pin, ahead of the tree. All three modes are timed
-# at once, each with its slow and fast scene, so that repair never trades one
-# mode's hold for another's setup. The functional mode is read last and is the
-# one that the stage writes out.
+# at once, each with a slow and a fast scene that carry their corner's SPEF,
+# so that repair never trades one mode's hold for another's setup. The
+# functional mode is read last and is the one that the stage writes out.
 set constraints_dir [file dirname $::env(CONSTRAINTS_FILE)]
-set_mode shift
-read_sdc $constraints_dir/shift.sdc
-set_propagated_clock [all_clocks]
-foreach mode {capture func} {
+foreach mode {shift capture func} {
   set_mode $mode
   read_sdc [expr { $mode eq "func" ? $::env(CONSTRAINTS_FILE) : "$constraints_dir/$mode.sdc" }]
-  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
-  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef slow_spef
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES) -spef fast_spef
   set_propagated_clock [all_clocks]
-}
-
-# PARASITICS
-# The routed wires are extracted, or taken from the SPEF files of an earlier
-# sign-off run where ECO_PARASITICS names their folder.
-source_env_var_if_exists EXTRACTION_TCL
-if { [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne "" } {
-  read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
-  read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
-} else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 report_worst_slack -max
 report_worst_slack -min
