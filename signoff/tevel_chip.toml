@@ -116,7 +116,14 @@ reason = "in test mode each reset_sync passes its pad straight to the reset pins
 [[crossing]]
 scheme = "synchroniser"
 from = ["tx_ready"]
-reason = "the far end returns tx_ready too late for one rx_clk cycle, so it is synchronized into rx_clk"
+gated_by = ["u_core.u_test_clocks.gen_group[3].scan_en_launch"]
+reason = "the far end returns tx_ready too late for one rx_clk cycle, so it is synchronized into rx_clk; in test mode the scan multiplexer between its stages follows the group 3 scan enable register"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_data"]
+modes = ["capture"]
+reason = "in capture, rx_data[7:0] carry functional data into the receive registers on shift_clk3, timed by capture.sdc, and are the chains' scan inputs; rx_data[5:0] are false paths to the groups 0 to 2, whose scan enable is low at their capture edge, so the check takes the pins as asynchronous"
 
 [[crossing]]
 scheme = "synchroniser"
