@@ -144,9 +144,9 @@ utl::info FLW 184 "rx_ready register clocked from [$rx_root getName]; [llength $
 # back before the muxes, so the divider was clocked 2.7 ns after the pad edge
 # and every shift clock started that late. The divider is held in reset in
 # functional mode and needs no balance, and the muxes sit together beside the
-# pad. The common trunk and the divider's branch are taken out, and one
-# buffer beside the muxes drives the divider and the branches that the tree
-# builder left for each mux, which keep the groups balanced.
+# pad. The common trunk and the divider's branch are taken out. A buffer
+# beside the muxes drives the branches that the tree builder left for each
+# mux, which keep the groups balanced, and another drives the divider.
 proc is_tree_cell { inst } {
   return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
@@ -196,6 +196,11 @@ array set tree {}
 collect_tree $branch_net tree
 
 set divider_pins {}
+foreach iterm [net_loads $branch_net] {
+  if { [[[$iterm getInst] getMaster] isSequential] } {
+    lappend divider_pins $iterm
+  }
+}
 set divider_cells {}
 foreach inst [array names tree] {
   if { $tree($inst) } {
@@ -218,7 +223,6 @@ foreach inst $divider_cells {
 }
 
 set inverters [llength [lsearch -all -glob [lmap cell $trunk { [$cell getMaster] getName }] *_inv_*]]
-set divider_net $core_pad_net
 if { [llength $trunk] > 0 } {
   set location [[lindex $trunk end] getLocation]
   foreach cell $trunk {
@@ -231,7 +235,6 @@ if { [llength $trunk] > 0 } {
   if { $inverters % 2 == 0 } {
     set root_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] core_clk_root_buffer]
     [$root_cell findITerm X] connect $branch_net
-    set divider_net $branch_net
   } else {
     set root_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] core_clk_root_inverter]
     [$root_cell findITerm Y] connect $branch_net
@@ -241,10 +244,25 @@ if { [llength $trunk] > 0 } {
   $root_cell setPlacementStatus PLACED
   $root_cell setDoNotTouch 1
 }
+
+# The divider registers get a buffer of their own, so that neither net
+# exceeds the kit's fanout limit of 8.
+set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] core_clk_divider_buffer]
+set divider_net [odb::dbNet_create $block core_clk_divider]
+$divider_net setSigType CLOCK
+[$divider_buffer findITerm A] connect $core_pad_net
+[$divider_buffer findITerm X] connect $divider_net
+if { [llength $divider_pins] == 0 } {
+  utl::error FLW 195 "No divider register hangs on the core_clk tree."
+}
 foreach iterm $divider_pins {
+  $iterm disconnect
   $iterm connect $divider_net
 }
-utl::info FLW 194 "core_clk root: [llength $trunk] trunk cells and [llength $divider_cells] divider branch cells removed, [llength $divider_pins] divider registers on [$divider_net getName]."
+$divider_buffer setLocation {*}[[[lindex $divider_pins 0] getInst] getLocation]
+$divider_buffer setPlacementStatus PLACED
+$divider_buffer setDoNotTouch 1
+utl::info FLW 194 "core_clk root: [llength $trunk] trunk cells and [llength $divider_cells] divider branch cells removed, [llength $divider_pins] divider registers on their own buffer."
 
 # FORWARDED TRANSMIT CLOCK
 # The tx_clk pad is tapped from the tree one level above the leaves that clock
@@ -305,7 +323,8 @@ move_load $tx_clock_pin $tap_net
 utl::info FLW 185 "tx_clk pad tapped from $tap, in phase with rx_clk."
 
 # Timing repair below keeps these clock nets as they are.
-set_dont_touch [get_nets [list [$rx_root getName] $tap [$core_pad_net getName] [$branch_net getName]]]
+set_dont_touch [get_nets [list [$rx_root getName] $tap [$core_pad_net getName] [$branch_net getName] \
+  [$divider_net getName]]]
 
 # CONSTRAINTS WITH THE TREE
 # The port delays count from each clock's pad, so the constraints are read
