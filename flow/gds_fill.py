@@ -78,18 +78,19 @@ cells.merge()
 scratch_dir = tempfile.mkdtemp(prefix="gds_fill_", dir=os.path.dirname(os.path.abspath(target)))
 
 # ACTIV AND GATPOLY
-# Activ squares of 4 um on a 5 um pitch, and GatPoly bars of 4 by 1.5 um on a
-# 5 by 3 um pitch over the same area, as the kit's own fill lays them. They go
-# only where there is no cell, 1.6 um clear of every cell outline, which covers
-# the fill rules' spacing to Activ, GatPoly, Cont, NWell and the PWell block.
+# Activ squares of 4 um on a 5 um pitch go only where there is no cell, 1.6 um
+# clear of every cell outline, which covers the fill rules' spacing to Activ,
+# GatPoly, Cont, NWell and the PWell block. A GatPoly square of 3 um sits in
+# each, 0.5 um inside its edges, because GatPoly fill that meets an Activ fill
+# edge needs a 0.18 um end cap beyond it.
 device_blocked = outside + cells.sized(um(1.6))
+activ = grid(4.0, 4.0, 5.0, 5.0).not_interacting(device_blocked)
+gatpoly = activ.sized(-um(0.5))
 device = db.Layout()
 device.dbu = layout.dbu
-for name, layer, width, height, pitch_x, pitch_y in (("activ", 1, 4.0, 4.0, 5.0, 5.0),
-                                                     ("gatpoly", 5, 4.0, 1.5, 5.0, 3.0)):
-    tiles = grid(width, height, pitch_x, pitch_y).not_interacting(device_blocked)
+for name, layer, tiles in (("activ", 1, activ), ("gatpoly", 5, gatpoly)):
     device.create_cell(name + "_fill").shapes(device.layer(layer, 22)).insert(tiles)
-    print(f"{name}: {tiles.count()} tiles of {width} x {height} um, {mm2(tiles):.3f} mm2")
+    print(f"{name}: {tiles.count()} squares, {mm2(tiles):.3f} mm2")
 device.write(os.path.join(scratch_dir, "device.oas"))
 
 
