@@ -45,7 +45,7 @@
     "files": ["tb/tevel_pins.sv", "tb/srtp_model_pkg.sv", "tb/srtp_bench_pkg.sv", "tb/tevel_tb.sv"],
     "inc": [],
     "data": ["tests/cases/srtp_vectors.hex"],
-    "plusargs": ["+test=basic", "+test=drops", "+test=rollover", "+test=reload", "+test=workload", "+test=capacity", "+test=contention", "+test=resets", "+test=resets +seed=2", "+test=ordering"]
+    "plusargs": ["+test=basic", "+test=drops", "+test=rollover", "+test=reload", "+test=workload", "+test=capacity", "+test=contention", "+test=resets", "+test=resets +seed=2", "+test=ordering", "+test=backpressure"]
   },
   "spec": "doc/spec.rst",
   "model": "model/srtp_model.py",

@@ -436,12 +436,25 @@ package srtp_bench_pkg;
     int         tx_skid_words = 0;
     int         tx_skid_most = 0;
     bit         core_hold = 0;
+    int         abort_markers = 0;     // markers still to send, each followed by an idle cycle
+    bit         abort_gap = 0;
 
     function void drive_receive_link();
       bit ready;
       bit may_send;
       bit [17:0] word;
       ready = rx_ready === 1'b1;
+
+      // An abort carries no word, so the far end may send it while rx_ready is low.
+      if (abort_markers > 0) begin
+        rx_valid = 1'b0;
+        rx_last = !abort_gap;
+        rx_data = 16'h0;
+        if (abort_gap)
+          abort_markers--;
+        abort_gap = !abort_gap;
+        return;
+      end
       if (ready === 1'b1) begin
         rx_after_fall = 0;
         rx_blocked = 0;
@@ -498,7 +511,7 @@ package srtp_bench_pkg;
     endfunction
 
     // TRANSMIT LINK (far end receiving from the chip)
-    int        tx_ready_mode = 1;      // 0 always ready, 1 random drops, 2 long stalls
+    int        tx_ready_mode = 1;      // 0 always ready, 1 random drops, 2 long stalls, 3 held low
     int        tx_after_fall = 0;
     bit        tx_abort_allowed = 1;
     bit        tx_abort_seen = 0;
@@ -555,6 +568,7 @@ package srtp_bench_pkg;
       case (tx_ready_mode)
         0: next_ready = 1'b1;
         1: next_ready = (tx_ready === 1'b1) ? (rand_range(0, 99) >= 3) : (rand_range(0, 99) >= 30);
+        3: next_ready = 1'b0;
         default: begin
           if (tx_stall > 0)
             tx_stall--;
@@ -2297,6 +2311,71 @@ package srtp_bench_pkg;
         check_sequence_rows(s);
     endtask
 
+    // BACKPRESSURE: RECEIVE FIFO FILLED BEHIND A HELD TRANSMIT LINK, THEN ABORTS WITH rx_ready LOW
+    // The far end stops in a long packet after its 8 words of skid, one or two entries short of a full
+    // FIFO. It aborts that packet and repeats the abort, so the later markers meet a full FIFO and must
+    // find no packet to drop.
+    task test_backpressure();
+      int p = add_loaded_stream(1, 4'd2, 0);
+      int u = add_loaded_stream(0, 4'd7, 1);
+      int stable = 0;
+      int skid;
+      int stop_word;
+      bit [47:0] index;
+      expectation cut;
+      load_stream(p);
+      load_stream(u);
+      void'(send_next(p, 60));
+      void'(send_next(u, 60));
+      wait_idle(5000.0);
+
+      // the long packet is built as a drop, so the model never commits it
+      rx_gap_percent = 0;
+      rx_skid_mode = 2;
+      tx_ready_mode = 3;
+      void'(send_next(p, 300));
+      void'(send_next(u, 300));
+      index = next_index(p);
+      cut = expect_drop(1, DROP_ABORT);
+      enqueue(cut, frame_words(1, streams[p].leg, wire_at(p, index, 1200)));
+      void'(send_next(u, 300));
+      void'(send_next(p, 300));
+
+      // blocked in the long packet, with rx_ready low for 2 us
+      while (stable < 200) begin
+        @(negedge vif.rx_clk);
+        if (cut.started && (!rx_have_current || rx_current.expected != cut)) begin
+          fail("backpressure: the long packet was not stopped by rx_ready");
+          return;
+        end
+        if (rx_ready === 1'b0 && rx_after_fall >= rx_skid_limit && rx_have_current && rx_current.expected == cut)
+          stable++;
+        else
+          stable = 0;
+      end
+      skid = rx_after_fall;
+      stop_word = rx_word_index;
+
+      // abort it, then four more markers
+      rx_have_current = 0;
+      abort_gap = 0;
+      abort_markers = 5;
+      while (abort_markers > 0)
+        @(negedge vif.rx_clk);
+      $display("BENCH backpressure: packet %0d aborted after %0d words, %0d of them skid, 5 markers with rx_ready %b",
+               cut.id, stop_word, skid, rx_ready);
+      #(2000.0);
+
+      // release the transmit link; the queued packets and two more follow
+      tx_ready_mode = 0;
+      void'(send_next(p, 40));
+      void'(send_next(u, 40));
+      wait_idle();
+      check_statistics("backpressure");
+      check_sequence_rows(p);
+      check_sequence_rows(u);
+    endtask
+
     // Where the traffic stands, for a run that hangs
     function void report_state();
       $display("BENCH state: %0d packets queued for rx, current packet %0d at word %0d of %0d, rx_ready %b",
@@ -2331,16 +2410,17 @@ package srtp_bench_pkg;
       running = 1;
       power_up();
       case (test_name)
-        "basic":      test_basic();
-        "drops":      test_drops();
-        "rollover":   test_rollover();
-        "reload":     test_reload();
-        "workload":   test_workload();
-        "capacity":   test_capacity();
-        "contention": test_contention();
-        "resets":     test_resets();
-        "ordering":   test_ordering();
-        default:      fail($sformatf("unknown test %s", test_name));
+        "basic":        test_basic();
+        "drops":        test_drops();
+        "rollover":     test_rollover();
+        "reload":       test_reload();
+        "workload":     test_workload();
+        "capacity":     test_capacity();
+        "contention":   test_contention();
+        "resets":       test_resets();
+        "ordering":     test_ordering();
+        "backpressure": test_backpressure();
+        default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
     endtask
