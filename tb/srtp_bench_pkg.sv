@@ -2167,6 +2167,58 @@ package srtp_bench_pkg;
         end
     endtask
 
+    // Past a wrap, the second packet's last word is swept in link cycles across the first packet's tag
+    // decision, so that its keystream starts in each cycle around the resolution of its pending index.
+    // Each pass starts two link cycles later than the one before, which moves the link clock by a third
+    // of a core cycle, because the start in the one cycle after the resolution is found only at some
+    // phases of the two clocks.
+    int resolution_sweep_first = -18;
+    int resolution_sweep_span = 15;
+
+    task ordering_resolution_sweep(int s, int steps);
+      int pointer = streams[s].pointer;
+      int latency;
+      expectation e;
+      settle(3000.0);
+      e = send_wire(0, streams[s].leg, wire_at(s, next_index(s), 200, 0, -1));
+      settle(3000.0);
+      latency = int'((tx_start_times[tx_start_times.size() - 1] - e.first_word_time) / 10.0);
+      for (int step = 0; step < steps; step++) begin
+        bit [47:0] first;
+        bit [47:0] second;
+        bytes_t first_bytes;
+        bytes_t second_bytes;
+        expectation e1;
+        expectation e2;
+        link_packet second_packet;
+        int offset;
+
+        // the committed s_l would estimate the second packet a ROC lower than the first packet's state
+        set_sequence_state(s, streams[s].keys.roc + 32'd1, 16'd65534, 64'h1);
+        mem_write(SEL_SEQ0, pointer, context_row(streams[s].keys, SEL_SEQ0));
+        mem_write(SEL_SEQ1, pointer, context_row(streams[s].keys, SEL_SEQ1));
+        first = {streams[s].keys.roc + 32'd1, 16'd2};
+        second = {first[47:16], 16'd32767};
+        streams[s].sender_index = second;
+        streams[s].fresh = 0;
+        first_bytes = wire_at(s, first, 200, 0, -1);
+        second_bytes = wire_at(s, second, 40, 0, -1);
+        e1 = expect_packet(0, streams[s].leg, first_bytes);
+        e2 = expect_packet(0, streams[s].leg, second_bytes);
+        if (e1.outcome != SENT || e2.outcome != SENT)
+          fail($sformatf("bench: resolution sweep step %0d expects %0d and %0d", step, e1.outcome, e2.outcome));
+        second_packet = frame_words(0, streams[s].leg, second_bytes);
+        repeat (2 * (step / resolution_sweep_span))
+          @(negedge vif.rx_clk);
+        enqueue(e1, frame_words(0, streams[s].leg, first_bytes));
+        wait_started(e1);
+        offset = resolution_sweep_first + step % resolution_sweep_span;
+        launch_at(e1.first_word_time + 10.0 * (latency - second_packet.words.size() + offset), e2, second_packet);
+        settle(2000.0);
+        check_sequence_rows(s);
+      end
+    endtask
+
     // A ring write to one row of the stream, swept in link cycles across the lookup of one of its packets.
     // A key row is written with its own value; the window row with a new value.
     int ring_sweep_first = 1500;
@@ -2300,6 +2352,7 @@ package srtp_bench_pkg;
       ordering_two_writes(u, 0);
       ordering_reload_traffic(r);
       ordering_commit_sweep(w, 20);
+      ordering_resolution_sweep(w, 45);
       ordering_ring_sweep(k, SEL_KEY0, 24);
       ordering_ring_sweep(k, SEL_SEQ1, 24);
       ordering_read_sweep(w, u, 40);
