@@ -2,13 +2,14 @@ include = "signoff/tevel_chip.limits.toml"
 design = "design.json"
 
 # The ECO round reads this command's extraction of the routed layout, named
-# with -D layout=route.
+# with -D layout=route, and a build folder of its own with -D def_dir.
 [vars]
+def_dir = "build/flow/def"
 layout = "final"
 
 [files]
 synth = "build/flow/synth/tevel_chip.v"
-def = "build/flow/def/$layout.def"
+def = "$def_dir/$layout.def"
 gds = "build/flow/final/tevel_chip.gds"
 
 # The pad ring's cells and bond pads join the kit's standard cells.
