@@ -217,7 +217,8 @@ Second round, on the specification
        until its first descriptor after release, and takes the same signal on
        receive.
      - bench ``resets`` (abort seen during every reset); bench ``drops``
-       (receive aborts)
+       (receive aborts); bench ``backpressure`` (receive aborts with rx_ready
+       low and the receive FIFO full)
      - closed
    * - SR-5
      - Asserting a reset asynchronously can change a memory wrapper's enable
@@ -244,8 +245,13 @@ Second round, on the specification
 How the states were taken
 -------------------------
 
-- Bench runs on the RTL, all ten passing in the sign-off command's bench
-  check.
+- Bench runs on the RTL, all eleven passing in the sign-off command's bench
+  check. The ``backpressure`` run fills the receive FIFO behind a held
+  transmit link and then repeats a receive abort while rx_ready is low, so
+  that the later aborts meet a full FIFO. The ``ordering`` run also sweeps the
+  end of a dependent packet across the tag decision of the packet before it,
+  past a wrap, so that its keystream starts in each cycle around the
+  resolution of its index.
 - ``make model`` (both models pass) and ``make model-test`` (36 tests pass).
 - Timing, routing and scan states from the whole sign-off run on layout r19,
   the run records and the netlist simulations (``make scan-sim``,
