@@ -320,8 +320,10 @@ placement repair, and the clock tree and hold buffers add about 6%, so
 1.13 mm2. Then (1.96 + 1.13) / 0.52 = 5.95 mm2, a core of 2,440 um a side,
 where placement measured 50.6% before the tree (run r06). The pad ring takes about 360 um on
 each side (bond pad, seal-ring offset, the 180 um I/O cell and the core ring),
-so the die is 3,160 um. The outline is fixed at RTL freeze from the measured
-cell area after the clock tree.
+so the die is 3,160 um. At RTL freeze the routed layout r23 measured
+1.096 mm2 of cells, 51.46% of the core rows. Exactly 52% would take a core of
+2,427 um and a die of 3,147 um, so the 2,440 um core stays within the
+2-point tolerance.
 
 .. code-block:: text
 

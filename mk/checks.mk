@@ -64,3 +64,12 @@ ir-drop:
 	  grep -qx PASS $(CHECK_DIR)/ir_drop/$$case.status 2>/dev/null || status=1; \
 	done; \
 	exit $$status
+
+# The IR drop maps of the last ir-drop run, cut to 16 colours for the
+# repository.
+IR_MAPS = $(foreach case,workload shift,$(foreach net,VDD VSS,runs/ir_$(case)_$(net).png))
+
+ir-maps: $(IR_MAPS)
+
+runs/ir_%.png: $(CHECK_DIR)/ir_drop/%.png
+	convert $< -colors 16 png8:$@

@@ -21,3 +21,7 @@ r18,r16 ECO in three modes,2440,ECO route,-0.350,,-0.003,,0,,51,sign-off slow an
 r19,r16 ECO with 0.3 ns setup margin and case-analysis nets buffered,2440,ECO route,-0.227,-0.227,-0.044,402 tracks,0,1.078,51.2,final layout; sign-off figures; electrical and clocks pass
 x4,r19 with a second repair after routing,2440,ECO route,,,,,0,,,the flow's own extraction read +0.23 ns; 6 nets changed
 x5,r19 with 0.5 ns setup margin,2440,ECO route,,,0.03,,0,,,hold margin lost; not kept
+r20,BIST strobe registered in each wrapper (46190 cells),2440,detailed route,-0.205,,0.049,1478 tracks (all with free tracks),0,,,chains stitched after global placement; one Metal5 pin a port; sign-off slack and equiv only
+r21,r20 with ECO on sign-off SPEF,2440,ECO route,-0.116,,-0.101,,0,,,SPEF reached only the first mode's scenes; tx_clk tapped in phase; equiv passes
+r22,r21 with a SPEF for each ECO scene,2440,ECO route,0.209,0.000,0.111,1098 tracks (all with free tracks),0,1.094,51.4,setup and hold met in every mode and corner; power ir and gatesim pass
+r23,r22 with core_clk root rebuilt by hand and shift_clk3 branches balanced,2440,ECO route,,,,1360 tracks (all with free tracks),0,1.096,51.5,whole sign-off run; fill over the SRAMs; RTL freeze

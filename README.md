@@ -11,35 +11,39 @@ one flat level, `tevel_chip`: 72 pads, 14 single-port SRAMs and the core
 
 ![Routed tevel_chip](runs/routed.png)
 
-The design is **not signed off**. The full RTL, bench, constraints by mode and
-the flow run from synthesis through scan stitching, clock trees, routing, an
-ECO round and a GDS with seal ring and fill (layout r19). One whole sign-off run
-was made on that layout and stopped in its last DRC part; its failing items are
-listed in `signoff/pending` and below. The RTL is not frozen yet.
+The design is **not signed off**, and the RTL is frozen. The flow builds the
+full chip from the RTL through scan stitching, clock trees, routing, an ECO
+round timed on sign-off's own extraction and a GDS with seal ring and fill
+(layout r23). The whole sign-off run on r23 passed every check but two: the
+mutants check, open at 25 of 30 caught against a bar of 26, and the record of
+figures, which that run was the first to write (`runs/signoff.csv`). The
+project's own scripts all pass on r23. What stays open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` (table `runs/runs.csv`).
-The layout figures are from layout r19, which the flow made before the two
-fixes named first under Open items. The bench, coverage and mutant figures
-hold for the commit of this README.
+Figures come from layout r23, made from commit `bf6b9e8`, with the whole
+sign-off run and `make signoff` on it, unless another run is named. Runs are
+recorded in `runs/` (table `runs/runs.csv`, record `runs/09_closure.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, 1,200-byte packets back to back | at most 1,800 core cycles a packet | 1,730 | bench `test=workload` |
 | Context lookup latency | at most 9 core cycles | 9 in every run | bench, `LOOKUP_MAX` register |
-| Setup at the slow corner, 5% OCV, 250 ps uncertainty | no negative slack, every mode | -0.227 ns on one BIST path in func and mbist; shift and capture met | sign-off on r19 |
-| Hold at the fast corner | no negative slack, every mode | -0.044 ns at one scan input in shift; others met | sign-off on r19 |
-| Placed func WNS (trial netlist) | -0.43 ns or better | +0.43 ns | run r06 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | tree builder's estimate 2.5 to 2.9 ns and 124 to 183 ps on core_clk; the project's script not yet run on r19 | run records 06, 08 |
-| Cells | about 31,000 | 46,136 with 8 S-box columns (48,777 with 16) | runs r01, r08 |
+| Setup at the slow corner, 5% OCV, 250 ps uncertainty | no negative slack, every mode | +0.208 ns worst | sign-off slack, 78 of 78 |
+| Hold at the fast corner | no negative slack, every mode | +0.052 ns worst | sign-off slack |
+| Clock insertion from the pad | at most 3.5 ns, every mode and corner | 2.94 ns worst (shift_clk1, slow); core_clk 2.60 ns | `make clock-tree` |
+| Clock skew | at most 0.6 ns | 0.30 ns worst (core_clk, shift_clk2, slow) | `make clock-tree` |
+| Cells | about 31,000 | 46,156 after synthesis with 8 S-box columns (48,777 with 16) | sign-off size; runs r01, r08 |
 | SRAMs, pads | 14, 72 | 14, 72 | floorplan check |
-| Square die, core utilization | 52% | 3,160 um die, 2,440 um core, 51.2% | r19 |
-| Scan chains | 8, two per shift clock, within 5% | 8 chains of 1,210 or 1,211 flops (0.08%) | `runs/scan_chains.rst` |
-| Hold buffers | under 10% of cell area | 1.08% | r19 |
-| Global route | no overflow | 402 tracks over (detailed routing clean) | run r16 |
-| DRC and LVS | clean | LVS clean; DRC clean but for density (Metal1 34.7%, Metal2 25.4%, 95 windows) | sign-off on r19 |
-| Static IR drop, both workloads | under 2% per rail | not run on the routed layout; shift read 3.02% on VDD when placed | open |
+| Square die, core utilization | 52% | 3,160 um die, 2,440 um core, 51.46% | `make die-util` |
+| Scan chains | 8, two per shift clock, within 5% | 8 chains of 1,212 to 1,214 flops (0.16%), 2 lockup latches | `make chain-check`, `make scan-sim` |
+| Hold buffers | under 10% of cell area | 2.15% | `make hold-buffers` |
+| Static IR drop, 1.25 x workload | under 2% per rail | VDD 0.22%, VSS 0.25% | `make ir-drop`, maps in `runs/ir_*.png` |
+| Static IR drop, shift at 50% toggle | under 2% per rail | VDD 0.96%, VSS 0.99% | `make ir-drop` |
+| Global route | no overflow | 1,360 tracks over the adjusted capacity, none over the real tracks; detailed routing clean | run r23 |
+| DRC, density and LVS | clean | clean (main and density decks; LVS 24 of 24) | sign-off drc, lvs |
+| Power, func workload | | 78.6 mW | sign-off power |
 | Mutants | 85% | 25 of 30 (83%), survivors listed | sign-off mutants check |
 | Coverage | 90% lines and branches | met | sign-off coverage check |
 
@@ -102,19 +106,29 @@ Verilator builds the bench, and Python 3 runs the reference model.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones:
+Every miss stands in `signoff/pending` with its figure.
 
-- The scan stitch named each lockup latch's output net after the latch, which
-  stopped the netlist checks of the whole sign-off run (rtl, equiv, structure,
-  crossings, power, ir, gatesim). The ECO round now renames such nets, and the
-  pad ring now gives each port one pin, but neither is in a signed-off layout.
-- One setup miss on a BIST path (-0.227 ns) and one hold miss at a scan input
-  (-0.044 ns).
-- Metal1 and Metal2 fill density, and fill over the SRAM strips.
-- The signal ports sit on TopMetal2 at their bond pads, above the Metal5
-  signal limit.
-- Global routing reports 402 tracks over beside the east SRAM strips.
-- The project's IR drop and clock tree scripts have not run on the routed
-  layout, and the hand-off views (LEF, Liberty, SPEF, SDC) are not written.
+- Mutants: 25 of 30 caught, one short of the bar. The five survivors change
+  no output at the ports under any input that the specification allows, and
+  the command's proofs did not settle them at this size.
+- Global routing ends 1,360 tracks over the router's adjusted capacity, in
+  the gaps between the core edge and the west and east pads beside the SRAM
+  strips. No edge is over its real tracks and detailed routing is clean.
 - The design is about 49% above the planned cell count; flip-flops are more
-  than half of the cell area (run record 05).
+  than half of the cell area (run record 05). The locked cell limit (62,000)
+  is twice the requirements' estimate, and the measured count is below it.
+- The bench fails in its `drops` and `basic` runs when the simulator starts
+  every RTL variable at a random value (`+verilator+rand+reset+2`); the cause
+  is not found. The gate-level runs of the sign-off command, which also start
+  at random, pass.
+- The interface does not yet say whether the far end may send a receive
+  abort while `rx_ready` is low. The bench's backpressure run assumes that it
+  may, and the receive FIFO keeps room for one such word beyond the skid.
+
+## RTL freeze
+
+The RTL is frozen at commit `09cb918`, the last change to `rtl/` (the BIST
+compare strobe registered in each SRAM wrapper). Layout r23 measured
+1.096 mm2 of standard cells and 1.961 mm2 of SRAMs over 5.939 mm2 of core rows,
+51.46%. At exactly 52% the core rows would cover 5.878 mm2, which gives a core
+of 2,427 um a side and a die of 3,147 um with the 360 um pad ring.
