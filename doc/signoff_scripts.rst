@@ -205,7 +205,8 @@ fails when the power report or a line of the solver's voltage file cannot be
 read.
 
 The script writes a map of each rail and case (``CASE_NET.png``) and the
-solver's pin voltages to ``build/checks/ir_drop``.
+solver's pin voltages to ``build/checks/ir_drop``. ``make ir-maps`` copies the
+maps into ``runs/ir_CASE_NET.png``, cut to 16 colours.
 
 What the scripts leave out
 --------------------------

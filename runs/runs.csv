@@ -24,4 +24,4 @@ x5,r19 with 0.5 ns setup margin,2440,ECO route,,,0.03,,0,,,hold margin lost; not
 r20,BIST strobe registered in each wrapper (46190 cells),2440,detailed route,-0.205,,0.049,1478 tracks (all with free tracks),0,,,chains stitched after global placement; one Metal5 pin a port; sign-off slack and equiv only
 r21,r20 with ECO on sign-off SPEF,2440,ECO route,-0.116,,-0.101,,0,,,SPEF reached only the first mode's scenes; tx_clk tapped in phase; equiv passes
 r22,r21 with a SPEF for each ECO scene,2440,ECO route,0.209,0.000,0.111,1098 tracks (all with free tracks),0,1.094,51.4,setup and hold met in every mode and corner; power ir and gatesim pass
-r23,r22 with core_clk root rebuilt by hand and shift_clk3 branches balanced,2440,ECO route,,,,1360 tracks (all with free tracks),0,1.096,51.5,whole sign-off run; fill over the SRAMs; RTL freeze
+r23,r22 with core_clk root rebuilt by hand and shift_clk3 branches balanced,2440,ECO route,0.208,0.000,0.052,1360 tracks (all with free tracks),0,1.096,51.5,whole sign-off run; fill over the SRAMs; RTL freeze
