@@ -104,7 +104,7 @@ $(DEF_DIR)/route.def: $(RESULTS)/5_route.odb
 	env ODB=$< DEF=$@ $(LAYOUT_TOOL) -exit -no_init flow/write_def.tcl < /dev/null > $(DEF_DIR)/route.log 2>&1
 
 $(ROUTE_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(DEF_DIR)/route.def
-	signoff run signoff/$(DESIGN).toml --only parasitics -D def_dir=$(DEF_DIR) -D layout=route --out $(ROUTE_EXTRACTION) \
+	signoff run signoff/$(DESIGN).toml --only parasitics -D build=$(BUILD) -D layout=route --out $(ROUTE_EXTRACTION) \
 	  > $(BUILD)/so_route.log 2>&1 || { tail -n 20 $(BUILD)/so_route.log; exit 1; }
 	test -s $@ && test -s $(ROUTE_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 

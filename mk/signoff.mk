@@ -43,6 +43,7 @@ signoff-steps:
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # A run empties its output folder, so its log is kept beside it.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff-run:
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
 	@grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'

@@ -2,15 +2,15 @@ include = "signoff/tevel_chip.limits.toml"
 design = "design.json"
 
 # The ECO round reads this command's extraction of the routed layout, named
-# with -D layout=route, and a build folder of its own with -D def_dir.
+# with -D layout=route. -D build names another build folder.
 [vars]
-def_dir = "build/flow/def"
+build = "build/flow"
 layout = "final"
 
 [files]
-synth = "build/flow/synth/tevel_chip.v"
-def = "$def_dir/$layout.def"
-gds = "build/flow/final/tevel_chip.gds"
+synth = "$build/synth/tevel_chip.v"
+def = "$build/def/$layout.def"
+gds = "$build/final/tevel_chip.gds"
 
 # The pad ring's cells and bond pads join the kit's standard cells.
 [platform]
