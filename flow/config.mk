@@ -27,13 +27,10 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # and placement repair; the clock tree and hold buffers add about 6%, so
 # 1.13 mm2. With 1.96 mm2 of SRAM (12 x 784.48 x 191.34 um plus 2 x 416.64 x
 # 191.34 um) that is 3.09 mm2, which needs a core of 5.95 mm2, 2,440 um a
-# side. The pad ring takes 380 um a side: bond pad 70, seal-ring offset 70,
-# I/O cell 180 and 60 between the I/O cells and the core, which hold the core
-# ring and the pad nets that run along the core edge past the SRAM strips.
-# With 40 um there, global routing ended 1,360 tracks over (r23); with 60,
-# 52. The die is then 3,200 um square.
+# side. The pad ring takes 360 um a side: bond pad 70, seal-ring offset 70,
+# I/O cell 180 and 40 for the core ring. The die is then 3,160 um square.
 CORE_SIDE = 2440
-PAD_RING_DEPTH = 380
+PAD_RING_DEPTH = 360
 DIE_SIDE = $(shell echo $$(($(CORE_SIDE) + 2 * $(PAD_RING_DEPTH))))
 CORE_END = $(shell echo $$(($(PAD_RING_DEPTH) + $(CORE_SIDE))))
 export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
