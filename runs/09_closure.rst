@@ -147,3 +147,35 @@ views                       written
 Global routing of r23 ends 1,360 tracks over the adjusted capacity on 767
 edges, none over the real tracks, and detailed routing is clean. This stays
 open in ``signoff/pending``.
+
+The pad gap and layout r24
+--------------------------
+
+Most of r23's global-route overflow was vertical, in the 40 um between the
+I/O cells and the core on the west and east sides, where pad nets run along
+the core edge past the SRAM strips. A trial at global route with a 60 um gap
+(x6, same netlist and core) ended 52 tracks over on 49 edges, scattered in
+the logic band, against 1,360 on 767, and was built to the end as r24 on a
+3,200 um die.
+
+.. code-block:: text
+
+   r23  [INFO GRT-9010] 767 gcell edges exceed the adjusted capacity by 1360 tracks; all have free tracks.
+   r24  [INFO GRT-9010] 49 gcell edges exceed the adjusted capacity by 52 tracks; all have free tracks.
+
+The whole sign-off run on r24 ended SIGNOFF OPEN (28 passed, mutants open;
+setup +0.201 ns, hold +0.011 ns), but the project's IR drop script failed in
+shift on VDD.
+
+.. code-block:: text
+
+   r24  FAIL  shift VDD drop 36.10 mV (3.342 % of 1.08 V, under 2.0 %)
+   r24  PASS  workload VDD drop 9.36 mV (0.867 % of 1.08 V, under 2.0 %; 1.25 times 7.49 mV)
+   r23  PASS  shift VDD drop 10.40 mV (0.963 % of 1.08 V, under 2.0 %)
+
+The map shows the whole core about 28 mV down, with the same local peak as
+r23 on top, so the loss lies between the VDD pads and the core ring, whose
+joins now cross 60 um instead of 40. This was not looked into further, and
+the gap went back to 40 um: r23 stays the layout of record, and its overflow
+stays open in ``signoff/pending``. A wider gap needs the pad joins of the
+ring checked, which ``make ir-drop`` shows at once.

@@ -25,3 +25,5 @@ r20,BIST strobe registered in each wrapper (46190 cells),2440,detailed route,-0.
 r21,r20 with ECO on sign-off SPEF,2440,ECO route,-0.116,,-0.101,,0,,,SPEF reached only the first mode's scenes; tx_clk tapped in phase; equiv passes
 r22,r21 with a SPEF for each ECO scene,2440,ECO route,0.209,0.000,0.111,1098 tracks (all with free tracks),0,1.094,51.4,setup and hold met in every mode and corner; power ir and gatesim pass
 r23,r22 with core_clk root rebuilt by hand and shift_clk3 branches balanced,2440,ECO route,0.208,0.000,0.052,1360 tracks (all with free tracks),0,1.096,51.5,whole sign-off run; fill over the SRAMs; RTL freeze
+x6,r23 netlist with a 60 um gap between the I/O cells and the core,2440,global route,,,,52 tracks (all with free tracks),,,,the 40 um gap held most of r23's 1360 tracks; built as r24
+r24,r23 with the 60 um pad gap (3200 um die),2440,ECO route,0.201,0.000,0.011,52 tracks (all with free tracks),0,1.107,51.6,whole sign-off SIGNOFF OPEN (mutants) but shift IR drop 3.34% on VDD; not kept
