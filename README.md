@@ -14,10 +14,10 @@ one flat level, `tevel_chip`: 72 pads, 14 single-port SRAMs and the core
 The design is **not signed off**, and the RTL is frozen. The flow builds the
 full chip from the RTL through scan stitching, clock trees, routing, an ECO
 round timed on sign-off's own extraction and a GDS with seal ring and fill
-(layout r23). The whole sign-off run on r23 passed every check but two: the
-mutants check, open at 25 of 30 caught against a bar of 26, and the record of
-figures, which that run was the first to write (`runs/signoff.csv`). The
-project's own scripts all pass on r23. What stays open is listed below and in
+(layout r23). The whole sign-off run on r23 ends SIGNOFF OPEN: 28 checks
+pass, and the mutants check is open at 25 of 30 caught against a bar of 26.
+Its figures are recorded in `runs/signoff.csv`. The project's own scripts all
+pass on r23. What stays open is listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -113,7 +113,9 @@ Every miss stands in `signoff/pending` with its figure.
   the command's proofs did not settle them at this size.
 - Global routing ends 1,360 tracks over the router's adjusted capacity, in
   the gaps between the core edge and the west and east pads beside the SRAM
-  strips. No edge is over its real tracks and detailed routing is clean.
+  strips. No edge is over its real tracks and detailed routing is clean. A
+  60 um gap cut it to 52 tracks (r24), but raised the shift IR drop on VDD to
+  3.34%, so it was not kept (run record 09).
 - The design is about 49% above the planned cell count; flip-flops are more
   than half of the cell area (run record 05). The locked cell limit (62,000)
   is twice the requirements' estimate, and the measured count is below it.
