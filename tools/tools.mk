@@ -71,8 +71,8 @@ EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$
 space := $(subst ,, )
 comma := ,
 
-.PHONY: eqcheck
-eqcheck: $(RESULTS)/3_place.odb $(SYNTH_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads.v
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_place.odb $(SYNTH_NETLIST) tools/eqcheck.yaml tools/eqcheck_pads.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIB_FILES)) \
