@@ -10,7 +10,7 @@ shared.
 Step                        Time      Result
 ==========================  ========  ==============================
 ``make place``              107 s     WNS +0.431 ns, TNS 0
-``make eqcheck``            47 s      EQUIVALENT
+``make equivalence``        47 s      equivalent
 ``signoff ... --early``     77 s      PARTIAL, 4 checks passed
 ``make floorplan-check``    14 s      all 24 checks passed
 ==========================  ========  ==============================
