@@ -107,3 +107,11 @@ max = 1800
 [[goal]]
 figure = "bench_max_lookup_cycles"
 max = 9
+
+# OUTLINE AT RTL FREEZE
+
+# Square die at 52% core utilization: 3.057 mm2 of cells and SRAMs over 5.878 mm2 of
+# core rows gives a 2,427 um core and, with the 360 um pad ring, a 3,147 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 9910000
