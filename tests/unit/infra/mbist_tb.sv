@@ -1,4 +1,4 @@
-// Unit bench for the memory BIST on fourteen wrappers with the kit's SRAM model.
+// Unit bench for the memory BIST on fourteen wrappers with the project's SRAM models and their faults.
 module mbist_tb;
 
   logic        clk = 1'b0;
@@ -30,8 +30,6 @@ module mbist_tb;
   logic [8:0]  addr = '0;
   logic [63:0] wdata = '0;
   logic [63:0] rdata [14];
-  logic        stuck_wide = 1'b0;
-  logic        stuck_narrow = 1'b0;
   int          errors = 0;
   int          accesses = 0;
   int          clear_pulses = 0;
@@ -73,14 +71,6 @@ module mbist_tb;
     $error("%s", what);
     errors++;
   endtask
-
-  // STUCK BITS
-  // Put back after every edge, so the cell keeps its value through writes.
-  always @(posedge clk) begin
-    #1;
-    if (stuck_wide) gen_wide[10].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[37][5] = 1'b1;
-    if (stuck_narrow) gen_narrow[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[400][2] = 1'b0;
-  end
 
   // TAG CLEAR STAND-IN
   always @(posedge clk) begin
@@ -222,7 +212,7 @@ module mbist_tb;
     if (!drained) fail("not ready again after BIST");
     if (accesses != 10 * 512) fail($sformatf("%0d BIST accesses, expected %0d", accesses, 10 * 512));
     if (expected.size() != 0) fail($sformatf("%0d March accesses missing", expected.size()));
-    if (bist_fail_mask !== mask) fail($sformatf("fail mask %b, expected %b", bist_fail_mask, mask));
+    if (bist_fail_mask !== mask) fail($sformatf("%s: fail mask %b, expected %b", sram_fault_pkg::describe(), bist_fail_mask, mask));
     if (bist_fail !== (mask != 0)) fail($sformatf("bist_fail %b with mask %b", bist_fail, mask));
   endtask
 
@@ -258,20 +248,22 @@ module mbist_tb;
     // good memories pass
     run_bist(14'd0);
     for (int row = 0; row < 512; row++) begin
-      if (gen_wide[4].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row] !== {32{2'b01}}) fail($sformatf("row %0d not left at the final pattern", row));
-      if (gen_narrow[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row] !== {16{2'b01}}) fail($sformatf("narrow row %0d not left at the final pattern", row));
+      if (gen_wide[4].u_sram.u_macro.u_array.memory[row] !== {32{2'b01}}) fail($sformatf("row %0d not left at the final pattern", row));
+      if (gen_narrow[0].u_sram.u_macro.u_array.memory[row] !== {16{2'b01}}) fail($sformatf("narrow row %0d not left at the final pattern", row));
     end
 
-    // one stuck bit in a wide and in a narrow memory
-    stuck_wide = 1'b1;
-    stuck_narrow = 1'b1;
-    run_bist(14'b10_0100_0000_0000);
-    stuck_wide = 1'b0;
-    stuck_narrow = 1'b0;
-    gen_wide[10].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[37][5] = 1'b0;
-    gen_narrow[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[400][2] = 1'b1;
+    // one fault at a time, in a wide and in a narrow memory
+    sram_fault_pkg::stuck_at("gen_wide[10]", 37, 5, 1'b1);
+    run_bist(14'b00_0100_0000_0000);
+    sram_fault_pkg::coupling("gen_wide[0]", 300, 17, 12, 40, 1'b1);
+    run_bist(14'b00_0000_0000_0001);
+    sram_fault_pkg::stuck_at("gen_narrow[1]", 400, 2, 1'b0);
+    run_bist(14'b10_0000_0000_0000);
+    sram_fault_pkg::address("gen_narrow[0]", 129, 130);
+    run_bist(14'b01_0000_0000_0000);
 
     // flags start clean on the next run
+    sram_fault_pkg::clear();
     run_bist(14'd0);
 
     // leaving clears the tags once, then receive resumes

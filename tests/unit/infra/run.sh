@@ -9,6 +9,8 @@
 #     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 #     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 #     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+#   or the project's own models in tb/models, which can carry a memory fault (mbist_tb). sram_model_tb
+#   runs both side by side, with the kit's modules renamed kit_* in a copy under the work folder.
 #   Pads: $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 #   Define FUNCTIONAL, which selects the macro model without its specify block (both branches simulate
 #   here, and sign-off builds with FUNCTIONAL). Verilator also needs --timing and a timescale
@@ -33,6 +35,16 @@ mkdir -p "$work"
 
 cells="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 srams="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+models="$root/tb/models/sram_fault_pkg.sv $root/tb/models/sram_macro_model.sv $root/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $root/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"
+
+# KIT MODELS RENAMED
+mkdir -p "$work/kit_sram"
+renamed=""
+for source in $srams; do
+  sed -e 's/\<\(RM_IHPSG13_1P_512x[0-9]*_c2_bm_bist\|SRAM_1P_behavioral_bm_bist\)\>/kit_\1/g' "$source" \
+    > "$work/kit_sram/$(basename "$source")"
+  renamed="$renamed $work/kit_sram/$(basename "$source")"
+done
 
 # BENCHES
 declare -A files
@@ -40,13 +52,14 @@ files[cell_tb]="$rtl/clock_gate.sv $rtl/clock_mux.sv $cells"
 files[sram_tb]="$rtl/sram_512x64.sv $rtl/sram_512x32.sv $srams"
 files[reset_sync_tb]="$rtl/reset_sync.sv $rtl/sync_cell.sv"
 files[test_clocks_tb]="$rtl/test_clocks.sv $rtl/clock_mux.sv $cells"
-files[mbist_tb]="$rtl/mbist.sv $rtl/sram_512x64.sv $rtl/sram_512x32.sv $srams"
+files[mbist_tb]="$rtl/mbist.sv $rtl/sram_512x64.sv $rtl/sram_512x32.sv $models"
+files[sram_model_tb]="$models $renamed"
 files[ring_if_tb]="$rtl/ring_if.sv $rtl/sync_cell.sv"
 files[chip_tb]="$(sed -n 's|^ *"rtl/\(.*\.sv\)",\?$|'"$rtl"'/\1|p' "$root/design.json") $cells $srams $kit/sg13g2_io/verilog/sg13g2_io.v"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  for bench in cell_tb sram_tb reset_sync_tb test_clocks_tb mbist_tb ring_if_tb chip_tb; do
+  for bench in cell_tb sram_tb sram_model_tb reset_sync_tb test_clocks_tb mbist_tb ring_if_tb chip_tb; do
     if [ -f "$root/tests/unit/infra/$bench.sv" ]; then
       benches+=("$bench")
     fi
