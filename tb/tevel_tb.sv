@@ -24,10 +24,20 @@ module tevel_tb;
   logic        tx_ready = 1'b1;
   logic [1:0]  ring_in = 2'b00;
   wire  [1:0]  ring_out;
-  logic        test_mode = 1'b0;
+  logic        test_mode = 1'b1;
   logic        scan_en = 1'b0;
   logic        mbist_mode = 1'b0;
   tevel_bench  bench;
+
+  // POWER-UP
+  // test_mode falls 0.1 ns into the run, before the first clock edge. It stands in for the step from
+  // unknown to low at power-up, which Verilator's two states cannot show. Without a falling edge the
+  // RTL never applies the asynchronous clear of the test-clock registers, which get no clock in
+  // functional mode, so they would keep their start values (a scan enable high at every clock gate).
+  initial begin
+    #(0.1);
+    test_mode = 1'b0;
+  end
 
   // BENCH TO PINS
   // The bench sets its drive at the falling edge, and it reaches the pins 1 ns later, half a cycle
