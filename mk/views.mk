@@ -1,72 +1,98 @@
 # HAND-OFF VIEWS
-# Written from the final layout into one folder. The SPEF of each corner is
-# the sign-off command's own extraction, so a view matches what was signed
-# off, and each corner's Liberty model is written in a session of its own,
-# since with several corners loaded the fast model takes the slow corner's
-# clock-to-output.
+# Written from the final layout that BUILD names into one folder, with a
+# manifest. The SPEF of each corner is the sign-off command's own extraction,
+# so a view matches what was signed off.
 
-VIEWS_DIR = $(BUILD)/views
-VIEWS_WORK = $(BUILD)/views_work
-VIEWS_ODB = $(ECO_RESULTS)/6_final.odb
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_WORK ?= $(BUILD)/views_work
+VIEWS_DEF = $(BUILD)/def/final.def
+VIEWS_GDS = $(BUILD)/final/$(DESIGN).gds
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift capture mbist
 VIEW_MODEL_MODE = func
 VIEW_SDC_FILES = $(notdir $(wildcard constraints/*.sdc))
 
-VIEWS = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-  $(addprefix $(VIEWS_DIR)/sdc/,$(VIEW_SDC_FILES))
+VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+  $(VIEW_SDC_FILES)
+VIEWS_LAYOUT = $(VIEWS_WORK)/layout.sha256
 
-.PHONY: views
+.PHONY: views views-check FORCE
 
-views: $(VIEWS)
-	@ls -l $(VIEWS)
+views: $(VIEWS_DIR)/manifest.txt
+	@cat $<
 
-# The layout's folders are set after this file is read, so the prerequisites
-# that name them are expanded a second time.
-.SECONDEXPANSION:
+# The make signoff steps keep the final layout's files from being remade, and
+# with them anything that depends on their times. The views follow the
+# layout's checksums instead.
+$(VIEWS_LAYOUT): FORCE
+	@scripts/layout_stamp.sh $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_PARASITICS) $@
 
-$(VIEWS_DIR)/$(DESIGN).gds: $$(FINAL_DIR)/$(DESIGN).gds
+FORCE:
+
+$(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) scripts/views_manifest.sh
+	scripts/views_manifest.sh $(VIEWS_DIR) $(VIEWS_LAYOUT) $(VIEW_FILES)
+
+# LAYOUT, ABSTRACT AND NETLIST
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_LAYOUT)
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(VIEWS_GDS) $@
 
-$(VIEWS_DIR)/$(DESIGN).lef: $$(ECO_RESULTS)/6_final.def flow/write_views.tcl
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_LAYOUT) flow/write_views.tcl scripts/read_layout.tcl
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	env ODB=$(VIEWS_ODB) LEF=$@ $(LAYOUT_TOOL) -exit -no_init flow/write_views.tcl \
-	  < /dev/null > $(VIEWS_WORK)/lef.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/lef.log; exit 1; }
-
-# The same writer as the netlist simulations' netlist.
-$(VIEWS_DIR)/$(DESIGN).v: $$(ECO_RESULTS)/6_final.def flow/write_netlist.tcl
-	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	env ODB=$(VIEWS_ODB) NETLIST=$@ $(LAYOUT_TOOL) -exit -no_init flow/write_netlist.tcl \
-	  < /dev/null > $(VIEWS_WORK)/netlist.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/netlist.log; exit 1; }
+	env DEF=$(VIEWS_DEF) LEF=$(VIEWS_DIR)/$(DESIGN).lef NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	  $(LAYOUT_TOOL) -exit -no_init flow/write_views.tcl \
+	  < /dev/null > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1; }
 
 # PARASITICS
-# A SPEF older than the layout comes from an earlier sign-off run.
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $$(SIGNOFF_OUT)/parasitics/%.spef $$(ECO_RESULTS)/6_final.def
-	@[ $< -nt $(ECO_RESULTS)/6_final.def ] || { echo "$< is older than the layout: run make signoff"; exit 1; }
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_LAYOUT)
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(SIGNOFF_OUT)/parasitics/%.spef:
-	@echo "$@ is missing: the sign-off command writes it (make signoff)"
-	@exit 1
+	cp $(VIEWS_PARASITICS)/$*.spef $@
 
 # TIMING MODELS
+# One session for each corner: with several corners loaded, the fast model
+# takes the slow corner's clock-to-output and hides hold misses at the top.
 # The model reads the mode's constraints without set_driving_cell, which it
 # would otherwise count into every arc from an input.
 $(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(dir $@)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(addprefix $(VIEWS_WORK)/constraints/,$(VIEW_SDC_FILES)) \
-  flow/write_views_timing.tcl
-	env ODB=$(VIEWS_ODB) CORNER=$* DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=$(VIEWS_WORK)/constraints/$(VIEW_MODEL_MODE).sdc SPEF=$< LIBERTY=$@ \
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_LAYOUT) $(addprefix $(VIEWS_WORK)/constraints/,$(VIEW_SDC_FILES)) \
+  flow/write_views_timing.tcl scripts/corner_libraries.tcl scripts/read_layout.tcl
+	mkdir -p $(VIEWS_DIR)
+	env DEF=$(VIEWS_DEF) CORNER=$* DESIGN=$(DESIGN) SDC_FILE=$(VIEWS_WORK)/constraints/$(VIEW_MODEL_MODE).sdc \
+	  SPEF=$(VIEWS_PARASITICS)/$*.spef LIBERTY=$@ \
 	  $(LAYOUT_TOOL) -exit -no_init flow/write_views_timing.tcl \
 	  < /dev/null > $(VIEWS_WORK)/$*.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$*.log; exit 1; }
 
 # CONSTRAINTS
-# The modes' files as written, with scan.sdc, which shift and capture read.
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(dir $@)
+# The modes' files as written, with scan.sdc, which shift and capture read
+# from their own folder.
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# VIEW CHECK
+# The LEF against the GDS and the netlist, each Liberty model against flat
+# timing of the netlist and SPEF at its corner, and each mode's SDC on the
+# netlist. Every part runs whatever the others gave.
+VIEW_CHECK_DIR = $(VIEWS_WORK)/check
+VIEW_CHECK_TOOL = sta -no_init -no_splash -exit
+VIEW_CHECK_RUNS = $(addprefix timing-,$(VIEW_CORNERS)) $(addprefix sdc-,$(VIEW_MODES))
+
+views-check: $(VIEWS_DIR)/manifest.txt
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) $(DESIGN) || status=1; \
+	printf '%s\n' $(VIEW_CHECK_RUNS) | xargs -P 4 -I RUN sh -c \
+	  'kind=$${0%%-*}; name=$${0#*-}; \
+	   env VIEWS_DIR=$(VIEWS_DIR) DESIGN=$(DESIGN) CHECK_DIR=$(VIEW_CHECK_DIR) NAME=$$name \
+	   $(VIEW_CHECK_TOOL) scripts/check_view_$$kind.tcl < /dev/null > $(VIEW_CHECK_DIR)/$$0.log 2>&1' RUN; \
+	for run in $(VIEW_CHECK_RUNS); do \
+	  grep -E '^(PASS|FAIL| )' $(VIEW_CHECK_DIR)/$$run.log; \
+	  grep -q '^FAIL' $(VIEW_CHECK_DIR)/$$run.log && status=1; \
+	  grep -qE '^(PASS|FAIL)' $(VIEW_CHECK_DIR)/$$run.log || { echo "FAIL  $$run gave no result"; status=1; }; \
+	done; \
+	exit $$status
