@@ -1,14 +1,15 @@
 # SIGN-OFF
 # The sign-off command runs whole on the final layout, followed by the
-# project's own scripts, the netlist simulations and the hand-off views. Every
-# step runs whatever the earlier ones gave, and the run fails if the command's
-# verdict is neither PASS nor OPEN or if any step fails.
+# project's own scripts, the netlist simulations, the hand-off views with
+# their check, and the timing reports of every mode. Every step runs whatever
+# the earlier ones gave, and the run fails if the command's verdict is neither
+# PASS nor OPEN or if any step fails.
 
 SIGNOFF_OUT = $(BUILD)/so_full
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 SIGNOFF_DFT = chain-check scan-sim mbist-sim reset-xcheck
-SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views
+SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views views-check timing-reports
 
 # The scripts take the command's own extraction and workload activity. The
 # netlist simulations run on the final layout, in a folder of their own so
