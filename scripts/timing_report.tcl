@@ -84,4 +84,35 @@ foreach check $checks {
           $mode $corner $check $worst_slack $tns [dict size $slacks] $failing $worst_start $worst_end]
 }
 close $summary
+
+# PORTS
+# The worst slack of the paths from each input and to each output, for the
+# board's budgets.
+set ports [open $out_dir/ports.tsv w]
+puts $ports "port\tcheck\tslack_ns\tclock"
+set names {}
+foreach object [get_ports *] {
+  dict set names [get_full_name $object] $object
+}
+foreach port [lsort -dictionary [dict keys $names]] {
+  set object [dict get $names $port]
+  set input [expr { [get_property $object direction] eq "input" }]
+  foreach check $checks {
+    set delay [expr { $check eq "setup" ? "max" : "min" }]
+    set worst ""
+    foreach path_end [find_timing_paths [expr { $input ? "-from" : "-to" }] $object -path_delay $delay \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if { $worst eq "" || $slack < [lindex $worst 0] } {
+        set clock [expr { $input ? [get_full_name [$path_end target_clk]] \
+                            : [get_full_name [get_property $path_end startpoint_clock]] }]
+        set worst [list $slack $clock]
+      }
+    }
+    if { $worst ne "" } {
+      puts $ports "$port\t$check\t[join $worst \t]"
+    }
+  }
+}
+close $ports
 puts "PASS  $mode $corner: reports written to $out_dir"
