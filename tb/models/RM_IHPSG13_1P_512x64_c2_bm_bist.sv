@@ -19,6 +19,9 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic [63:0] A_BIST_BM
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   sram_macro_model #(.WIDTH(64)) u_array (
     .A_CLK       (A_CLK),
     .A_MEN       (A_MEN),

@@ -1,6 +1,9 @@
 // Faults that the SRAM simulation models can carry, set by a testbench between accesses.
 package sram_fault_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   typedef enum int {
     NO_FAULT,
     STUCK_AT,         // one cell reads as value and ignores writes
@@ -19,6 +22,14 @@ package sram_fault_pkg;
   int          other_column = 0;
   bit          value = 1'b0;
   int unsigned generation = 0;
+
+  // Each model counts itself in at time zero, so a bench can tell that the models are built in.
+  int          models = 0;
+
+  // The bench turns the enable switch rule on once every reset has acted, because registers
+  // hold random values before that. A model reports a broken rule with $error.
+  bit          check_switch = 1'b0;
+  int          switch_errors = 0;
 
   function automatic void clear();
     kind = NO_FAULT;

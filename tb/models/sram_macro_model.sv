@@ -20,6 +20,9 @@ module sram_macro_model #(
   input  logic [WIDTH-1:0] A_BIST_BM
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic [WIDTH-1:0] memory [0:511];
   logic [WIDTH-1:0] read_data;
 
@@ -46,6 +49,8 @@ module sram_macro_model #(
   // FAULT OF THIS INSTANCE
   int unsigned      seen_generation = 0;
   bit               faulty = 1'b0;
+
+  initial sram_fault_pkg::models++;
 
   function automatic logic [8:0] decoded(logic [8:0] row);
     if (faulty && sram_fault_pkg::kind == sram_fault_pkg::ADDRESS && row == 9'(sram_fault_pkg::row))
@@ -85,6 +90,29 @@ module sram_macro_model #(
     end else if (enable == 1'b1 && read == 1'b1) begin
       read_data <= stuck(row, memory[row]);
     end
+  end
+
+  // ENABLE SWITCH RULE
+  // No access is allowed on the clock edges before, at and after the edge that first sees a
+  // new A_BIST_EN. The kit's model does not check this.
+  logic bist_en_before = 1'bx;
+  logic access_before = 1'b0;
+  logic switch_before = 1'b0;
+
+  always @(posedge A_CLK) begin
+    logic access_now;
+    logic switch_now;
+    access_now = (A_MEN === 1'b1) || (A_BIST_MEN === 1'b1);
+    switch_now = (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1) && (bist_en_before === 1'b0 || bist_en_before === 1'b1)
+                 && A_BIST_EN !== bist_en_before;
+    if (sram_fault_pkg::check_switch && ((switch_now && (access_now || access_before)) || (switch_before && access_now))) begin
+      sram_fault_pkg::switch_errors++;
+      $error("%m: access within one edge of A_BIST_EN changing to %b (A_MEN %b, A_BIST_MEN %b)", A_BIST_EN, A_MEN,
+             A_BIST_MEN);
+    end
+    bist_en_before = A_BIST_EN;
+    access_before = access_now;
+    switch_before = switch_now;
   end
 
 endmodule

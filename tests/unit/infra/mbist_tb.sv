@@ -226,6 +226,7 @@ module mbist_tb;
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
     if (!rx_enable || mbist_active || drained || bist_en || bist_running || bist_done) fail("not idle after reset");
+    sram_fault_pkg::check_switch = 1'b1;
 
     // functional contents before the mode change
     functional_write(9'd3, 64'h0123_4567_89AB_CDEF);
