@@ -76,7 +76,7 @@ package srtp_bench_pkg;
       rng_seed(seed);
       if (test_name == "capacity")
         watchdog_ns = 12.0e6;
-      if (test_name == "ordering")
+      if (test_name == "ordering" || test_name == "crossings")
         watchdog_ns = 6.0e6;
     endfunction
 
@@ -593,6 +593,8 @@ package srtp_bench_pkg;
     bit      ring_idle_check = 0;
     int      ring_late_answers = 0;
     bit      ring_probe_pending = 0;
+    realtime ring_quiet_until = 0;   // the host keeps ring_in idle for 4 cycles after a ring reset
+    realtime ring_frame_start = -1.0;
     realtime ring_sent_time = 0;
     realtime ring_answer_time = 0;
 
@@ -614,16 +616,19 @@ package srtp_bench_pkg;
         @(negedge vif.ring_clk);
       ring_lock = 1;
 
-      // the host holds its request through a reset and sends it in the first cycle after
-      while (ring_reset_active || core_hold)
+      // the host holds its request through a reset and sends it in the first cycle it may
+      while (ring_reset_active || core_hold || $realtime < ring_quiet_until)
         @(negedge vif.ring_clk);
       if (ring_probe_pending) begin
+        int epoch = ring_reset_epoch + core_reset_epoch;
         ring_probe_pending = 0;
         ring_exchange({2'b11, 2'b00, 16'h0000, 64'h0}, answered, response);
         if (answered && response != {2'b11, 2'b00, 16'h0000, CHIP_ID})
           fail($sformatf("ring: first request after the reset answered %h", response));
-        if (!answered)
-          ring_late_answers++;
+        if (!answered && epoch == ring_reset_epoch + core_reset_epoch)
+          fail("ring: no answer to the first request after the reset");
+        while (ring_reset_active || core_hold || $realtime < ring_quiet_until)
+          @(negedge vif.ring_clk);
       end
       ring_exchange(frame, answered, response);
       if (answered) begin
@@ -643,6 +648,8 @@ package srtp_bench_pkg;
       response = 84'h0;
       for (int i = 0; i < 42 && epoch == ring_reset_epoch; i++) begin
         @(negedge vif.ring_clk);
+        if (i == 0)
+          ring_frame_start = $realtime;
         ring_in = frame[83 - 2 * i -: 2];
       end
       @(negedge vif.ring_clk);
@@ -935,6 +942,7 @@ package srtp_bench_pkg;
 
     // RESETS
     bit link_idle_check = 0;
+    bit quiet_resets = 0;
 
     function void watch_link_reset();
       if (link_idle_check) begin
@@ -1020,9 +1028,14 @@ package srtp_bench_pkg;
       end
     endfunction
 
-    task apply_resets(input bit core, input bit link, input bit ring);
+    // The checks start once the synchronizers have passed the assertion (3 link or ring cycles and the
+    // output register) and end 2 cycles after the release, before the domain can leave reset.
+    localparam realtime LINK_SETTLE = 40.0;
+    localparam realtime RING_SETTLE = 160.0;
+
+    task apply_resets(input bit core, input bit link, input bit ring, input realtime at = -1.0);
       bit link_side = core || link;
-      realtime start = $realtime + 60.0;
+      realtime start = (at < 0) ? $realtime + 60.0 : at;
       post_controls({!core, !link, !ring}, mbist_level, start);
       wait_controls();
       if (link_side) begin
@@ -1045,17 +1058,29 @@ package srtp_bench_pkg;
         ring_reset_epoch++;
         ring_reset_active = 1;
       end
-      $display("BENCH reset at %0.1f ns: core %0d link %0d ring %0d", $realtime, core, link, ring);
-      #(200.0);
-      link_idle_check = link_side;
-      ring_idle_check = ring;
-      post_controls(3'b111, mbist_level, start + RESET_LENGTH);
-      #(RESET_LENGTH - 201.0);
-      link_idle_check = 0;
-      ring_idle_check = 0;
+      if (!quiet_resets)
+        $display("BENCH reset at %0.1f ns: core %0d link %0d ring %0d", $realtime, core, link, ring);
+      fork
+        begin
+          #(LINK_SETTLE);
+          link_idle_check = link_side;
+          #(RESET_LENGTH - LINK_SETTLE + 20.0);
+          link_idle_check = 0;
+        end
+        begin
+          #(RING_SETTLE);
+          ring_idle_check = ring;
+          #(RESET_LENGTH - RING_SETTLE + 80.0);
+          ring_idle_check = 0;
+        end
+        begin
+          #(20.0);
+          post_controls(3'b111, mbist_level, start + RESET_LENGTH);
+          wait_controls();
+        end
+      join_any
       if (link_side && !tx_abort_seen)
         fail("tx: no abort seen during the reset");
-      wait_controls();
       if (link_side) begin
         rx_reset_window = 0;
         rx_blocked = 1;
@@ -1069,6 +1094,7 @@ package srtp_bench_pkg;
         ring_probe_pending = 1;
         ring_reset_active = 0;
         ring_release_time = $realtime;
+        ring_quiet_until = $realtime + 4 * 40.0;
       end
       if (core) begin
         core_hold = 0;
@@ -1911,6 +1937,220 @@ package srtp_bench_pkg;
     endtask
 
 
+    // RESETS ACROSS THE CROSSINGS
+    // Each reset kind is swept in small steps across a transfer between clocks: a word entering the
+    // receive FIFO, a word leaving the transmit FIFO, and a ring request with its acknowledge. The pin is
+    // held for the minimum length, and the next access comes in the first cycle that the interface allows.
+    function string reset_name(int kind);
+      case (kind)
+        0: return "link";
+        1: return "ring";
+        2: return "core";
+        default: return "all";
+      endcase
+    endfunction
+
+    task reset_of_kind(input int kind, input realtime at);
+      case (kind)
+        0: apply_resets(0, 1, 0, at);
+        1: apply_resets(0, 0, 1, at);
+        2: apply_resets(1, 0, 0, at);
+        default: apply_resets(1, 1, 1, at);
+      endcase
+    endtask
+
+    // Sequence rows of a packet that the model committed but the chip dropped
+    function void undo_commit(expectation e, int s, bit [63:0] seq0, bit [63:0] seq1);
+      if (!e.delivered) begin
+        shadow[SEL_SEQ0][streams[s].pointer] = seq0;
+        shadow[SEL_SEQ1][streams[s].pointer] = seq1;
+      end
+    endfunction
+
+    // A word of the receive FIFO: packet a runs back to back and the pin falls around its word 8. Packet b
+    // starts in the first cycle in which rx_ready is high again.
+    task crossing_receive(int kind, int s, int other, int steps, realtime step_ns, ref int cut);
+      for (int step = 0; step < steps; step++) begin
+        bit [63:0] seq0 = shadow[SEL_SEQ0][streams[s].pointer];
+        bit [63:0] seq1 = shadow[SEL_SEQ1][streams[s].pointer];
+        expectation a = send_next(s, 80);
+        expectation b;
+        wait_started(a);
+        reset_of_kind(kind, a.first_word_time + 40.0 + step * step_ns);
+        b = send_next(other, rand_range(12, 40));
+        if (kind == 1)
+          ring_first_access();
+        ring_probe_pending = 0;
+        settle(500.0);
+        if (!b.delivered)
+          fail($sformatf("crossings: packet %0d after a %s reset was not sent", b.id, reset_name(kind)));
+        if (kind == 1 && !a.delivered)
+          fail($sformatf("crossings: packet %0d was lost in a ring reset", a.id));
+        if (!a.delivered)
+          cut++;
+        undo_commit(a, s, seq0, seq1);
+      end
+    endtask
+
+    // A word of the transmit FIFO: packet t streams out with tx_ready high, packet w waits in the core
+    // behind it, and the pin falls around t's word 6. Every packet takes one MAC block, which keeps a
+    // step short. A link reset alone must leave w to be sent after the
+    // release; a core reset drops it.
+    task crossing_transmit(int kind, int s, int other, int steps, realtime step_ns, ref int cut);
+      for (int step = 0; step < steps; step++) begin
+        int starts = tx_start_times.size();
+        expectation t = send_next(s, 40);
+        expectation w = send_next(other, rand_range(12, 40));
+        expectation b;
+        while (tx_start_times.size() == starts)
+          @(negedge vif.rx_clk);
+        reset_of_kind(kind, tx_start_times[starts] + 50.0 + step * step_ns);
+        if (kind == 0) begin
+          w.may_lose = 0;
+        end else if (kind != 1) begin
+          w.outcome = DROP_ABORT;
+          w.words = {};
+        end
+        b = send_next(other, rand_range(12, 40));
+        if (kind == 1)
+          ring_first_access();
+        ring_probe_pending = 0;
+        settle(500.0);
+        if (!b.delivered)
+          fail($sformatf("crossings: packet %0d after a %s reset was not sent", b.id, reset_name(kind)));
+        if (kind == 1 && !t.delivered)
+          fail($sformatf("crossings: packet %0d was lost in a ring reset", t.id));
+        if (!t.delivered)
+          cut++;
+      end
+    endtask
+
+    // After a ring reset the host waits its 4 idle cycles and then reads ID, which must be answered.
+    task ring_first_access();
+      bit [63:0] value;
+      reg_read(REG_ID, value);
+      if (value != CHIP_ID)
+        fail($sformatf("ID reads %h after a ring reset", value));
+    endtask
+
+    // A ring request and its acknowledge: a write to the key row of stream s, with the pin swept from
+    // 80 ns before the frame's last symbol. For a ring reset alone a packet of s is in flight past its
+    // lookup, so a write that lands must make it stale.
+    task crossing_ring(int kind, int s, int steps, realtime step_ns, ref int landed, ref int aborted);
+      int pointer = streams[s].pointer;
+      for (int step = 0; step < steps; step++) begin
+        bit [63:0] old_row = shadow[SEL_KEY0][pointer];
+        bit [63:0] new_row = rand64();
+        bit [63:0] seq0 = shadow[SEL_SEQ0][pointer];
+        bit [63:0] seq1 = shadow[SEL_SEQ1][pointer];
+        bit [63:0] echo;
+        bit [63:0] readback;
+        bit        answered;
+        bit [1:0]  status;
+        bit        done;
+        expectation p = null;
+        wait_link_quiet();
+        @(negedge vif.ring_clk);
+        if (kind == 1) begin
+          p = send_next(s, 150);
+          p.may_lose = 1;
+          p.loss_mask = 1 << counter_index(DROP_STALE, 0);
+          p.loss_counted = 1;
+        end
+        ring_frame_start = -1.0;
+        fork
+          ring_transfer(2'b11, mem_address(SEL_KEY0, pointer), new_row, answered, status, echo);
+          begin
+            while (ring_frame_start < 0)
+              @(negedge vif.ring_clk);
+            reset_of_kind(kind, ring_frame_start + 41 * 40.0 - 80.0 + step * step_ns);
+          end
+        join
+
+        // the response the reset leaves: none where the ring is reset, aborted or done for a core reset
+        if (kind == 0 && !(answered && status == 2'b00))
+          fail($sformatf("crossings: ring write across a link reset answered %0d with status %0d", answered, status));
+        if (kind == 2 && !answered)
+          fail("crossings: ring write across a core reset had no answer");
+        if (kind == 2 && answered && status == 2'b10 && echo != new_row)
+          fail($sformatf("crossings: aborted write answered data %h, written %h", echo, new_row));
+        if (kind == 2 && answered && status != 2'b00 && status != 2'b10)
+          fail($sformatf("crossings: ring write across a core reset answered status %0d", status));
+        if (answered && status == 2'b10)
+          aborted++;
+        done = answered && status == 2'b00;
+
+        // the row is old or new, whole; the read is the first access after the reset and must be answered
+        ring_probe_pending = 0;
+        ring_transfer(2'b10, mem_address(SEL_KEY0, pointer), 64'h0, answered, status, readback);
+        if (!answered || status != 2'b00)
+          fail($sformatf("crossings: first read after a %s reset answered %0d with status %0d", reset_name(kind), answered, status));
+        if (readback != old_row && readback != new_row)
+          fail($sformatf("crossings: key row %0d reads %h after a %s reset in a write (old %h, new %h)",
+                         pointer, readback, reset_name(kind), old_row, new_row));
+        if (done && readback != new_row)
+          fail($sformatf("crossings: write answered done across a %s reset, but the row kept %h", reset_name(kind), readback));
+        if (readback == new_row)
+          landed++;
+
+        // a write that landed makes the packet in flight stale
+        if (p != null) begin
+          wait_until(p.first_word_time + 6000.0);
+          settle(600.0);
+          if (readback == new_row && p.delivered)
+            fail($sformatf("crossings: ring write landed across a ring reset at step %0d, but packet %0d on its context was sent",
+                           step, p.id));
+          if (readback == old_row && !p.delivered)
+            fail($sformatf("crossings: packet %0d dropped, though the ring write did not land (step %0d)", p.id, step));
+          undo_commit(p, s, seq0, seq1);
+        end
+        shadow[SEL_KEY0][pointer] = readback;
+        streams[s].keys.key[127:64] = readback;
+      end
+    endtask
+
+    task test_crossings();
+      int sp = add_loaded_stream(1, 4'd3, 50);
+      int su = add_loaded_stream(0, 4'd6, 51);
+      int sr = add_loaded_stream(0, 4'd9, 52);
+      load_stream(sp);
+      load_stream(su);
+      load_stream(sr);
+      rx_gap_percent = 0;
+      tx_ready_mode = 0;
+      quiet_resets = 1;
+      void'(send_next(sp, 40));
+      void'(send_next(su, 40));
+      void'(send_next(sr, 40));
+      settle(3000.0);
+      clear_statistics();
+      for (int kind = 0; kind < 4; kind++) begin
+        int rx_cut = 0;
+        int tx_cut = 0;
+        int landed = 0;
+        int aborted = 0;
+        int link_steps = (kind == 1) ? 4 : 24;
+        realtime link_step_ns = (kind == 1) ? 10.0 : 10.0 / 6.0;
+        int ring_steps = (kind == 0) ? 12 : 56;
+        realtime ring_step_ns = (kind == 0) ? 38.0 : 8.0;
+        crossing_receive(kind, sp, su, link_steps, link_step_ns, rx_cut);
+        crossing_transmit(kind, su, sp, link_steps, link_step_ns, tx_cut);
+        crossing_ring(kind, sr, ring_steps, ring_step_ns, landed, aborted);
+        $display("BENCH crossings at %0.1f us: %s reset, receive %0d steps (%0d cut), transmit %0d steps (%0d cut), ring %0d steps (%0d landed, %0d aborted)",
+                 $realtime / 1000.0, reset_name(kind), link_steps, rx_cut, link_steps, tx_cut, ring_steps, landed, aborted);
+        if (kind != 1 && (rx_cut != link_steps || tx_cut == 0))
+          fail($sformatf("crossings: the %s reset sweep did not cut the link packets", reset_name(kind)));
+        if (kind != 0 && (landed == 0 || landed == ring_steps))
+          fail($sformatf("crossings: the %s reset sweep did not cross the ring write", reset_name(kind)));
+        if (kind == 2 && (aborted == 0 || aborted == ring_steps))
+          fail("crossings: the core reset sweep did not cross the ring response");
+        check_statistics($sformatf("crossings, %s reset", reset_name(kind)));
+        clear_statistics();
+      end
+      check_sequence_rows(sr);
+    endtask
+
+
     // ORDERING: TWO WRITES, RELOAD UNDER TRAFFIC, COMMIT AROUND A LOOKUP, RING WRITE AROUND A LOOKUP
     task wait_until(realtime moment);
       if (moment > $realtime)
@@ -2473,6 +2713,7 @@ package srtp_bench_pkg;
         "resets":       test_resets();
         "ordering":     test_ordering();
         "backpressure": test_backpressure();
+        "crossings":    test_crossings();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
