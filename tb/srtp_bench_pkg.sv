@@ -2679,6 +2679,8 @@ package srtp_bench_pkg;
                expect_q.size() > 0 ? expect_q[0].words.size() : 0, tx_words.size());
     endfunction
 
+`include "srtp_bench_bist.svh"
+
     // CLOCK STEPS
     // The bench top calls these at each falling edge, so the link and ring agents need no processes of
     // their own.
@@ -2702,6 +2704,7 @@ package srtp_bench_pkg;
         fail($sformatf("reference model fails %0d published vectors", failures));
       running = 1;
       power_up();
+      sram_fault_pkg::check_switch = 1;
       case (test_name)
         "basic":        test_basic();
         "drops":        test_drops();
@@ -2714,6 +2717,7 @@ package srtp_bench_pkg;
         "ordering":     test_ordering();
         "backpressure": test_backpressure();
         "crossings":    test_crossings();
+        "memory_faults": test_memory_faults();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
