@@ -2,7 +2,7 @@
 module ctx_loader (
   input  logic        clk,
   input  logic        rst_n,            // handshake reset, ring and core
-  input  logic        counter_rst_n,    // core reset, statistics only
+  input  logic        counter_rst_n,    // core reset, statistics and request fields
 
   // RING REQUEST (from ring_if, fields stable while rq_req is high)
   input  logic        rq_req,
@@ -66,15 +66,17 @@ module ctx_loader (
   );
 
   // REQUEST CAPTURE
-  // The ring fields are taken once, when the synchronized request is first seen.
+  // The ring fields are taken once, when the synchronized request is first seen. Only the core reset
+  // clears them: a ring reset can come after ctx_lookup has issued the access, which then still lands
+  // and must be reported as a ring write with its own select and row.
   typedef enum logic [1:0] {IDLE, DECODE, MEMORY, RESPOND} state_t;
   state_t      state;
   logic [1:0]  op;
   logic [15:0] address;
   logic [63:0] write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge counter_rst_n) begin
+    if (!counter_rst_n) begin
       op         <= '0;
       address    <= '0;
       write_data <= '0;
@@ -154,7 +156,7 @@ module ctx_loader (
   assign mem_row   = address[8:0];
   assign mem_wdata = write_data;
 
-  assign ring_ctx_write = (state == MEMORY) && mem_ack && mem_we && (mem_sel <= 4'd10);
+  assign ring_ctx_write = mem_ack && mem_we && (mem_sel <= 4'd10);
   assign ring_ctx_row   = mem_row;
 
   // REQUEST SEQUENCE
