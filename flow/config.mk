@@ -29,7 +29,7 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # 191.34 um) that is 3.09 mm2, which needs a core of 5.95 mm2, 2,440 um a
 # side. The pad ring takes 360 um a side: bond pad 70, seal-ring offset 70,
 # I/O cell 180 and 40 for the core ring. The die is then 3,160 um square.
-CORE_SIDE = 2440
+CORE_SIDE = 2420
 PAD_RING_DEPTH = 360
 DIE_SIDE = $(shell echo $$(($(CORE_SIDE) + 2 * $(PAD_RING_DEPTH))))
 CORE_END = $(shell echo $$(($(PAD_RING_DEPTH) + $(CORE_SIDE))))

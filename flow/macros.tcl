@@ -25,6 +25,14 @@ set south_rows {
   {u_ctx_seq0 u_ctx_seq1 u_pkt_buf1}
 }
 
+# A channel of 40 um runs between each side's strips and the core edge. With
+# the strips flush with the edge, the only way north and south past them
+# other than the middle channel was the 40 um gap outside the core, and r23
+# ended global routing 1,360 tracks over there, on the buses of the outer
+# rows and their repair buffers. Cells stay out of the edge channel beside
+# the strips, so all its tracks serve the buses.
+set ::edge_channel 40.32
+
 # Each channel carries the buses of the row behind it, about 150 nets for
 # each macro on Metal3 and Metal5, beside a column of read registers at the
 # pins: at least 100 um.
@@ -69,8 +77,8 @@ proc place_row { block row y orient } {
   set east_inst [macro_of $block $east]
   set dbu [$block getDbUnitsPerMicron]
   set east_width [expr { [[$east_inst getMaster] getWidth] / double($dbu) }]
-  place_fixed [$west_inst getName] $::core_lx $y $orient
-  place_fixed [$east_inst getName] [expr { $::core_ux - $east_width }] $y $orient
+  place_fixed [$west_inst getName] [expr { $::core_lx + $::edge_channel }] $y $orient
+  place_fixed [$east_inst getName] [expr { $::core_ux - $::edge_channel - $east_width }] $y $orient
   if { $middle ne "" } {
     set middle_inst [macro_of $block $middle]
     set width [expr { [[$middle_inst getMaster] getWidth] / double($dbu) }]
@@ -106,8 +114,8 @@ foreach row $south_rows {
 # strips to the logic band, so its cells are held to a quarter of the area.
 # Without this the placer fills it with the SHA-1 and AES datapaths, and the
 # buses of the outer strips find no tracks past the packet buffers.
-set west_edge [expr { $::core_lx + [[[macro_of $block u_ctx_key0] getMaster] getWidth] / double($dbu) }]
-set east_edge [expr { $::core_ux - [[[macro_of $block u_ctx_key1] getMaster] getWidth] / double($dbu) }]
+set west_edge [expr { $::core_lx + $::edge_channel + [[[macro_of $block u_ctx_key0] getMaster] getWidth] / double($dbu) }]
+set east_edge [expr { $::core_ux - $::edge_channel - [[[macro_of $block u_ctx_key1] getMaster] getWidth] / double($dbu) }]
 create_blockage -region [list $west_edge $band_top $east_edge $core_uy] -max_density 25
 create_blockage -region [list $west_edge $core_ly $east_edge $band_bottom] -max_density 25
 
@@ -124,6 +132,28 @@ foreach extents [list $north_extents $south_extents] {
     set high [lindex $extents [expr { $i + 1 }] 0]
     create_blockage -region [list [expr { $west_edge - $mouth }] $low $west_edge $high] -soft
     create_blockage -region [list $east_edge $low [expr { $east_edge + $mouth }] $high] -soft
+  }
+}
+
+# EDGE CHANNELS
+# Beside the strips the edge channels carry buses only. Where a channel
+# between two rows opens into an edge channel, its last 80 um is kept free
+# too, as at the middle channel.
+foreach side_box [list [list $::core_lx [expr { $::core_lx + $::edge_channel }]] \
+                       [list [expr { $::core_ux - $::edge_channel }] $::core_ux]] {
+  lassign $side_box x_low x_high
+  create_blockage -region [list $x_low $core_ly $x_high $band_bottom]
+  create_blockage -region [list $x_low $band_top $x_high $core_uy]
+}
+foreach extents [list $north_extents $south_extents] {
+  set extents [lsort -real -index 0 $extents]
+  for { set i 0 } { $i < [llength $extents] - 1 } { incr i } {
+    set low [lindex $extents $i 1]
+    set high [lindex $extents [expr { $i + 1 }] 0]
+    set west_outer [expr { $::core_lx + $::edge_channel }]
+    set east_outer [expr { $::core_ux - $::edge_channel }]
+    create_blockage -region [list $west_outer $low [expr { $west_outer + $mouth }] $high] -soft
+    create_blockage -region [list [expr { $east_outer - $mouth }] $low $east_outer $high] -soft
   }
 }
 

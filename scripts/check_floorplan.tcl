@@ -237,18 +237,20 @@ foreach channel $channels {
 result [expr { [llength $row_edges] == 6 && [llength $narrow] == 0 }] "six rows, channels" \
   "[llength $row_edges] rows, gaps $channels um (at least 100)"
 
-set not_flush {}
+# Each 512x64 stands one edge channel in from the west or east core edge.
+set edge_channel [expr { round(40.32 * $dbu) }]
+set off_channel {}
 foreach macro $macros {
   set box [$macro getBBox]
   set width [um [$box getDX]]
   if { $width < 500 } {
     continue
   }
-  if { [$box xMin] != [$core xMin] && [$box xMax] != [$core xMax] } {
-    lappend not_flush [$macro getName]
+  if { [$box xMin] - [$core xMin] != $edge_channel && [$core xMax] - [$box xMax] != $edge_channel } {
+    lappend off_channel [$macro getName]
   }
 }
-result [expr { [llength $not_flush] == 0 }] "512x64 flush with core" "off the edges: $not_flush"
+result [expr { [llength $off_channel] == 0 }] "512x64 beside the edge channels" "not 40.32 um from an edge: $off_channel"
 
 # KEEP-OUTS
 # No standard cell within 5 um of an SRAM.
