@@ -96,3 +96,14 @@ views-check: $(VIEWS_DIR)/manifest.txt
 	  grep -qE '^(PASS|FAIL)' $(VIEW_CHECK_DIR)/$$run.log || { echo "FAIL  $$run gave no result"; status=1; }; \
 	done; \
 	exit $$status
+
+# PINOUT
+# The pad table of doc/integration.rst, read from the final layout. The DEF is
+# read as it stands and never remade from here.
+.PHONY: pinout
+
+pinout:
+	@mkdir -p $(VIEWS_WORK)
+	@env DEF=$(VIEWS_DEF) PINOUT=doc/pinout.csv openroad -exit -no_init -no_splash scripts/pinout.tcl < /dev/null \
+	  > $(VIEWS_WORK)/pinout.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL| )' $(VIEWS_WORK)/pinout.log; exit $$status
