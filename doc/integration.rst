@@ -1,58 +1,359 @@
 Integration notes
 =================
 
-These notes are for the board and the host software that use Tevel-SRTP. The
-pin and register behaviour is specified in :doc:`interface`, and the timing
-budgets are derived in :doc:`constraints`.
+Tevel-SRTP is a 3,160 um square die in IHP SG13G2 with 72 pads: 52 signal
+pads and 20 supply pads, each with a 70 x 70 um bond pad on TopMetal2. The core
+runs from 1.2 V and the pads from 3.3 V. These notes are for the package, board
+and test engineers who connect it. The behaviour at the pins and in the ring
+registers is specified in :doc:`interface`, and the timing budgets are
+derived in :doc:`constraints`.
 
-Board
------
+Figures below come from layout r23, judged by the whole sign-off run and
+``make signoff`` on it, unless another run is named. They will be renewed for
+the final layout.
 
-* Every signal pad is a 3.3 V I/O cell. The chip needs six VDD and six VSS core
-  supply pads and four pairs of I/O supply pads connected, on all four sides.
-* The link outputs are timed into 10 pF with 4.0 ns of output delay against
-  ``tx_clk`` at the chip's pin. The link inputs are timed for 4.5 ns of input
-  delay against ``rx_clk`` at the pin.
-* ``tx_ready`` is synchronized inside the chip, so the FPGA may drive it from
-  any clock. It must obey the 8-word skid on the receive link in the same way.
-* The ring pins are timed with 20 ns in and out of the 40 ns ring clock.
-* ``test_mode`` and ``scan_en`` must be tied low in the system. ``mbist_mode`` is
-  synchronized and may be driven from any clock.
+Pinout
+------
 
-Bring-up
---------
+The table lists every pad in its place on the die: the south side from west
+to east, the east and west sides from south to north, and the north side from
+west to east. Bond pad centres are in um from the die's lower left corner,
+105 um in from the die edge, at a pitch of 136 um on the south side, 104 um on
+the east and west sides and 371 um on the north side. ``scripts/pinout.tcl``
+writes the table from the final layout (``make pinout``), so the pad order is
+that of the DEF which was signed off.
 
-1. Start all three clocks and hold all three resets low for at least 400 ns.
-2. Release the resets in any order. Keep ``ring_in`` idle for 4 ``ring_clk``
-   cycles after ``ring_rst_n`` rises.
-3. Read ``ID`` through the ring.
-4. Clear the tag memory, which holds random data at power-up. Either write zero
-   to all 512 tag rows, or raise ``mbist_mode``, wait for ``STATUS`` bit 1,
-   optionally run ``BIST_START`` and read the result, then lower ``mbist_mode``
-   and wait for ``STATUS`` bit 5 to clear.
-5. Load contexts and place their tag entries. Traffic may start at once.
+.. csv-table:: Pads of layout r23
+   :file: pinout.csv
+   :header-rows: 1
+   :widths: 6 5 11 7 7 7 30 27
 
-Host software
--------------
+Inputs use the kit's input pad and outputs its 16 mA output pad. The six VDD
+and six VSS core pads feed a TopMetal1 and TopMetal2 ring round the core, and
+the four IOVDD and four IOVSS pads feed the pad ring. Every supply pad must be
+bonded: the core's IR drop budget assumes all twelve core pads.
 
-* Each stream needs eleven context rows and one tag slot. The tag row
-  functions and the slot layout are in :doc:`interface`. A key may live in
-  either of its two rows, and the host moves entries between rows to make room,
-  as in cuckoo hashing. Keep at most two partially matching slots for any key.
-* Load a new stream's sequence rows as zero when its first sequence number is
-  unknown. The all-zero window marks it as a stream with no packet yet.
-* To reload a live stream, clear its tag slot first, write the eleven rows, and
-  set the slot last. Packets that arrive in between are dropped as misses, and
-  packets in flight are dropped as stale or never commit.
-* Each ring request must wait for the previous response. A response with
-  status 10 means a core reset aborted the request.
-* Memory test mode overwrites every context and clears the tag memory, so the
-  host reloads every stream afterwards.
+Supplies and power
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - VDD
+     - IOVDD
+     - Temperature
+   * - slow (setup and hold)
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical (power)
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - fast (hold)
+     - 1.32 V
+     - 3.6 V
+     - -40 C (SRAMs characterized at -55 C)
+
+.. list-table:: Power and static IR drop, layout r23
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Source
+   * - Core power, back-to-back 1,200-byte packets over random streams
+     - 78.6 mW at the typical corner
+     - sign-off power check (bench run ``test=workload``)
+   * - Core power, the same workload at the slow corner
+     - 64.5 mW
+     - ``make ir-drop`` (workload case)
+   * - Core power, scan shift with all four groups at 50% flop toggle
+     - 199 mW at the slow corner
+     - ``make ir-drop`` (shift case)
+   * - IR drop, 1.25 times the workload
+     - VDD 0.22%, VSS 0.25% (limit 2% per rail)
+     - ``make ir-drop`` (``runs/09_closure.rst``), maps in ``runs/ir_workload_*.png``
+   * - IR drop, scan shift
+     - VDD 0.96%, VSS 0.99% (limit 2% per rail)
+     - ``make ir-drop`` (``runs/09_closure.rst``), maps in ``runs/ir_shift_*.png``
+   * - IR drop, sign-off's own analysis of the workload
+     - VDD 0.64% (7.7 mV), VSS 0.16% (2.0 mV)
+     - sign-off ir check
+
+The I/O supply IOVDD is not analysed.
+
+Power-up and reset
+------------------
+
+The chip has no power-on reset, and the tag memory holds random data after
+power-up. We assume this sequence:
+
+#. Hold ``test_mode``, ``scan_en`` and ``mbist_mode`` low and all three resets
+   low while the supplies come up. ``test_mode`` and ``scan_en`` stay tied low
+   in the system.
+#. Start ``core_clk``, ``rx_clk`` and ``ring_clk``. Every reset is taken in
+   synchronously, so the clocks that it reaches must run for its whole length.
+#. Keep each reset low for at least its minimum length after its clocks run,
+   then release the resets in any order.
+#. Keep ``ring_in`` idle (00) for 4 ``ring_clk`` cycles after ``ring_rst_n``
+   rises, because the ring leaves reset 3 cycles after the pin.
+#. Read ``ID`` over the ring, then clear the tag memory, either by writing zero
+   to all 512 tag rows or by one pass through memory test mode (below).
+#. Load the stream contexts and their tag slots. Traffic may start at once.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks that must run
+     - Clears
+   * - ``core_rst_n``
+     - 400 ns
+     - ``core_clk``, ``rx_clk``, ``ring_clk``
+     - core logic, statistics, both link FIFOs, the ring handshake
+   * - ``link_rst_n``
+     - 400 ns
+     - ``rx_clk``, ``core_clk``
+     - both link interfaces and both FIFOs
+   * - ``ring_rst_n``
+     - 400 ns
+     - ``ring_clk``, ``core_clk``
+     - the ring interface and its handshake
+
+The 400 ns cover three stages of the slowest clock (``ring_clk``, 120 ns) and
+the return of each handshake through a second synchronizer. Memory contents
+survive every reset. The effect of each reset alone on packets in flight is
+given in :doc:`interface`.
+
+Link timing
+-----------
+
+Both links run at 100 MHz from the FPGA's ``rx_clk``. The chip returns it as
+``tx_clk`` with the transmit data. Budgets count at the chip's pins from the
+clock edge at its own pin, so board skew between a clock and its data counts
+against the far end's share. The timing assumes 10 pF on every output, a
+driver as strong as ``sg13g2_buf_8`` on every input, 5% OCV, 250 ps of setup
+and 50 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - Signals
+     - What the far end must meet at the chip's pins
+     - Margin, slow
+     - Margin, fast
+   * - ``rx_data``, ``rx_valid``, ``rx_last`` into the chip
+     - change only from 0 to 4.5 ns after each rising ``rx_clk`` edge
+     - setup +1.80 ns, hold +1.12 ns
+     - hold +0.30 ns
+   * - ``rx_ready`` out of the chip, against ``rx_clk``
+     - sampled with at most 4.0 ns of setup before the next ``rx_clk`` edge and
+       no hold after it
+     - setup +0.21 ns, hold +4.74 ns
+     - hold +1.75 ns
+   * - ``tx_data``, ``tx_valid``, ``tx_last`` out of the chip, against
+       ``tx_clk``
+     - sampled with at most 4.0 ns of setup before the next ``tx_clk`` edge and
+       no hold after it
+     - setup +0.91 ns, hold +2.56 ns
+     - hold +0.63 ns
+   * - ``ring_in`` into the chip
+     - change only from 0 to 20 ns after each rising ``ring_clk`` edge
+     - setup +15.7 ns, hold +1.88 ns
+     - hold +0.62 ns
+   * - ``ring_out`` out of the chip
+     - sampled with at most 20 ns of setup before the next ``ring_clk`` edge
+       and no hold after it
+     - setup +10.8 ns, hold +6.97 ns
+     - hold +2.68 ns
+
+Margins are the worst port slack of ``make timing-reports`` on r23 (mode func,
+``ports.tsv`` of each session). The summary by mode is in
+``runs/timing_summary.rst``.
+
+``tx_ready`` and ``mbist_mode`` are synchronized inside the chip and may come
+from any clock. Flow control on both links has an 8-word skid: the FPGA must
+stop within 8 words after ``rx_ready`` falls at its pins, and the chip sends at
+most 8 words after the ``rx_clk`` edge at which it first sees ``tx_ready`` low.
+The output pad takes about 4.4 ns into 10 pF at the slow corner, so a heavier
+board load eats directly into the ``rx_ready`` margin.
+
+Scan test
+---------
+
+Scan test uses the functional pins. The tester raises ``test_mode`` and drives
+the ``core_clk`` pad at 100 MHz (``test_clk``). The chip divides it into four
+25 MHz shift clocks, whose rising edges fall at 0, 10, 20 and 30 ns of each
+40 ns tester cycle, and each clock shifts one group of two chains. With
+``test_mode`` high every reset pad drives its registers directly, and the
+``rx_clk`` and ``ring_clk`` pads are not used.
+
+.. list-table:: Chains of layout r23
+   :header-rows: 1
+
+   * - Chain
+     - Group
+     - Scan in
+     - Scan out
+     - Flops
+   * - 0
+     - 0
+     - ``rx_data[0]``
+     - ``tx_data[0]``
+     - 1,213
+   * - 1
+     - 0
+     - ``rx_data[1]``
+     - ``tx_data[1]``
+     - 1,212
+   * - 2
+     - 1
+     - ``rx_data[2]``
+     - ``tx_data[2]``
+     - 1,214
+   * - 3
+     - 1
+     - ``rx_data[3]``
+     - ``tx_data[3]``
+     - 1,214
+   * - 4
+     - 2
+     - ``rx_data[4]``
+     - ``tx_data[4]``
+     - 1,214
+   * - 5
+     - 2
+     - ``rx_data[5]``
+     - ``tx_data[5]``
+     - 1,214
+   * - 6
+     - 3
+     - ``rx_data[6]``
+     - ``tx_data[6]``
+     - 1,214 (2 lockup latches)
+   * - 7
+     - 3
+     - ``rx_data[7]``
+     - ``tx_data[7]``
+     - 1,214
+
+Chain lengths are those of ``make chain-check`` on the final layout. A load
+therefore takes at least 1,214 tester cycles (48.6 us). The other link and ring
+pins belong to group 3 and are inputs and outputs of its registers in both
+scan modes.
+
+Test-mode entry and shift:
+
+#. With the resets high, raise ``test_mode`` and ``scan_en`` between two rising
+   edges of ``core_clk`` (the scan bench raises them 2 ns after one). The
+   divider leaves reset there, so the first ``core_clk`` edge after it is the
+   first edge of ``shift_clk0``, and group g's edges follow g x 10 ns later.
+#. Allow two tester cycles for ``scan_en`` to reach every group.
+#. Change each scan input at most 20 ns after its group's rising edge. It is
+   sampled at the group's next edge. Strobe each scan output in the last 20 ns
+   before its group's next rising edge.
+
+Capture: lower ``scan_en`` at most 20 ns after a rising edge of ``shift_clk0``
+(the scan bench uses 15 ns). The chip samples it at the next ``shift_clk0``
+edge and passes it from group to group on each group's falling edge, so every
+group makes the same number of shifts and then exactly one capture, at its own
+edge. Raise ``scan_en`` again in the same way one tester cycle later. In
+capture ``rx_data[7:0]`` carry receive data into the group 3 registers, and
+the scan inputs of groups 0 to 2 are not sampled. The resets move only between
+patterns.
+
+``make scan-sim`` flushes random bits through every chain of the final
+netlist and runs one load, capture and unload in this way. It passes on r23.
+
+Memory test over the ring
+-------------------------
+
+The fourteen SRAMs are tested with March C- through the register ring. ``STATUS``
+is register 01 and ``BIST_START`` register 02, as in :doc:`interface`.
+
+#. Raise ``mbist_mode``. The chip stops taking packets, finishes those it
+   holds, and then sets ``STATUS`` bit 1 (drained). ``rx_ready`` falls once the
+   receive FIFO fills.
+#. Write ``BIST_START``. ``STATUS`` bit 2 is set while the test runs.
+#. Poll ``STATUS`` until bit 3 (done) is set. The test makes 10 accesses to
+   each of the 512 rows, about 5,140 core cycles (44 us at 117.5 MHz).
+#. ``STATUS`` bit 4 is set if any memory failed, and bits 29:16 name the
+   failing memories, one bit each. Bit 16 + n is memory select n of the ring's
+   memory addresses: 0 and 1 the key memories, 2 and 3 the salt memories, 4 to
+   8 the hash memories, 9 and 10 the sequence memories, 11 the tag memory, and
+   12 and 13 the two packet buffers. The test may be started again while
+   ``mbist_mode`` stays high.
+#. Lower ``mbist_mode``. The chip clears every tag slot (``STATUS`` bit 5 is
+   set meanwhile) and then takes packets again.
+#. Reload every context, because the test overwrote them.
+
+Memory reads and writes over the ring are refused with an error response
+while memory test mode is seen, so a failing memory is identified by its
+``STATUS`` bit, not by reading it back. ``make mbist-sim`` runs the test on the
+final netlist, with every memory good, and it passes on r23.
 
 Hand-off views
 --------------
 
-The Makefile builds the layout through routing and the GDS with seal ring and
-fill (``make gds``). The block's LEF, Liberty, final netlist, SPEF and SDC for
-integration are not yet written by the flow. The constraints of each mode are
-in ``constraints/``.
+``make views`` writes the views of the final layout into ``build/flow/views``
+(``VIEWS_DIR`` and ``BUILD`` point it elsewhere). A file ``manifest.txt``
+gives each view's size and SHA-256, the commit of the scripts that wrote them
+(with the tracked files that differed from it, if any), and the checksums of
+the DEF, GDS and SPEF that they came from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tevel_chip.gds``
+     - final layout with seal ring and fill
+   * - ``tevel_chip.lef``
+     - abstract: 3,160 x 3,160 um, signal pins on Metal5 at the I/O cells' pad
+       pins, supply pins on TopMetal2 at the bond pads
+   * - ``tevel_chip.v``
+     - final netlist, without bond pads, corners and pad fillers
+   * - ``tevel_chip_CORNER.lib``
+     - timing model of mode func at the slow, typical and fast corners
+   * - ``tevel_chip_CORNER.spef``
+     - the sign-off command's extraction at each corner
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``, ``scan.sdc``
+     - constraints of the four modes, as committed (``shift`` and ``capture``
+       read ``scan.sdc``, ``mbist`` reads ``func.sdc``, from their own folder)
+
+Each timing model is written in a session of its own with one corner loaded,
+from the final layout with the sign-off SPEF, from ``func.sdc`` without its
+driving cell and without OCV derates, which the integrator applies. Note that
+a model cannot carry a ``set_max_delay -ignore_clock_latency`` bound: its
+setup arc already has the capture clock's insertion taken off. On the
+asynchronous inputs (the resets, ``tx_ready``, ``mbist_mode``) and on the
+scan-input paths from ``rx_data[7:0]`` into ``core_clk`` registers it reads
+that insertion as extra slack, up to 2.3 ns at the slow corner. Those bounds
+hold wires inside the chip and are met at sign-off, so the models serve for
+the link and ring budgets. The test modes are timed with their SDC on the
+netlist and SPEF.
+
+``make views-check`` checks the views against each other. It runs in
+``make signoff`` after the views.
+
+* The LEF's outline equals the GDS top cell's bounding box, every LEF pin
+  shape holds a GDS label of its name on its layer, and the LEF's signal pins
+  equal the netlist's ports with their directions.
+* OpenSTA reads each Liberty model. Its setup and hold slack at every port,
+  by clock, must agree within 50 ps with flat timing of the netlist and SPEF
+  at the same corner under ``func.sdc`` without derates. 50 ps is the hold
+  uncertainty, the smallest margin that the constraints keep. On r23, 84
+  checks a corner agreed to 4 ps (fast), 9 ps (slow) and 10 ps (typical), and
+  the 12 bounds above were listed and not compared.
+* Each mode's SDC loads on the final netlist with no name that matches
+  nothing.
+* Every file still matches the manifest.
+
+``make timing-reports`` times every mode at the slow corner for setup and hold
+and at the fast corner for hold, one OpenSTA session for each, and writes the
+full reports and every endpoint's slack to ``build/flow/timing``. It writes
+``runs/timing_summary.rst`` and fails when a worst slack differs from the
+sign-off command's own figure for the same layout.
