@@ -26,7 +26,9 @@ scan-sim: chain-check $(SCAN_NETLIST) tb/netlist/scan_shift_tb.sv
 	cd $(DFT_BUILD)/netlist && env NETLIST_SIM="$(NETLIST_SIM)" \
 	  $(CURDIR)/scripts/scan_shift_sim.sh $(CURDIR)/$(SCAN_NETLIST) $(CURDIR)/$(CHAIN_TABLE)
 
-mbist-sim: $(SCAN_NETLIST) tb/netlist/mbist_tb.sv
+# Memory BIST runs one clean pass, one pass for each of four memory faults and a
+# clean pass again, and leaves its table of SRAMs and results in mbist_table.txt.
+mbist-sim: $(SCAN_NETLIST) tb/netlist/mbist_tb.sv scripts/mbist_sim.sh $(wildcard tb/models/*.sv)
 	cd $(DFT_BUILD)/netlist && env NETLIST_SIM="$(NETLIST_SIM)" \
 	  $(CURDIR)/scripts/mbist_sim.sh $(CURDIR)/$(SCAN_NETLIST)
 

@@ -43,18 +43,6 @@ module mbist_tb;
   always #5 rx_clk = ~rx_clk;
   always #20 ring_clk = ~ring_clk;
 
-  // STUCK BIT
-  // With +stuck, one cell of the seq1 memory (select 10) is put back to 1
-  // after every core edge, so it keeps that value through writes.
-  bit stuck;
-
-  always @(posedge core_clk) begin
-    #1;
-    if (stuck) begin
-      u_chip.\u_core.u_ctx_seq1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[37][5] = 1'b1;
-    end
-  end
-
   // RING HOST
   // Symbols go out at the falling edge, half a cycle before the chip samples
   // them, and the response is read at the falling edge too.
@@ -92,22 +80,57 @@ module mbist_tb;
     read_data = response[63:0];
   endtask
 
+  // FAULT CASES
+  // One March C- pass each, in this order, with the memories each must flag.
+  localparam int CASES = 6;
+  localparam int MEMORIES = 14;
+
+  string       case_name [CASES] = '{"no fault", "seq1 stuck-at-1", "key0 coupling", "buf1 stuck-at-0",
+                                     "buf0 address", "no fault"};
+  logic [13:0] case_mask [CASES] = '{14'h0000, 14'h0400, 14'h0001, 14'h2000, 14'h1000, 14'h0000};
+  string       memory_name [MEMORIES] = '{"u_ctx_key0", "u_ctx_key1", "u_ctx_salt0", "u_ctx_salt1", "u_ctx_hash0",
+                                          "u_ctx_hash1", "u_ctx_hash2", "u_ctx_hash3", "u_ctx_hash4", "u_ctx_seq0",
+                                          "u_ctx_seq1", "u_ctx_tag", "u_pkt_buf0", "u_pkt_buf1"};
+  logic [13:0] case_result [CASES];
+  logic        case_done [CASES];
+
+  function automatic string column(string text, int width);
+    string result = text;
+    while (result.len() < width) result = {result, " "};
+    return result;
+  endfunction
+
+  function automatic void set_fault(int index);
+    case (index)
+      1: sram_fault_pkg::stuck_at("u_ctx_seq1", 37, 5, 1'b1);
+      2: sram_fault_pkg::coupling("u_ctx_key0", 300, 17, 12, 40, 1'b1);
+      3: sram_fault_pkg::stuck_at("u_pkt_buf1", 400, 2, 1'b0);
+      4: sram_fault_pkg::address("u_pkt_buf0", 129, 130);
+      default: sram_fault_pkg::clear();
+    endcase
+  endfunction
+
   initial begin
     logic [1:0]  status;
     logic [63:0] value;
     int          polls;
     int          errors;
     realtime     bist_start_time;
+    string       line;
 
     errors = 0;
-    stuck = $test$plusargs("stuck");
 
     // RESET
     #500;
+    if (sram_fault_pkg::models != MEMORIES) begin
+      $error("%0d of the %0d SRAMs run on the fault models", sram_fault_pkg::models, MEMORIES);
+      errors++;
+    end
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     repeat (8) @(negedge ring_clk);
+    sram_fault_pkg::check_switch = 1'b1;
 
     ring_request(REG_READ, ID, 64'h0, status, value);
     $display("ID %h, status %b", value, status);
@@ -129,29 +152,63 @@ module mbist_tb;
       errors++;
     end
 
-    // MARCH TEST
-    ring_request(REG_WRITE, BIST_START, 64'h1, status, value);
-    bist_start_time = $realtime;
-    if (status !== 2'b00) begin
-      $error("BIST_START answered with status %b", status);
-      errors++;
+    // MARCH TEST, ONE FAULT A PASS
+    for (int index = 0; index < CASES; index++) begin
+      case_done[index] = 1'b0;
+      case_result[index] = 'x;
+      set_fault(index);
+      ring_request(REG_WRITE, BIST_START, 64'h1, status, value);
+      bist_start_time = $realtime;
+      if (status !== 2'b00) begin
+        $error("BIST_START answered with status %b", status);
+        errors++;
+      end
+      polls = 0;
+      do begin
+        ring_request(REG_READ, STATUS, 64'h0, status, value);
+        polls++;
+      end while (value[3] !== 1'b1 && polls < 200);
+      $display("%s: STATUS %h, BIST done after %0.1f us", sram_fault_pkg::describe(), value,
+               ($realtime - bist_start_time) / 1000.0);
+      if (value[3] !== 1'b1) begin
+        $error("%s: BIST did not finish", case_name[index]);
+        errors++;
+        continue;
+      end
+      case_done[index] = 1'b1;
+      case_result[index] = value[29:16];
+      if (value[29:16] !== case_mask[index] || value[4] !== (case_mask[index] != 0)) begin
+        $error("%s: fail %b and failing memories %b, expected %b", case_name[index], value[4], value[29:16],
+               case_mask[index]);
+        errors++;
+      end
     end
-    polls = 0;
-    do begin
-      ring_request(REG_READ, STATUS, 64'h0, status, value);
-      polls++;
-    end while (value[3] !== 1'b1 && polls < 200);
-    $display("STATUS %h, BIST done after %0.1f us", value, ($realtime - bist_start_time) / 1000.0);
-    if (value[3] !== 1'b1) begin
-      $error("BIST did not finish");
-      errors++;
-    end else if (value[4] !== 1'b0 || value[29:16] !== 14'h0) begin
-      $error("BIST failed, failing memory mask %b", value[29:16]);
-      errors++;
+    sram_fault_pkg::clear();
+    if (sram_fault_pkg::switch_errors != 0) errors++;
+
+    // RESULT TABLE
+    // A memory reads fail where BIST flagged it; the last row says whether every flag was the expected one.
+    line = {column("SRAM", 13), column("select", 8)};
+    for (int index = 0; index < CASES; index++) line = {line, column(case_name[index], 17)};
+    $display("%s", line);
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      line = {column(memory_name[memory], 13), column($sformatf("%0d", memory), 8)};
+      for (int index = 0; index < CASES; index++) begin
+        string result;
+        if (!case_done[index]) result = "no result";
+        else if (case_result[index][memory]) result = "fail";
+        else result = "pass";
+        line = {line, column(result, 17)};
+      end
+      $display("%s", line);
     end
+    line = column("as expected", 21);
+    for (int index = 0; index < CASES; index++)
+      line = {line, column((case_done[index] && case_result[index] === case_mask[index]) ? "yes" : "NO", 17)};
+    $display("%s", line);
 
     if (errors == 0) begin
-      $display("MBIST PASS: March C- passed on all 14 memories");
+      $display("MBIST PASS: March C- passed on all 14 good memories and flagged each of the four faults in its own memory");
     end else begin
       $error("MBIST FAIL: %0d errors", errors);
     end
