@@ -21,10 +21,9 @@ also fails when the sign-off report beside the SPEF did not judge this DEF.
 
 The views are now written from the DEF (``build/flow/def/final.def``), which
 sign-off judges, in place of the flow's database. Each model's session warns
-that 52 nets have no parasitics. These are unloaded nets, such as those from
-the input ports to their pads and a few buffer outputs that drive nothing,
-which sign-off's extraction leaves out too (it finds no loaded net without
-parasitics).
+that 52 nets have no parasitics. These are the nets from each signal port to
+its I/O cell's pad pin, on which the port's pin sits, so the sign-off SPEF
+has no wire for them.
 
 Views of r23
 ------------
