@@ -4,10 +4,11 @@ Tevel-SRTP specification
 Tevel-SRTP is the SRTP media protection chip of a conferencing gateway. It sits
 inline between the gateway's media processor and its network FPGA and protects
 or unprotects RTP packets for up to 512 streams. It is built in IHP SG13G2 as one
-flat level, ``tevel_chip``, with 72 pads, 14 single-port SRAMs and about 31,000
-standard cells, and its core runs at 117.5 MHz (8.51 ns). What is seen at the
-pins and registers is specified in :doc:`interface`. This document describes how
-the chip is built and why its sizes and margins are what they are.
+flat level, ``tevel_chip``, with 72 pads, 14 single-port SRAMs and 46,104
+standard cells after synthesis (see `Size`_), and its core runs at 117.5 MHz
+(8.51 ns). What is seen at the pins and registers is specified in
+:doc:`interface`. This document describes how the chip is built and why its
+sizes and margins are what they are.
 
 Data flow
 ---------
@@ -214,7 +215,7 @@ against the BIST pattern there, so only a mismatch bit travels to ``mbist``.
 ``mbist`` sends the compare strobe and the expected bit one cycle ahead, and
 each wrapper registers them before the compare, because a single controller
 register cannot reach the 64 compare gates of all fourteen macros in one cycle
-(the first routed layout missed setup by 0.227 ns on that path).
+(layout r19 missed setup by 0.227 ns on that path).
 ``A_DLY`` is tied high as the datasheet asks, and the bit masks are tied high
 because every write is a whole word.
 
@@ -262,9 +263,9 @@ join segments clocked by different trees.
 The RTL assigns whole units to the four core clock groups, which leaves the
 groups up to 16% apart. All four group clocks are ``core_clk`` in functional
 mode, so the stitch moves single flops to another group's clock mux, with their
-scan enable, until every group holds a quarter of the flops. The eight chains
-then differ by one flop. The moves add paths between staggered groups in
-capture, which capture timing covers.
+scan enable, until every group holds a quarter of the flops. On r23 the eight
+chains hold 1,212 to 1,214 flops (``make chain-check``). The moves add paths
+between staggered groups in capture, which capture timing covers.
 
 Memory test
 ~~~~~~~~~~~
@@ -309,21 +310,245 @@ the handshake's return through a second synchronizer takes another 120 ns at
 most, and the rest is margin for the core's pipelines, which clear within a few
 core cycles of the synchronized reset.
 
+Size
+----
+
+The requirements estimate about 31,000 cells. With ``AES_SBOX_COLUMNS`` at 8
+the design synthesizes to 46,104 standard cells of 0.820 mm2, besides the 72
+pads and 14 SRAMs (r23's synthesis, the netlist of layouts r20 to r23).
+Sign-off counts 46,156, the standard cells and the 52 signal pads. This is the
+planned size. No logic was added to reach it, and no function was cut to come
+nearer the estimate. The layout swaps in scan flops and adds the clock trees,
+timing repair and hold cells, so the routed layout r23 holds 61,586 placed
+cells by sign-off's count, and 1.096 mm2 of standard cells.
+
+The tables come from ``scripts/count_cells.tcl`` on that netlist (run record
+14). Registers keep their hierarchy path in the flat netlist, so their counts
+are exact. A combinational cell is counted in the unit of the nearest register
+or SRAM that it drives. Counted by the nearest register that drives it instead,
+about a third of the combinational cells would move to a neighbouring unit.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+   * - ``u_link_rx``
+     - 51
+     - 20
+     - 1,306
+   * - ``u_rx_fifo`` (``cdc_fifo``)
+     - 2,264
+     - 642
+     - 44,817
+   * - ``u_hdr_parse``
+     - 485
+     - 81
+     - 7,550
+   * - ``u_ctx_lookup``
+     - 6,282
+     - 1,552
+     - 118,774
+   * - ``u_seq_unit``
+     - 7,714
+     - 1,109
+     - 116,475
+   * - ``u_aes_ctr``
+     - 6,323
+     - 1,564
+     - 129,416
+   * - ``u_hmac_ctrl.u_sha1`` (``sha1_core``)
+     - 3,675
+     - 851
+     - 69,600
+   * - ``u_hmac_ctrl``
+     - 1,567
+     - 260
+     - 24,614
+   * - ``u_pkt_buf``
+     - 791
+     - 167
+     - 13,789
+   * - ``u_pkt_ctrl``
+     - 757
+     - 134
+     - 12,098
+   * - ``u_pkt_ctrl.u_rx`` (``pkt_rx``)
+     - 927
+     - 72
+     - 11,679
+   * - ``u_pkt_ctrl.u_crypt`` (``pkt_crypt``)
+     - 5,084
+     - 781
+     - 78,631
+   * - ``u_pkt_ctrl.u_tx`` (``pkt_tx``)
+     - 2,076
+     - 440
+     - 35,940
+   * - ``u_tx_fifo`` (``cdc_fifo``)
+     - 1,262
+     - 328
+     - 24,217
+   * - ``u_link_tx``
+     - 330
+     - 21
+     - 3,970
+   * - ``u_ring_if``
+     - 987
+     - 258
+     - 19,035
+   * - ``u_ctx_loader``
+     - 2,811
+     - 476
+     - 45,540
+   * - ``u_mbist`` and its mode synchronizer
+     - 284
+     - 61
+     - 4,917
+   * - the 14 SRAM wrappers
+     - 2,385
+     - 874
+     - 56,361
+   * - ``u_test_clocks``
+     - 19
+     - 9
+     - 582
+   * - the 6 reset synchronizers
+     - 20
+     - 18
+     - 900
+   * - scan output multiplexers in ``tevel_chip``
+     - 10
+     - 0
+     - 167
+   * - total
+     - 46,104
+     - 9,718
+     - 820,379
+
+.. list-table:: Registers by group
+   :header-rows: 1
+   :widths: 34 18 10 38
+
+   * - Group
+     - Unit
+     - Registers
+     - Content
+   * - context bus registers
+     - ``u_ctx_lookup``
+     - 1,152
+     - eleven 64-bit context words near AES and HMAC, key and HMAC states
+   * - keystream FIFO
+     - ``u_aes_ctr``
+     - 1,038
+     - 8 blocks of 128 bits and their pointers
+   * - SRAM read registers
+     - wrappers
+     - 832
+     - every read registered beside its macro
+   * - tentative records and commit entries
+     - ``u_seq_unit``
+     - 733
+     - two packets in flight and their waiting commits
+   * - receive FIFO
+     - ``u_rx_fifo``
+     - 642
+     - 32 words of 18 bits, pointers and synchronizers
+   * - crypto pass read queue and tag window
+     - ``u_pkt_ctrl.u_crypt``
+     - 616
+     - one SHA-1 block read ahead (16 words) and the last 104 bits read
+   * - AES state, round key, key and counter
+     - ``u_aes_ctr``
+     - 526
+     -
+   * - SHA-1 message schedule
+     - ``u_hmac_ctrl.u_sha1``
+     - 512
+     - 16 words of 32 bits
+   * - lookup pipeline
+     - ``u_ctx_lookup``
+     - 400
+     - stages e0 to e8
+   * - committed state, index and IV
+     - ``u_seq_unit``
+     - 376
+     -
+   * - transmit tags and read queue
+     - ``u_pkt_ctrl.u_tx``
+     - 368
+     - two 80-bit tags, the tag being sent and four read words
+   * - SHA-1 working state and chaining value
+     - ``u_hmac_ctrl.u_sha1``
+     - 339
+     -
+   * - transmit FIFO
+     - ``u_tx_fifo``
+     - 328
+     - 16 words of 17 bits, pointers and synchronizers
+   * - statistics counters
+     - ``u_ctx_loader``
+     - 320
+     - ten 32-bit counters
+   * - HMAC word packing and outer state hold
+     - ``u_hmac_ctrl``
+     - 260
+     -
+   * - ring frames and handshake
+     - ``u_ring_if``
+     - 258
+     - 82-bit request and 84-bit response
+   * - control of the other units
+     -
+     - 1,018
+     - packet buffer access, crypto pass, loader, packet order, header,
+       framing, BIST, links, resets and test clocks
+   * - total
+     -
+     - 9,718
+     -
+
+The count is above the estimate for these reasons. The requirements give no
+breakdown of the 31,000, so the excess cannot be set against it line by line.
+
+- Registers are 21% of the cells and 58% of the cell area. The largest groups
+  hold data that a stage needs in the cycle that it asks for it, which a
+  single-port SRAM shared with the lookup cannot give.
+- The kit has no flop with a load enable, so a register that keeps its value
+  between loads needs a select in front of its D pin. 6,256 of the 9,718
+  registers read their own output back within two cell levels.
+- The sequence unit estimates the ROC and checks the replay window against
+  both the committed and the tentative state. AES runs 12 S-boxes, 8 for the
+  state and 4 for the key schedule.
+- Synthesis adds 3,681 buffers for fan-out (8% of the cells).
+- Scan adds no cells here. Each scan flop is 14.5 um2 larger than the plain
+  flop, about 0.14 mm2 in all, which the layout's cell area includes.
+
 Floorplan
 ---------
 
 The die is square. The macros take 1.96 mm2 (twelve 784.5 x 191.3 um macros and
 two 416.6 x 191.3 um ones). The first plan assumed 0.64 mm2 of standard cells
 after the clock tree and repair, which at 52% core utilization gave a core of
-2,240 um. The full RTL placed 1.07 mm2 of cells with scan flops and
-placement repair, and the clock tree and hold buffers add about 6%, so
-1.13 mm2. Then (1.96 + 1.13) / 0.52 = 5.95 mm2, a core of 2,440 um a side,
-where placement measured 50.6% before the tree (run r06). The pad ring takes about 360 um on
+2,240 um. That core placed at 60.5% and failed global routing (runs r04 and
+r05). The full RTL placed 1.07 mm2 of cells with scan flops and placement
+repair, and the clock tree and hold buffers add about 6%, so 1.13 mm2. Then
+(1.96 + 1.13) / 0.52 = 5.95 mm2, a core of 2,440 um a side, where placement
+measured 50.6% before the tree (run r06). The pad ring takes about 360 um on
 each side (bond pad, seal-ring offset, the 180 um I/O cell and the core ring),
-so the die is 3,160 um. At RTL freeze the routed layout r23 measured
-1.096 mm2 of cells, 51.46% of the core rows. Exactly 52% would take a core of
-2,427 um and a die of 3,147 um, so the 2,440 um core stays within the
-2-point tolerance.
+so that die was 3,160 um.
+
+The 52% of the requirements is a floor for die cost. The die utilization check
+(``make die-util``) fails a final layout below 52.0%, and above 60.0%, which
+keeps the outline away from the 60.5% that failed to route. At RTL freeze the
+routed layout r23 measured 1.096 mm2 of cells and 51.46% of its 2,440 um core,
+so it fails the check. With 3.057 mm2 of cells and SRAMs, 52% allows a core of
+at most 2,427 um and a die of 3,147 um, which the die area limit of the
+sign-off targets (9,910,000 um2) also holds. The outline is now a 2,420 um core
+and a 3,140 um die, about 52.3% with r23's cell area. Layout r25 is built on
+it, and its routed figures replace r23's in this section.
 
 .. code-block:: text
 
@@ -341,23 +566,28 @@ so the die is 3,160 um. At RTL freeze the routed layout r23 measured
     core_clk (SW)  south pads (reset, ring, test)
 
 * Six rows of SRAM strips, three against the north core edge and three against
-  the south. In each row the two 512x64 macros sit flush with the west and east
-  core edges, which leaves a vertical channel of 2,440 - 2 x 784.5 = 871 um in
-  the middle.
+  the south. In each row the two 512x64 macros stand 40.32 um in from the west
+  and east core edges, which leaves a vertical channel of
+  2,420 - 2 x (40.32 + 784.5) = 770 um in the middle. The edge channels carry
+  the outer rows' buses past the strips and hold no cells. On r23 the strips
+  stood flush with the core edge, and global routing ended 1,360 tracks over
+  in the gaps between the core and the pads.
 * North macros face their pins south (R0) and south macros north (MX), so the
   inner rows open onto the logic band. The packet buffers sit in the channel of
   the inner rows, next to AES and SHA-1.
 * SRAMs block Metal1 to Metal4, and Metal5 runs east and west, so no bus can
   cross a strip. Buses from the outer and middle rows run in the channels
   between rows to the central channel and then north or south in it. Each
-  channel is at least 100 um wide. Three rows and two channels take
-  3 x 191.3 + 2 x 100 = 774 um on each side, which leaves a logic band of about
-  890 um.
+  channel is at least 100 um wide. Three rows and two channels take at least
+  3 x 191.3 + 2 x 100 = 774 um on each side. The floorplan leaves a logic band
+  of 856 um on the 2,420 um core (r25) and left 875 um on r23's core.
 * The logic band runs west to east in the order of the data flow.
 * The ``core_clk`` pad is at the southwest corner. Its tree runs a trunk to the
   centre of the logic band and branches to the 14 macro clock pins and the
   registers. The shift-clock divider and the ``core_clk`` muxes sit next to the
-  pad.
+  pad. On r23 every tree reaches its sinks within 2.94 ns of its pad
+  (``shift_clk1`` at the slow corner), with at most 0.30 ns of skew
+  (``make clock-tree``).
 
 Power
 -----
@@ -427,10 +657,11 @@ IR drop
 
 The project's IR drop script measures both cases (see the sign-off scripts).
 Figures below are from placement-estimated parasitics, except where the
-layout is marked extracted (the sign-off command's SPEF of r19). The workload
-case has no workload activity yet, so its figures are vectorless estimates
-only. The redrawn grid leaves every via stack and all signal routing of r19
-in place.
+layout is marked extracted (the sign-off command's SPEF of that layout). Up to
+r19 the workload case had no workload activity, so those figures are
+vectorless estimates. On r23 it reads the activity of the sign-off command's
+workload power run. The redrawn grid leaves every via stack and all signal
+routing of r19 in place.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +670,8 @@ in place.
      - Grid
      - Shift VDD
      - Shift VSS
-     - Workload VDD (estimate)
-     - Workload VSS (estimate)
+     - Workload VDD
+     - Workload VSS
    * - placed, before the clock tree
      - r19 (10 um ring, 4.8 um TopMetal2)
      - 2.06%
@@ -477,6 +708,12 @@ in place.
      - 1.02% (1)
      - 1.17%
      - 1.28% (1)
+   * - routed r23, extracted, workload activity
+     - this one
+     - 0.96%
+     - 0.99%
+     - 0.22%
+     - 0.25%
 
 (1) The worst VSS pin lies on one Metal1 rail where the solver reads a step of
 12.5 mV between neighbouring cells 0.8 um apart, which a continuous rail
@@ -486,7 +723,9 @@ shift and 1.68% in the workload estimate with the old grid, and 1.18% and
 
 The placed design's worst VDD pin is a clock mux of ``test_clocks`` at the
 west core edge, which drives its whole clock net until the tree is built. The
-routed figures rest on 178 mW (workload estimate) and 199 mW (shift).
+routed r19 figures rest on 178 mW (workload estimate) and 199 mW (shift), and
+r23's on 64.5 mW (workload) and 199.0 mW (shift). The final layout's figures
+(r25) take the place of r23's row.
 
 Model checking
 --------------
