@@ -182,7 +182,7 @@ count against it line by line. What the netlist shows is this.
 - Scan adds no cells to this count. The layout swaps each register for a
   scan flop 14.5 um2 larger (about 0.14 mm2 in all) and adds two lockup
   latches. The clock trees, timing repair and hold cells come on top, and
-  r23 holds 61,586 standard cells after routing (sign-off's count).
+  r23 holds 61,586 placed cells after routing (sign-off's count).
 
 We keep the netlist as it is. The count is not padded, and no register group
 was removed to reach the estimate.
