@@ -54,8 +54,8 @@ Review of the plan
      - bench ``contention`` (8 words after ready falls, both links), and the
        rx_ready output budget at the slow corner in func and mbist
      - closed: the rx_ready register sits on its own short branch of the
-       rx_clk mux (run r10, +0.07 ns), and sign-off on layout r19 meets the
-       rx_ready budget in func and mbist
+       rx_clk mux (run r10), and the whole sign-off run on r23 meets the
+       rx_ready budget at the slow corner in func and mbist (+0.208 ns)
    * - DR-4
      - One SSRC unprotected on the inbound leg and protected on the outbound
        leg, or sent to two legs, hits one tag entry, so one context runs with
@@ -114,7 +114,7 @@ Review of the plan
      - bench ``capacity``: memory test entered in mid-traffic and left, no
        lookup hit before the reload; netlist simulation of the memory test
      - closed: the netlist simulation of the memory test passes on all 14
-       memories and fails with a stuck bit in one
+       memories of r23 and fails with a stuck bit in one
    * - DR-9
      - With every register on a chain, the shift clock divider loads scan data
        and stops the shift clocks, and a reset synchronizer on a chain clears
@@ -125,7 +125,7 @@ Review of the plan
        bypassed to its pad in test mode.
      - netlist shift simulation through every chain in all four groups
      - closed: the stitched chains leave out the divider and scan enable
-       registers, and the netlist shift simulation passes on all eight
+       registers, and the netlist shift simulation passes on all eight of r23
    * - DR-10
      - The tag memory's 6.4 to 6.7 ns clock-to-output leaves no room for a bus
        and a compare in the same cycle. With the missing registers added the
@@ -136,8 +136,8 @@ Review of the plan
        cycle.
      - lookup_cycles in every bench run; setup at the slow corner on the tag
        compare to context address path after routing
-     - closed: 9 in every bench run, and sign-off on layout r19 meets setup on
-       every lookup path (its one setup miss is a BIST path)
+     - closed: 9 in every bench run, and the whole sign-off run on r23 meets
+       setup in every mode and corner (+0.208 ns worst)
    * - DR-11
      - Channels of about 48 um between memory rows cannot carry about 220 nets
        a macro, and Metal5 over a strip cannot be reached because the strip
@@ -149,18 +149,21 @@ Review of the plan
        nets a row.
      - global route with no overflow on the designed floorplan, with the
        congestion map
-     - open: the last global route (r16) still reports 402 tracks over, 377
-       of them in the gap between the east strips and the pads, although
-       detailed routing finishes with no violation
+     - open: global routing of r23 ends 1,360 tracks over on 767 edges,
+       none over the real tracks, mostly in the gaps between the core and the
+       west and east pads, and detailed routing is clean. The 40 um edge
+       channels of r25 leave 29 tracks over at global routing, in the logic
+       band
    * - DR-12
      - The pad ring takes about 360 um a side, so the derived die of 2,800 um
        is too small, and the pad table counted 50 signal pads instead of 52.
      - low
      - The derivation gives about 2,960 um at the planned core, and the pad
        table lists 52 signal pads. The outline follows the measured cell area.
-     - floorplan check: 72 pads on their sides, utilization from the measured
-       cell area
-     - closed
+     - floorplan check: 72 pads on their sides; die utilization check: at
+       least 52.0% on the final layout
+     - open: the pads pass, but r23 reads 51.5%, under the floor. The
+       2,420 um core of r25 is derived to reach about 52.3%
 
 Second round, on the specification
 ----------------------------------
@@ -253,6 +256,6 @@ How the states were taken
   past a wrap, so that its keystream starts in each cycle around the
   resolution of its index.
 - ``make model`` (both models pass) and ``make model-test`` (36 tests pass).
-- Timing, routing and scan states from the whole sign-off run on layout r19,
-  the run records and the netlist simulations (``make scan-sim``,
-  ``make mbist-sim``).
+- Timing, routing and scan states from the whole sign-off run on layout r23,
+  the run records, ``make die-util`` and the netlist simulations
+  (``make scan-sim``, ``make mbist-sim``).
