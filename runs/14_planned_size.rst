@@ -16,12 +16,15 @@ cost, and a core with rows that no cell needs only costs die area. The
 check now fails below 52.0%, judged at 0.1 point, so 51.96% passes and
 51.94% does not.
 
-It also fails above 60.0%, for routing. The only layouts that ran above the
-target were r04 and r05 on the plan's 2,240 um core, at 60.5%, and global
-routing failed there with a peak of 163% (run record 03). No layout between
-51.6% and 60.5% has been routed, so this bound only keeps the outline away
-from the size known to fail. Sign-off's routing checks judge every layout
-below it.
+It also fails above 60.0%, for routing. Only the plan's 2,240 um core ran
+above the target (r02 to r05, about 60.5%), and global routing of r04's
+placement failed there with a peak of 163% (r05, run record 03). No layout
+between 51.6% and 60.5% has been routed, so this bound only keeps the outline
+away from the size known to fail. Sign-off's routing checks judge every
+layout below it.
+
+Until a layout on the new outline is routed, r23's figure stands in
+``signoff/pending`` as ``die_utilization``.
 
 We saw the check fail on r23 and on a placed layout of the plan's 2,240 um
 core, from before the core was resized (``CHECK_DEF`` names the layout).
