@@ -1,10 +1,11 @@
 # SIGN-OFF SCRIPTS
 # Each reads the final layout, prints its figures and fails on a miss or a
-# missing input. CHECK_DEF and CHECK_GDS point them at another layout.
+# missing input. CHECK_DEF and CHECK_GDS point them at another layout, and
+# CHECK_DIR keeps the results of each build apart.
 
 CHECK_DEF ?= $(BUILD)/def/final.def
 CHECK_GDS ?= $(BUILD)/final/$(DESIGN).gds
-CHECK_DIR = build/checks
+CHECK_DIR ?= build/checks
 CHECK_TOOL = openroad -exit -no_init -no_splash
 CLOCK_MODES = func mbist shift capture
 CLOCK_CORNERS = slow fast

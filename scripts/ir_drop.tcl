@@ -104,10 +104,12 @@ puts [format "      case %s, %s, total power %.1f mW, parasitics %s" $case $acti
   [expr { $total_power * 1e3 }] [expr { $spef ne "" ? [file tail $spef] : "estimated from placement" }]]
 
 # PAD SOURCES
-# Each supply pad feeds the core ring through the pad ring's rails and the
-# straps beside it. A source is a square of the pad's width centred on its
-# core-side pin on TopMetal2, and the solver takes the grid's TopMetal2 nodes
-# inside it, or the nearest one.
+# Each supply pad feeds the grid at its bond-side pin on TopMetal2, the pin
+# under its bond pad. The solver takes the pad cell's pins as one node, so
+# its inside, which is the kit's, counts as ideal. Everything from the cell's
+# core-side pin on (the joins across the gap, the core ring and the pad
+# ring's rails) is then in the model, whatever the gap between the pads and
+# the core. A source is a square of the pin's width on the pin's centre.
 proc pad_sources { pad_master pin_name voltage file_name } {
   global block dbu
   set core [$block getCoreArea]
@@ -119,7 +121,7 @@ proc pad_sources { pad_master pin_name voltage file_name } {
     if { [[$inst getMaster] getName] ne $pad_master } {
       continue
     }
-    set nearest ""
+    set farthest ""
     foreach geometry [[$inst findITerm $pin_name] getGeometries] {
       lassign $geometry layer rect
       if { [$layer getName] ne "TopMetal2" } {
@@ -128,18 +130,18 @@ proc pad_sources { pad_master pin_name voltage file_name } {
       set x [expr { ([$rect xMin] + [$rect xMax]) / 2.0 }]
       set y [expr { ([$rect yMin] + [$rect yMax]) / 2.0 }]
       set distance [expr { hypot($x - $core_x, $y - $core_y) }]
-      if { $nearest eq "" || $distance < [lindex $nearest 0] } {
-        set nearest [list $distance $x $y]
+      set size [expr { min([$rect dx], [$rect dy]) }]
+      if { $farthest eq "" || $distance > [lindex $farthest 0] } {
+        set farthest [list $distance $x $y $size]
       }
     }
-    if { $nearest eq "" } {
+    if { $farthest eq "" } {
       continue
     }
     incr pads
-    set box [$inst getBBox]
-    set size [expr { min([$box getDX], [$box getDY]) / double($dbu) }]
-    lassign $nearest distance x y
-    puts $out [format "%.3f, %.3f, %.3f, %.3f" [expr { $x / $dbu }] [expr { $y / $dbu }] $size $voltage]
+    lassign $farthest distance x y size
+    puts $out [format "%.3f, %.3f, %.3f, %.3f" [expr { $x / $dbu }] [expr { $y / $dbu }] \
+      [expr { $size / $dbu }] $voltage]
   }
   close $out
   return $pads
