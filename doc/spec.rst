@@ -592,13 +592,15 @@ it, and its routed figures replace r23's in this section.
 Power
 -----
 
-A core ring on TopMetal1 and TopMetal2 connects the six VDD and six VSS pads.
-Straps run on TopMetal1 and TopMetal2 over the whole core and on Metal5 across
-the SRAM strips, whose supply pins run upright on Metal4. Standard-cell rails
-are on Metal1. TopMetal2 lines wider than 5 um that run side by side for more
-than 50 um keep 5 um apart (the kit's rule TM2.bR), in the ring and the straps
-too. Static IR drop must stay under 2% per rail at 1.25 times the functional
-peak and in shift with all four groups at 50% flop toggle.
+A core ring on TopMetal1 and TopMetal2 is joined to each of the six VDD and
+six VSS pads by top-metal fingers drawn across the gap between the pads and
+the core (see Pad joins). Straps run on TopMetal1 and TopMetal2 over the whole
+core and on Metal5 across the SRAM strips, whose supply pins run upright on
+Metal4. Standard-cell rails are on Metal1. TopMetal2 lines wider than 5 um
+that run side by side for more than 50 um keep 5 um apart (the kit's rule
+TM2.bR), in the ring, the straps and the joins too. Static IR drop must stay
+under 2% per rail at 1.25 times the functional peak and in shift with all four
+groups at 50% flop toggle.
 
 Grid sizes
 ~~~~~~~~~~
@@ -616,13 +618,16 @@ and the north and south sides two each. Resistances are the technology LEF's.
      - Resistance
    * - ring, TopMetal1 on west and east, TopMetal2 on north and south
      - two 15 um lines 5 um apart, 2 um outside the core
-     - 1.4 mOhm/um (TopMetal1)
+     - 1.4 mOhm/um (TopMetal1), 0.97 mOhm/um (TopMetal2)
    * - TopMetal2 straps
      - 9.0 um at a 30 um pitch for each rail
-     - 0.048 Ohm/sq for each rail
+     - 1.6 mOhm/um, 0.048 Ohm a pitch
    * - TopMetal1 straps
      - 4.8 um at a 30 um pitch for each rail
-     - 0.13 Ohm/sq for each rail
+     - 4.4 mOhm/um, 0.13 Ohm a pitch
+   * - join from a supply pad to its ring line
+     - two 30 um fingers 5 um apart
+     - 11 to 29 mOhm (see Pad joins)
    * - TopVia2 where straps of one rail cross
      - 2 x 4 cuts
      - 0.28 Ohm
@@ -638,19 +643,80 @@ and the north and south sides two each. Resistances are the technology LEF's.
   and blocks Metal2 to Metal5 under it, so a wider strap would take signal
   tracks. The grid change leaves every stack where it was.
 
-On the west and east sides the grid generator joins few TopMetal2 straps to
-the ring. It stops the others at the last TopMetal1 strap of their rail
-instead of carrying them across the pad joins. On layout r19, 3 of 81 VDD
-straps and 38 of 81 VSS straps reached the ring, and with this grid none of
-the VDD straps and about 35 of the VSS straps do. The west and east pads
-therefore feed the core mostly through the pad ring's rails round the
-corners and through the north and south rings, which join every TopMetal1
-strap. With the 10 um ring and 4.8 um TopMetal2 straps of layout r19, the
-cells nearest the pads already read 8 mV of the 17.6 mV shift drop on VDD,
-and the TopMetal2 strap next to the west VDD pad carried 23 mA. With the wider
-ring and TopMetal2 straps the cells nearest the pads read under 2 mV in the
-workload estimate, and the mean drop of r19's cells falls from 10.8 to
-4.6 mV. What is left of the worst figures is local, at cells of high current.
+Up to layout r24 the grid generator joined the ring to the pads itself. It
+found no pad pin to join on the north and south sides, and on the west and
+east sides it ran the TopMetal2 straps on to the pad ring's rails, which left
+them short of the ring: on r23 none of the 162 VDD strap ends and 68 of the 162
+VSS ends there reached it. The pads on the north and south sides fed the core
+only along the pad ring's rails. The generator now joins no pads, and on
+pdn40 150 VDD and 156 VSS strap ends reach the west and east ring lines, the
+rest being cut back at a join. Earlier, the 15 um ring and 9 um TopMetal2 straps
+had replaced r19's 10 um ring and 4.8 um straps, which lowered the mean shift
+drop of r19's cells from 10.8 to 4.6 mV.
+
+Pad joins
+~~~~~~~~~
+
+Each supply pad is joined to its own ring line by two fingers that cross the
+gap from the pad's core-side supply pin (``add_supply_joins`` in the grid
+script, run right after the grid is built). Pins and ring lines are found in
+the layout, so the joins follow the pads and the gap.
+
+* A VDD pad's core-side pin is a 65 x 15 um TopMetal2 shape, 23.5 um inside
+  the pad's inner edge. The fingers start on it. On the north and south sides
+  they end on the outer ring line, VDD on TopMetal2, with no via. On the west
+  and east sides they end in a TopVia2 array on the TopMetal1 ring line.
+* A VSS pad has no TopMetal2 pin on its core side, only its TopMetal1 rail,
+  2 um inside the inner edge. On the north and south sides the fingers run on
+  TopMetal1 under the VDD ring line and end in a TopVia2 array under the VSS
+  line. On the west and east sides a TopVia2 array lifts the current from the
+  rail to TopMetal2 fingers, which pass over the VDD line and end in a second
+  array on the VSS line.
+* A finger is 30 um wide, the widest line that the kit's slit rule Slt.c
+  allows without slits (SG13G2 layout rules, section 7.3). The two fingers are
+  5 um apart, as TM2.bR asks where they run side by side for more than 50 um,
+  which they do at a 60 um gap.
+* The arrays follow the kit's TopVia2 generate rule (0.9 um cuts at a 1.96 um
+  pitch, 0.5 um inside TopMetal1 and 0.55 um inside TopMetal2): 15 x 7 cuts on
+  a 15 um ring line and 15 x 9 on the 18 um rail, for each finger.
+* Within 2 um of a finger (TM2.b) the other net's straps on the finger's layer
+  end at the core edge instead of the ring, two or three for each pad.
+
+We take each finger from the centre of the pin to the centre of the ring line,
+with the technology LEF's 0.0145 Ohm/sq for TopMetal2, 0.021 Ohm/sq for
+TopMetal1 and 2.2 Ohm a TopVia2 cut. The two fingers of a pad are in parallel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Join
+     - Path of one finger
+     - 40 um gap
+     - 60 um gap
+   * - VDD, north and south
+     - TopMetal2, 44.4 um (63.3)
+     - 10.7 mOhm
+     - 15.3 mOhm
+   * - VDD, west and east
+     - TopMetal2, 41.5 um (61.7), 105 cuts
+     - 20.5 mOhm
+     - 25.4 mOhm
+   * - VSS, north and south
+     - TopMetal1, 44.4 um (63.3), 105 cuts
+     - 26.0 mOhm
+     - 32.6 mOhm
+   * - VSS, west and east
+     - 135 cuts, TopMetal2, 41.5 um (61.7), 105 cuts
+     - 28.7 mOhm
+     - 33.5 mOhm
+
+Shift draws 181 mW on pdn40, 168 mA on each rail, or 28 mA for each of the
+six pads. At the worst join that is 0.8 mV at a 40 um gap and 0.9 mV at
+60 um. If one pad took twice its share, its join would drop 1.9 mV, 9% of
+the 21.6 mV budget (2% of 1.08 V). The 20 um of extra gap adds at most
+6.6 mOhm, 0.2 mV at 28 mA. The pad ring's rails, which run on under every pad,
+carry part of the current to the neighbouring joins as well, so these are
+upper figures for a pad's own path.
 
 IR drop
 ~~~~~~~
@@ -726,6 +792,54 @@ west core edge, which drives its whole clock net until the tree is built. The
 routed r19 figures rest on 178 mW (workload estimate) and 199 mW (shift), and
 r23's on 64.5 mW (workload) and 199.0 mW (shift). The final layout's figures
 (r25) take the place of r23's row.
+
+Up to r24 the script fed each VDD pad on a square of the pad's width centred
+on its core-side pin. At a 40 um gap that square reached the ring on the
+north and south sides, so the rows above leave out the path from those pads
+to the ring. The script now feeds every pad at its bond-side pin, which puts
+the pad joins, the ring and the pad ring's rails in the model at any gap.
+Read that way, with placement-estimated parasitics for pdn40 and pdn60 (both
+with the 2,420 um core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Joins
+     - Shift VDD
+     - Shift VSS
+     - Workload VDD
+     - Workload VSS
+   * - routed r23, extracted, 40 um gap
+     - grid generator's
+     - 2.85%
+     - 0.99%
+     - not rerun
+     - not rerun
+   * - routed r24, extracted, 60 um gap
+     - grid generator's
+     - 3.34%
+     - 1.20%
+     - not rerun
+     - not rerun
+   * - placed pdn40, 40 um gap
+     - drawn
+     - 1.29%
+     - 1.56%
+     - 0.51%
+     - 0.44%
+   * - placed pdn60, 60 um gap
+     - drawn
+     - 1.47%
+     - 1.18%
+     - 0.47%
+     - 0.87%
+
+The median drop of the cells in shift moves by 0.1 mV from pdn40 to pdn60
+(VDD 3.5 to 3.6 mV, VSS 3.2 to 3.3 mV), against 4 mV from r23 to r24 (VDD
+25.9 to 29.9 mV). The worst pins of pdn40 and pdn60 differ by up to 0.43
+points because they are local peaks of two different placements, such as a
+``test_clocks`` mux that drives its whole clock net before the tree.
 
 Model checking
 --------------
