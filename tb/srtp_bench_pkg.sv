@@ -1062,15 +1062,15 @@ package srtp_bench_pkg;
         $display("BENCH reset at %0.1f ns: core %0d link %0d ring %0d", $realtime, core, link, ring);
       fork
         begin
-          #(LINK_SETTLE);
+          wait_until(start + LINK_SETTLE);
           link_idle_check = link_side;
-          #(RESET_LENGTH - LINK_SETTLE + 20.0);
+          wait_until(start + RESET_LENGTH + 20.0);
           link_idle_check = 0;
         end
         begin
-          #(RING_SETTLE);
+          wait_until(start + RING_SETTLE);
           ring_idle_check = ring;
-          #(RESET_LENGTH - RING_SETTLE + 80.0);
+          wait_until(start + RESET_LENGTH + 80.0);
           ring_idle_check = 0;
         end
         begin
@@ -2034,7 +2034,7 @@ package srtp_bench_pkg;
     endtask
 
     // A ring request and its acknowledge: a write to the key row of stream s, with the pin swept from
-    // 80 ns before the frame's last symbol. For a ring reset alone a packet of s is in flight past its
+    // 160 ns before the frame's last symbol, so that the ring side's synchronizer lets the last symbols in. For a ring reset alone a packet of s is in flight past its
     // lookup, so a write that lands must make it stale.
     task crossing_ring(int kind, int s, int steps, realtime step_ns, ref int landed, ref int aborted);
       int pointer = streams[s].pointer;
@@ -2063,7 +2063,7 @@ package srtp_bench_pkg;
           begin
             while (ring_frame_start < 0)
               @(negedge vif.ring_clk);
-            reset_of_kind(kind, ring_frame_start + 41 * 40.0 - 80.0 + step * step_ns);
+            reset_of_kind(kind, ring_frame_start + 41 * 40.0 - 160.0 + step * step_ns);
           end
         join
 
@@ -2131,7 +2131,7 @@ package srtp_bench_pkg;
         int aborted = 0;
         int link_steps = (kind == 1) ? 4 : 24;
         realtime link_step_ns = (kind == 1) ? 10.0 : 10.0 / 6.0;
-        int ring_steps = (kind == 0) ? 12 : 56;
+        int ring_steps = (kind == 0) ? 14 : 66;
         realtime ring_step_ns = (kind == 0) ? 38.0 : 8.0;
         crossing_receive(kind, sp, su, link_steps, link_step_ns, rx_cut);
         crossing_transmit(kind, su, sp, link_steps, link_step_ns, tx_cut);
