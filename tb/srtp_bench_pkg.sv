@@ -2034,8 +2034,9 @@ package srtp_bench_pkg;
     endtask
 
     // A ring request and its acknowledge: a write to the key row of stream s, with the pin swept from
-    // 160 ns before the frame's last symbol, so that the ring side's synchronizer lets the last symbols in. For a ring reset alone a packet of s is in flight past its
-    // lookup, so a write that lands must make it stale.
+    // 160 ns before the frame's last symbol, so that the ring side's synchronizer lets the last symbols
+    // in. For a ring reset alone a packet of s is in flight past its lookup, so a write that lands must
+    // make it stale.
     task crossing_ring(int kind, int s, int steps, realtime step_ns, ref int landed, ref int aborted);
       int pointer = streams[s].pointer;
       for (int step = 0; step < steps; step++) begin
