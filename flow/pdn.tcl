@@ -60,7 +60,8 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 # * Within 2 um of the fingers (TM2.b) on their layer, grid straps are cut
 #   back to the core edge and vias are removed, except those of the join's
 #   own net that lie inside a finger or its ring line there, away from the
-#   join's via arrays.
+#   join's via arrays. A join that would meet the other net's ring line on
+#   its own layer, as next to a core corner, stops the flow.
 #
 # The flow runs pdngen after reading this file, and the ring exists only from
 # then on, so the hook after pdngen calls add_supply_joins. Until then pdngen
@@ -299,6 +300,10 @@ proc add_supply_joins {} {
       foreach swire [$supply getSWires] {
         foreach sbox [$swire getWires] {
           if { [$sbox getWireShapeType] eq "RING" } {
+            if { $supply ne $net && ![$sbox isVia] && [$sbox getTechLayer] eq $join_layer
+                 && [rect_overlap [to_side $side [rect_list [$sbox getBox]]] $keep_out] ne "" } {
+              utl::error FLW 159 "The join of pad $pad would meet the [$supply getName] ring on [$join_layer getName]."
+            }
             continue
           }
           set touching {}
