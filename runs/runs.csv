@@ -27,5 +27,8 @@ r22,r21 with a SPEF for each ECO scene,2440,ECO route,0.209,0.000,0.111,1098 tra
 r23,r22 with core_clk root rebuilt by hand and shift_clk3 branches balanced,2440,ECO route,0.208,0.000,0.052,1360 tracks (all with free tracks),0,1.096,51.5,whole sign-off run; fill over the SRAMs; RTL freeze
 x6,r23 netlist with a 60 um gap between the I/O cells and the core,2440,global route,,,,52 tracks (all with free tracks),,,,the 40 um gap held most of r23's 1360 tracks; built as r24
 r24,r23 with the 60 um pad gap (3200 um die),2440,ECO route,0.201,0.000,0.011,52 tracks (all with free tracks),0,1.107,51.6,whole sign-off SIGNOFF OPEN (mutants) but shift IR drop 3.34% on VDD; not kept
+x7,r23 netlist; core 2420 um; Metal2 and Metal4 blocked in the pad gaps beside the strips,2420,global route,0.16,,0.10,5292 tracks,,,,buses forced into the row channels; context lookup and AES logic placed there took their tracks
+x8,x7 with the row channels held to 25% cell density,2420,global route,-0.57,,0.10,24503 tracks,,,,logic pushed into the middle passages beside the packet buffers; wirelength 9.65 m
+r25,ctx_loader reset fix (46263 cells); core 2420 um; strips 40.32 um in from the west and east core edges with no cells beside them,2420,global route,0.15,,0.10,29 tracks on 26 edges,,,,pad gaps free again; remaining edges in the logic band at the middle passages' mouths; wirelength 7.52 m
 pdn40,r23 netlist; core 2420 um; drawn joins from the supply pads to the core ring; 40 um pad gap,2420,placement,0.204,0.000,-0.478,,,,51.8,IR drop fed at the pads: shift VDD 1.29% VSS 1.56%; workload x1.25 VDD 0.51% VSS 0.44%
 pdn60,pdn40 with a 60 um pad gap (3180 um die),2420,placement,0.287,0.000,-0.414,,,,51.5,shift VDD 1.47% VSS 1.18%; workload x1.25 VDD 0.47% VSS 0.87%; median cell drop 0.1 mV above pdn40
