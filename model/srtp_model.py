@@ -507,6 +507,60 @@ class Device:
         self.counters[result] = self.counters.get(result, 0) + 1
         return result
 
+    def receive_link(self, items):
+        """Takes the receive link's transfers in order: (data, last) for a word
+        and ABORT for last high with valid low. Returns one result for each
+        packet that the link words start, as receive gives it, or "ABORT"."""
+        results = []
+        for kind, words, last_index in split_link(items):
+            if kind == "ABORT":
+                results.append(self._count("ABORT"))
+            else:
+                results.append(self.receive(words, last_index))
+        return results
+
+
+# RECEIVE LINK FRAMING
+# The FPGA may send an abort in any cycle, also while rx_ready is low. It ends
+# the packet in progress, and an abort with no packet in progress is ignored,
+# so a repeated marker changes nothing.
+
+ABORT = "abort"
+
+
+def split_link(items):
+    """Cuts the receive link's transfers into packets. A packet ends at the word
+    its length gives or at an earlier last; with last missing, the words up to
+    the next last are discarded with it. Returns ("PACKET", words, last_index)
+    or ("ABORT", words, None) for each packet started."""
+    packets = []
+    words = []
+    discarding = False
+    for item in items:
+        if item == ABORT:
+            if words:
+                packets.append(("ABORT", words, None))
+            words = []
+            discarding = False
+            continue
+        data, last = item
+        if discarding:
+            discarding = not last
+            continue
+        words.append(data)
+        if len(words) == 1:
+            if last:
+                packets.append(("PACKET", words, 0))
+                words = []
+            continue
+        _, _, length = split_descriptor(words[0])
+        final = len(words) - 1 == (length + 1) // 2
+        if last or final:
+            packets.append(("PACKET", words, len(words) - 1 if last else len(words)))
+            discarding = final and not last
+            words = []
+    return packets
+
 
 def run_stream(context, packets):
     """One context, packets in order, each committed before the next.

@@ -397,6 +397,29 @@ def test_device_round_trip_and_drops():
     expect(device.receive(m.frame(m.PROTECT, 1, b"\x40" + plain[1:])), "HEADER", "version")
 
 
+def test_receive_link_aborts():
+    device = m.Device()
+    sender, _ = _pair(ssrc=0x0BADCAFE)
+    device.load(0, sender)
+    plain = m.rtp_packet(77, sender.ssrc, _payload(77, 60))
+    words = m.frame(m.PROTECT, 1, plain)
+    items = [(word, index == len(words) - 1) for index, word in enumerate(words)]
+    protected = m.frame(m.PROTECT, 1, m.protect(sender, plain).output)
+
+    # a marker held for two cycles, then a repeat with no packet in progress
+    got = device.receive_link([m.ABORT] + items[:5] + [m.ABORT, m.ABORT] + [m.ABORT] + items)
+    expect(got, ["ABORT", protected], "cut packet, then the next one whole")
+    expect(device.counters.get("ABORT"), 1, "one abort counted")
+
+    # after the descriptor alone, and with last early or missing
+    expect(device.receive_link(items[:1] + [m.ABORT]), ["ABORT"], "abort after the descriptor")
+    early = items[:6] + [(items[6][0], True)]
+    expect(device.receive_link(early), ["FRAME"], "early last")
+    missing = items[:-1] + [(items[-1][0], False), (0x1234, False), (0x5678, True)]
+    expect(device.receive_link(missing + items[:3] + [m.ABORT]), ["FRAME", "ABORT"],
+           "missing last discards up to the next last")
+
+
 def test_same_ssrc_on_three_legs():
     device = m.Device()
     _, inbound = _pair(ssrc=0x77)
