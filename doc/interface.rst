@@ -160,7 +160,11 @@ within that allowance.
 
 * On the receive link the chip lowers ``rx_ready`` when its receive FIFO has
   fewer than 12 free entries, so the FPGA's 8 words fit with margin for the
-  pointer synchronization.
+  pointer synchronization. The skid is counted at the chip's pins. After the
+  rising edge of ``rx_clk`` that launches ``rx_ready`` low, the chip takes at
+  most 8 more words, one at each of the next 8 rising edges. An FPGA that
+  samples ``rx_ready`` on its own rising edge therefore sends at most 7 words
+  after the edge at which it sees ``rx_ready`` low.
 * On the transmit link the chip synchronizes ``tx_ready`` to ``rx_clk`` and sends
   at most 8 words after the edge at which ``tx_ready`` is first seen low at the pin.
 
@@ -196,6 +200,14 @@ the packet it has not yet received in full.
   reset, starts its own next transmission with a descriptor.
 * An abort on the receive link discards the packet being received. It counts as
   ``DROP_ABORT`` if any word of that packet had arrived.
+* The FPGA may send a receive abort while ``rx_ready`` is low. The abort carries
+  no word and does not count against the skid, but it takes one receive FIFO
+  entry, and after a full skid exactly one entry is left. The FPGA may therefore
+  send one abort in each period in which ``rx_ready`` is low. A marker held
+  high for several cycles is one abort, and an abort with no packet in progress
+  is ignored, so repeating the same abort does no harm. A second abort that
+  ends a packet begun while ``rx_ready`` was low can find the FIFO full and is
+  then lost, and the chip takes the next descriptor as a word of that packet.
 
 Packet processing
 -----------------
@@ -529,22 +541,38 @@ stages of the slowest clock (``ring_clk``) and the return of each handshake.
      - Clears the core logic, the statistics, both link FIFOs and the ring's
        request handshake. Packets in flight are dropped, tentative state is lost,
        the transmit link shows an abort, and a pending ring request is answered
-       with status 10 (with the write data for a write, zero for a read). A
-       protect packet cut while it was being sent still commits its index, so the
-       index is never used twice. Memory contents survive.
+       with status 10 (with the write data for a write, zero for a read). Status
+       10 comes when the reset reaches the handshake before the core's
+       acknowledge has returned to the ring side, so the request may have been
+       carried out or not, never in part, and the host reads back what it needs.
+       A request whose acknowledge had returned is answered as usual. A protect
+       packet cut while it was being sent still commits its index, so the index
+       is never used twice. Memory contents survive.
    * - ``link_rst_n``
      - Clears both link interfaces and both FIFOs. The packet being received and
        the packet being sent are dropped, and the transmit link shows an abort.
        Packets inside the core continue and are sent after the release.
    * - ``ring_rst_n``
      - Clears the ring interface and its handshake. A request in progress is
-       either completed in the core or not started, never done in part. No
-       response is sent for it. The host must keep ``ring_in`` idle during the
-       reset and for 4 ``ring_clk`` cycles after its release, because the ring
-       leaves reset 3 cycles after the pin and would otherwise join a frame
-       partway and read a later 11 symbol as a start.
+       either completed in the core or not started, never done in part. A
+       completed write to a context row counts as a ring write for the packets
+       in flight on that context, which go stale. No response is sent for the
+       request, and a response that has started when the reset reaches the
+       ring is cut off, so the host discards a partial frame. The host must keep
+       ``ring_in`` idle during the reset and for 4 ``ring_clk`` cycles after its
+       release, because the ring leaves reset 3 cycles after the pin and would
+       otherwise join a frame partway and read a later 11 symbol as a start.
 
 While any reset that reaches a port's logic is asserted, and until both sides of
 its crossing are out of reset, the port accepts nothing: ``rx_ready`` and
 ``tx_valid`` are low and ``ring_out`` is idle. A packet cut by a reset is never
-sent in part.
+sent in part. A reset reaches a port three cycles of its clock after the pin
+falls, and the output register adds one, so ``rx_ready`` is low and the transmit
+abort shows from 40 ns after the pin and ``ring_out`` is idle from 160 ns after
+it. Each stays so for at least 20 ns (links) or 80 ns (ring) after the release.
+
+The first access may come in the first cycle that the port allows after the
+release. On the receive link that is the first rising edge of ``rx_clk`` at
+which ``rx_ready`` is high again, and on the ring the first symbol after the 4
+idle cycles. Packets held in the core go out on the transmit link as soon as
+both sides of the transmit FIFO are out of reset.
