@@ -54,18 +54,22 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_LAYOUT)
 # One session for each corner: with several corners loaded, the fast model
 # takes the slow corner's clock-to-output and hides hold misses at the top.
 # The model reads the mode's constraints without set_driving_cell, which it
-# would otherwise count into every arc from an input.
+# would otherwise count into every arc from an input. The setup arcs of paths
+# under a set_max_delay bound come from a second model with ideal clocks.
 $(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(dir $@)
 	sed '/set_driving_cell/d' $< > $@
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_LAYOUT) $(addprefix $(VIEWS_WORK)/constraints/,$(VIEW_SDC_FILES)) \
-  flow/write_views_timing.tcl scripts/corner_libraries.tcl scripts/read_layout.tcl
-	mkdir -p $(VIEWS_DIR)
+  flow/write_views_timing.tcl flow/views_bound_arcs.py scripts/corner_libraries.tcl scripts/read_layout.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/models
 	env DEF=$(VIEWS_DEF) CORNER=$* DESIGN=$(DESIGN) SDC_FILE=$(VIEWS_WORK)/constraints/$(VIEW_MODEL_MODE).sdc \
-	  SPEF=$(VIEWS_PARASITICS)/$*.spef LIBERTY=$@ \
+	  SPEF=$(VIEWS_PARASITICS)/$*.spef LIBERTY=$(VIEWS_WORK)/models/$*.lib \
+	  LIBERTY_IDEAL=$(VIEWS_WORK)/models/$*_ideal.lib BOUNDS=$(VIEWS_WORK)/models/$*_bounds.tsv \
 	  $(LAYOUT_TOOL) -exit -no_init flow/write_views_timing.tcl \
 	  < /dev/null > $(VIEWS_WORK)/$*.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$*.log; exit 1; }
+	$(PYTHON_EXE) flow/views_bound_arcs.py $(VIEWS_WORK)/models/$*.lib $(VIEWS_WORK)/models/$*_ideal.lib \
+	  $(VIEWS_WORK)/models/$*_bounds.tsv $@
 
 # CONSTRAINTS
 # The modes' files as written, with scan.sdc, which shift and capture read

@@ -26,11 +26,10 @@ foreach file [list $views/${design}_$corner.lib $views/$design.v $views/${design
 }
 
 # PORT SLACK
-# The worst setup and hold slack of the paths from each input, by capture
-# clock, and to each output, by launch clock, under the mode's constraints at
-# this corner without OCV derates, which the model leaves to the integrator.
-# Paths under a set_max_delay bound are marked, since the model can only give
-# them as setup arcs against the clock.
+# The worst setup and hold slack of the paths from each input to each clock,
+# and from each clock to each output, under the mode's constraints at this
+# corner without OCV derates, which the model leaves to the integrator. Paths
+# under a set_max_delay bound are marked.
 proc write_port_slacks { file } {
   set out [open $file w]
   set names {}
@@ -40,24 +39,19 @@ proc write_port_slacks { file } {
   foreach port [lsort -dictionary [dict keys $names]] {
     set object [dict get $names $port]
     set input [expr { [get_property $object direction] eq "input" }]
-    set side_option [expr { $input ? "-from" : "-to" }]
-    foreach delay {max min} {
-      set worst {}
-      foreach path_end [find_timing_paths $side_option $object -path_delay $delay \
-                          -group_path_count 1 -endpoint_path_count 1] {
-        if { $input } {
-          set clock [get_full_name [$path_end target_clk]]
-        } else {
-          set clock [get_full_name [get_property $path_end startpoint_clock]]
+    foreach clock [all_clocks] {
+      set ends [expr { $input ? [list -from $object -to $clock] : [list -from $clock -to $object] }]
+      foreach delay {max min} {
+        set worst ""
+        foreach path_end [find_timing_paths {*}$ends -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+          if { $worst eq "" || [get_property $path_end slack] < [get_property $worst slack] } {
+            set worst $path_end
+          }
         }
-        set slack [get_property $path_end slack]
-        set kind [expr { [$path_end is_path_delay] ? "bound" : "clock" }]
-        if { ![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0] } {
-          dict set worst $clock [list $slack $kind]
+        if { $worst ne "" } {
+          set kind [expr { [$worst is_path_delay] ? "bound" : "clock" }]
+          puts $out "$port\t$delay\t[get_full_name $clock]\t[get_property $worst slack]\t$kind"
         }
-      }
-      dict for {clock figures} $worst {
-        puts $out "$port\t$delay\t$clock\t[join $figures \t]"
       }
     }
   }
@@ -154,11 +148,8 @@ unset_timing_derate
 write_port_slacks $model_table
 
 # COMPARISON
-# Checks against a clock must agree within the tolerance. A set_max_delay
-# bound ignores clock latency, but the model's setup arc has the capture
-# clock's insertion taken off already, so it reads that much more slack. Those
-# bounds hold only the raw wire from an asynchronous pin or a crossing inside
-# the chip, which sign-off judges, so they are listed and not compared.
+# Every check must agree within the tolerance, set_max_delay bounds too,
+# whose arcs the model takes from its ideal-clock twin.
 set flat [read_port_slacks $flat_table]
 set model [read_port_slacks $model_table]
 set worst_difference 0.0
@@ -183,10 +174,7 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict ke
   lassign [dict get $model $key] model_slack model_kind
   set difference [expr { $model_slack - $flat_slack }]
   if { $flat_kind eq "bound" } {
-    puts [format "      %s %s %s: set_max_delay bound, model %.3f ns, flat %.3f ns, not compared" \
-            $corner $port $check $model_slack $flat_slack]
     incr bounds
-    continue
   }
   incr compared
   if { abs($difference) > abs($worst_difference) } {
@@ -194,13 +182,14 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict ke
     set worst_item "$port $check"
   }
   if { abs($difference) > $tolerance } {
-    puts [format "      %s %s %s: model %.3f ns, flat %.3f ns" $corner $port $check $model_slack $flat_slack]
+    puts [format "      %s %s %s: model %.3f ns, flat %.3f ns%s" $corner $port $check $model_slack $flat_slack \
+            [expr { $flat_kind eq "bound" ? " (set_max_delay bound)" : "" }]]
     incr failures
   }
 }
 
-set summary [format "%s: %d port checks, worst model - flat %+.3f ns (%s), tolerance %.3f ns; %d set_max_delay bounds not compared" \
-               $corner $compared $worst_difference $worst_item $tolerance $bounds]
+set summary [format "%s: %d port checks (%d under a set_max_delay bound), worst model - flat %+.3f ns (%s), tolerance %.3f ns" \
+               $corner $compared $bounds $worst_difference $worst_item $tolerance]
 if { $compared == 0 } {
   fail "$corner: flat timing gave no port paths"
 }
