@@ -87,9 +87,16 @@ Review of the plan
        valid and ready low until the other side is out of reset, a cut packet
        is dropped, and every reset lasts at least 400 ns.
      - bench ``resets``: each reset alone and all three together in
-       mid-traffic at the minimum length, with ring writes checked afterwards
-     - open: a reset in every cycle of a transfer and a random start state are
-       not run yet
+       mid-traffic at the minimum length, with ring writes checked afterwards;
+       bench ``crossings``: each reset alone and all together at 400 ns, swept
+       in steps shorter than a core cycle across a receive FIFO word, a
+       transmit FIFO word and a ring write with its acknowledge, each followed
+       by an access in the first cycle allowed; every bench run from a random
+       start
+     - closed on the RTL: ``crossings`` found a ring write that landed across a
+       ring reset without making the packet in flight on its context stale,
+       fixed in ``ctx_loader`` (runs/10_random_start.rst). Layout r23 predates
+       that change
    * - DR-7
      - A packet in flight writes its old session's sequence state over a
        context that the ring has just reloaded. The new session then estimates
