@@ -55,11 +55,15 @@ sdc = ["constraints/mbist.sdc"]
 
 # MACROS
 
+# The project's SRAM models behave as the kit's (tests/unit/infra, sram_model_tb)
+# and can carry one planted fault, which the memory_faults run of the bench uses.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_macro_model.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/sram_macro_model.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # PORTS
 
