@@ -326,15 +326,15 @@ the DEF, GDS and SPEF that they came from.
 
 Each timing model is written in a session of its own with one corner loaded,
 from the final layout with the sign-off SPEF, from ``func.sdc`` without its
-driving cell and without OCV derates, which the integrator applies. Note that
-a model cannot carry a ``set_max_delay -ignore_clock_latency`` bound: its
-setup arc already has the capture clock's insertion taken off. On the
-asynchronous inputs (the resets, ``tx_ready``, ``mbist_mode``) and on the
-scan-input paths from ``rx_data[7:0]`` into ``core_clk`` registers it reads
-that insertion as extra slack, up to 2.3 ns at the slow corner. Those bounds
-hold wires inside the chip and are met at sign-off, so the models serve for
-the link and ring budgets. The test modes are timed with their SDC on the
-netlist and SPEF.
+driving cell and without OCV derates, which the integrator applies. A
+``set_max_delay -ignore_clock_latency`` bound counts no clock insertion, while
+a model's setup arc has the capture clock's insertion taken off. The setup
+arcs of inputs under such a bound (the resets, ``tx_ready``, ``mbist_mode``
+and the scan-input paths from ``rx_data[7:0]`` into ``core_clk`` registers)
+are therefore taken from a second model written with ideal clocks
+(``flow/views_bound_arcs.py``). Used with the same bounds, they give the
+chip's own slack. Used against a clock, they are pessimistic by the
+insertion. The test modes are timed with their SDC on the netlist and SPEF.
 
 ``make views-check`` checks the views against each other. It runs in
 ``make signoff`` after the views.
@@ -342,12 +342,14 @@ netlist and SPEF.
 * The LEF's outline equals the GDS top cell's bounding box, every LEF pin
   shape holds a GDS label of its name on its layer, and the LEF's signal pins
   equal the netlist's ports with their directions.
-* OpenSTA reads each Liberty model. Its setup and hold slack at every port,
-  by clock, must agree within 50 ps with flat timing of the netlist and SPEF
-  at the same corner under ``func.sdc`` without derates. 50 ps is the hold
-  uncertainty, the smallest margin that the constraints keep. On r23, 84
-  checks a corner agreed to 4 ps (fast), 9 ps (slow) and 10 ps (typical), and
-  the 12 bounds above were listed and not compared.
+* OpenSTA reads each Liberty model. Its setup and hold slack from every
+  input to every clock and from every clock to every output must agree
+  within 50 ps with flat timing of the netlist and SPEF at the same corner
+  under ``func.sdc`` without derates. 50 ps is the hold uncertainty, the
+  smallest margin that the constraints keep. On r23 each corner had 100 such
+  checks, 16 of them under a bound. Checks against a clock agreed to 9 ps
+  (slow), 10 ps (typical) and 4 ps (fast), and the bounds to 33, 13 and 6 ps,
+  with the model the more pessimistic.
 * Each mode's SDC loads on the final netlist with no name that matches
   nothing.
 * Every file still matches the manifest.

@@ -28,7 +28,8 @@ has no wire for them.
 Views of r23
 ------------
 
-``make views VIEWS_DIR=build/views_work2/views`` took 37 s.
+``make views VIEWS_DIR=build/views_work2/views`` took 61 s at commit
+``b69a3c6`` with a clean tree.
 
 .. code-block:: text
 
@@ -36,15 +37,15 @@ Views of r23
    tevel_chip.gds                216783102  70e08e5f11bb6934...
    tevel_chip.lef                   613547  dd1fe1c2634cda0f...
    tevel_chip.v                   13478531  35723e69930fa57b...
-   tevel_chip_slow_1p08V_125C.lib   142222  bcb8fea8f43fb2c6...
-   tevel_chip_typ_1p20V_25C.lib     140880  25cd08fab6e344fd...
-   tevel_chip_fast_1p32V_m40C.lib   141093  d6fa1f09a503444f...
+   tevel_chip_slow_1p08V_125C.lib   142076  2355760dff911759...
+   tevel_chip_typ_1p20V_25C.lib     140709  b70b98d0ffb9200c...
+   tevel_chip_fast_1p32V_m40C.lib   140944  90aa4905aae16233...
    tevel_chip_*_spef              75683797  (the sign-off SPEF of each corner)
 
 View check
 ----------
 
-``make views-check`` took 52 s on r23 and passed.
+``make views-check`` took 1 min 43 s on r23 and passed.
 
 .. code-block:: text
 
@@ -52,43 +53,51 @@ View check
    PASS  LEF size 3160 x 3160 um at (0, 0) equals the GDS top cell's bounding box
    PASS  LEF pins: 56 pins (4 supplies) with 72 shapes, each on a GDS label of its name and layer
    PASS  LEF signal pins equal the netlist's 52 ports, with their directions
-   PASS  Liberty slow_1p08V_125C: 84 port checks, worst model - flat +0.009 ns (rx_data[6] hold ring_clk), tolerance 0.050 ns; 12 set_max_delay bounds not compared
-   PASS  Liberty typ_1p20V_25C: 84 port checks, worst model - flat +0.010 ns (tx_data[2] setup rx_clk), tolerance 0.050 ns; 12 set_max_delay bounds not compared
-   PASS  Liberty fast_1p32V_m40C: 84 port checks, worst model - flat -0.004 ns (tx_valid setup rx_clk), tolerance 0.050 ns; 12 set_max_delay bounds not compared
+   PASS  Liberty slow_1p08V_125C: 100 port checks (16 under a set_max_delay bound), worst model - flat -0.033 ns (rx_data[3] setup core_clk), tolerance 0.050 ns
+   PASS  Liberty typ_1p20V_25C: 100 port checks (16 under a set_max_delay bound), worst model - flat -0.012 ns (rx_data[2] setup core_clk), tolerance 0.050 ns
+   PASS  Liberty fast_1p32V_m40C: 100 port checks (16 under a set_max_delay bound), worst model - flat -0.006 ns (rx_data[3] setup core_clk), tolerance 0.050 ns
    PASS  SDC func.sdc loads on the netlist with 4 clocks and no unmatched name
    PASS  SDC shift.sdc loads on the netlist with 6 clocks and no unmatched name
    PASS  SDC capture.sdc loads on the netlist with 6 clocks and no unmatched name
    PASS  SDC mbist.sdc loads on the netlist with 4 clocks and no unmatched name
 
 The Liberty part times each model alone, in a top with the chip's ports, under
-``func.sdc`` without derates, and compares the worst setup and hold slack at
-every port, by clock, with flat timing of the view netlist and the view SPEF
-of the same corner. The tolerance is 50 ps, the hold uncertainty and the
-smallest margin that the constraints keep, so a model error within it hides
-nothing that the top does not budget already. The models agreed to 10 ps at
-worst.
+``func.sdc`` without derates, and compares the worst setup and hold slack from
+every input to every clock and from every clock to every output with flat
+timing of the view netlist and the view SPEF of the same corner. The
+tolerance is 50 ps, the hold uncertainty and the smallest margin that the
+constraints keep, so a model error within it hides nothing that the top does
+not budget already.
 
-The first comparison failed on 12 port checks at every corner, all of them
-paths under a ``set_max_delay -ignore_clock_latency`` bound. The model gives
-such a path as a setup arc against the capture clock, with the clock's
-insertion taken off, while the bound ignores the insertion. The model
-therefore reads the insertion as extra slack.
+Bounds in the timing models
+---------------------------
 
-============================  ==========  =========
-Port, bound, corner           Model (ns)  Flat (ns)
-============================  ==========  =========
-core_rst_n, core_clk, slow    6.136       3.860
-rx_data[2], core_clk, slow    2.752       0.466
-tx_ready, rx_clk, slow        6.661       4.891
-core_rst_n, core_clk, fast    7.633       6.623
-============================  ==========  =========
+The first models failed this comparison on every path under a
+``set_max_delay -ignore_clock_latency`` bound. A model gives such a path as a
+setup arc against the capture clock with the clock's insertion taken off,
+while the bound ignores the insertion, so the model read the insertion as
+extra slack.
 
-The 12 are the three resets, ``tx_ready`` and ``mbist_mode`` (asynchronous
-inputs) and ``rx_data[7:0]`` except bit 6 into scan inputs of ``core_clk``
-registers (the receive-to-core crossing bound). They hold wires inside the
-chip, which sign-off times flat, so the check lists them and does not compare
-them, and the integration notes tell the integrator not to take them from the
-models.
+============================  ===========  =========  ============
+Port, bound clock, corner     First model  Flat       Merged model
+============================  ===========  =========  ============
+core_rst_n, core_clk, slow    6.136        3.860      3.832
+rx_data[2], core_clk, slow    2.752        0.466      0.434
+tx_ready, rx_clk, slow        6.661        4.891      4.870
+core_rst_n, core_clk, fast    7.633        6.623      6.618
+============================  ===========  =========  ============
+
+Slack in ns, without derates.
+
+There are 16 such inputs and clocks at each corner: the three resets against
+the clocks that they reach, ``tx_ready``, ``mbist_mode`` and ``rx_data[7:0]``
+except bit 6, whose scan-input paths into ``core_clk`` registers fall under
+the receive-to-core crossing bound. The model session now lists them and
+writes a second model with ideal clocks, and ``flow/views_bound_arcs.py``
+takes their setup arcs from it, with its table templates matched by
+definition. The merged models agree with flat timing on all 100 checks of a
+corner. The synchronous checks agree to 9, 10 and 4 ps (slow, typical, fast)
+and the bounds to 33, 13 and 6 ps, always with the model reading less slack.
 
 Seen to fail
 ------------
@@ -108,10 +117,17 @@ it, and then a truncated netlist was put in.
    FAIL  2 LEF pin shapes or GDS labels do not match
          netlist port tx_ready has no LEF pin
    FAIL  1 differences between the LEF's signal pins and the netlist's ports
-   FAIL  fast_1p32V_m40C: 82 port checks, worst model - flat -4.913 ns (ring_out[1] setup ring_clk), tolerance 0.050 ns; 12 set_max_delay bounds not compared; 82 checks outside or missing
+   FAIL  fast_1p32V_m40C: 100 port checks (16 under a set_max_delay bound), worst model - flat -4.913 ns (ring_out[1] setup ring_clk), tolerance 0.050 ns; 100 checks outside or missing
          Warning 366: func.sdc line 42, port 'rx_rdy' not found.
    FAIL  func.sdc: 2 names match nothing in the netlist
    FAIL  manifest: tevel_chip.v differs from its entry
+
+A second copy with the unmerged slow model failed on all 16 bounds:
+
+.. code-block:: text
+
+         slow_1p08V_125C core_rst_n setup core_clk: model 6.136 ns, flat 3.860 ns (set_max_delay bound)
+   FAIL  slow_1p08V_125C: 100 port checks (16 under a set_max_delay bound), worst model - flat +2.351 ns (rx_data[5] setup core_clk), tolerance 0.050 ns; 16 checks outside or missing
 
 A first try moved the ``rx_clk`` pin by 20 um, which left the GDS label at the
 pin's centre inside the moved 70 um shape, and the check rightly passed it.
@@ -156,6 +172,9 @@ Not run
   layout with no whole run yet) was not run.
 * The models cover mode func only. The test modes are timed from their SDC on
   the netlist and SPEF.
+* The merged models were checked against flat timing with the same bounds.
+  A top that times an asynchronous input against a clock instead reads it
+  pessimistic by the clock's insertion.
 * A first ``make pinout`` named the DEF as a prerequisite, and make began to
   rebuild the layout from synthesis in the build folder, because sources of
   the flow had changed since r23. No rule of the views, the view check, the
