@@ -304,12 +304,12 @@ command on a copy of the checkout without the ``memory_faults`` entry
    PASS  coverage     3 of 3 items passed, 91 s
    SIGNOFF PARTIAL tevel_chip (not signed off): 2 passed
 
-.. list-table:: Bench check figures, eleven runs
+.. list-table:: Bench check figures
    :header-rows: 1
 
    * - Figure
-     - before (zero starts, two ``resets`` runs)
-     - after (random starts, ``crossings``)
+     - before (ten runs from zeros, two of them ``resets``)
+     - after (eleven runs from random starts, ``crossings`` among them)
    * - line coverage
      - 98.05%
      - 99.11%
@@ -323,5 +323,5 @@ command on a copy of the checkout without the ``memory_faults`` entry
      - 1,730, 9
      - 1,730, 9
 
-The before column is the bench check of the RTL freeze (``build/so_rtl``); the
-machine was busier during the after run.
+The before column is the bench check at RTL freeze, which had no
+``backpressure`` run yet. The machine was busier during the after run.
