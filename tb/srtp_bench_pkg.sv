@@ -1967,8 +1967,10 @@ package srtp_bench_pkg;
       end
     endfunction
 
-    // A word of the receive FIFO: packet a runs back to back and the pin falls around its word 8. Packet b
-    // starts in the first cycle in which rx_ready is high again.
+    // A word of the receive FIFO: packet a runs back to back and the pin falls between its words 4 and 8,
+    // so the synchronized reset lands 3 cycles later. Packet b starts in the first cycle in which rx_ready
+    // is high again. Only a ring reset alone is followed by its own first ring access here; the ring
+    // sweep covers it for all three together.
     task crossing_receive(int kind, int s, int other, int steps, realtime step_ns, ref int cut);
       for (int step = 0; step < steps; step++) begin
         bit [63:0] seq0 = shadow[SEL_SEQ0][streams[s].pointer];
@@ -1993,9 +1995,9 @@ package srtp_bench_pkg;
     endtask
 
     // A word of the transmit FIFO: packet t streams out with tx_ready high, packet w waits in the core
-    // behind it, and the pin falls around t's word 6. Every packet takes one MAC block, which keeps a
-    // step short. A link reset alone must leave w to be sent after the
-    // release; a core reset drops it.
+    // behind it, and the pin falls between t's words 5 and 9. A link reset alone must leave w to be sent
+    // after the release, and a core reset drops it. Every packet takes one MAC block, which keeps a
+    // step short.
     task crossing_transmit(int kind, int s, int other, int steps, realtime step_ns, ref int cut);
       for (int step = 0; step < steps; step++) begin
         int starts = tx_start_times.size();
