@@ -129,11 +129,12 @@ reset kind (``link_rst_n``, ``ring_rst_n``, ``core_rst_n`` and all three) it
 holds the pin low for the 400 ns minimum and moves it in small steps across
 three transfers between clocks:
 
-- a receive FIFO word: 24 steps of 1.67 ns around word 8 of a packet that
-  runs back to back, then a packet that starts at the first rising edge with
-  ``rx_ready`` high;
-- a transmit FIFO word: 24 steps of 1.67 ns around word 6 of a packet being
-  sent with a second packet waiting in the core, then a new packet;
+- a receive FIFO word: 24 steps of 1.67 ns with the pin between words 4 and 8
+  of a packet that runs back to back, then a packet that starts at the first
+  rising edge with ``rx_ready`` high;
+- a transmit FIFO word: 24 steps of 1.67 ns with the pin between words 5 and 9
+  of a packet being sent while a second packet waits in the core, then a new
+  packet;
 - a ring write to a key row and its acknowledge: 66 steps of 8 ns from 160 ns
   before the frame's last symbol, then a read of the row as the first request,
   after the 4 idle cycles where the ring was reset. For a ring reset alone a
