@@ -828,6 +828,12 @@ with the 2,420 um core):
      - 1.56%
      - 0.51%
      - 0.44%
+   * - placed pdn40, widened to a 60 um gap
+     - drawn
+     - 1.30%
+     - 1.58%
+     - 0.51%
+     - 0.44%
    * - placed pdn60, 60 um gap
      - drawn
      - 1.47%
@@ -835,11 +841,12 @@ with the 2,420 um core):
      - 0.47%
      - 0.87%
 
-The median drop of the cells in shift moves by 0.1 mV from pdn40 to pdn60
-(VDD 3.5 to 3.6 mV, VSS 3.2 to 3.3 mV), against 4 mV from r23 to r24 (VDD
-25.9 to 29.9 mV). The worst pins of pdn40 and pdn60 differ by up to 0.43
-points because they are local peaks of two different placements, such as a
-``test_clocks`` mux that drives its whole clock net before the tree.
+On the same placement the 60 um gap adds 0.10 mV (VDD) and 0.15 mV (VSS) to
+the worst pins in shift, within the 0.2 mV derived under Pad joins, and
+0.1 mV to the median cell, against 4 mV on VDD from r23 to r24. pdn60's own
+placement moves the worst pins by up to 0.43 points either way, since they
+are local peaks, such as a ``test_clocks`` mux that drives its whole clock net
+before the tree.
 
 Model checking
 --------------
