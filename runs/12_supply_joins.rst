@@ -85,7 +85,15 @@ the 2,420 um core::
    make tm2-spacing CHECK_GDS=build/pdnNN/def/placed.def
 
 Placement met setup on both (pdn40 +0.204 ns, pdn60 +0.287 ns, no
-unconstrained endpoint) at 51.8% and 51.5% utilization. IR figures are from
+unconstrained endpoint) at 51.8% and 51.5% utilization.
+
+Because pdn40 and pdn60 are two placements, we also widened the gap of pdn40
+itself to 60 um in a scratch session (build/pdn60/same, not a flow step): the
+core, its cells, rows and grid moved by (20, 20) um and every I/O cell 20 um
+outward, a 20 um I/O filler closed each of the eight openings beside the
+corners, and the joins were drawn again by the grid hook's procedure
+(fingers 76.5 to 80.9 um long, ``check_power_grid`` clean). Only the gap and
+the joins differ from pdn40. IR figures are from
 placement-estimated parasitics, before the clock tree. The workload case
 reads the activity of the sign-off command's power run on r23, matched by
 name.
@@ -100,43 +108,50 @@ name.
    pdn60  PASS  workload VSS drop 9.39 mV (0.870 % of 1.08 V, under 2.0 %; 1.25 times 7.52 mV)
    pdn60  PASS  shift VDD drop 15.88 mV (1.470 % of 1.08 V, under 2.0 %; 1.00 times 15.88 mV) at _058359_
    pdn60  PASS  shift VSS drop 12.71 mV (1.177 % of 1.08 V, under 2.0 %; 1.00 times 12.71 mV) at _070498_
+   pdn40 at 60 um  PASS  workload VDD drop 5.50 mV (0.509 % of 1.08 V, under 2.0 %; 1.25 times 4.40 mV)
+   pdn40 at 60 um  PASS  workload VSS drop 4.77 mV (0.441 % of 1.08 V, under 2.0 %; 1.25 times 3.81 mV)
+   pdn40 at 60 um  PASS  shift VDD drop 13.99 mV (1.296 % of 1.08 V, under 2.0 %; 1.00 times 13.99 mV) at _061382_
+   pdn40 at 60 um  PASS  shift VSS drop 17.02 mV (1.576 % of 1.08 V, under 2.0 %; 1.00 times 17.02 mV) at remap20746
 
 Results
 -------
 
 Worst pin, as the script reports it. r23 and r24 are routed and extracted,
-pdn40 and pdn60 placed.
+the others placed.
 
-===================================  ========  ========  ========  ========
-Case                                 r23       r24       pdn40     pdn60
-===================================  ========  ========  ========  ========
-gap                                  40 um     60 um     40 um     60 um
-shift VDD, as recorded               0.96%     3.34%
-shift VDD, fed at the pads           2.85%     3.34%     1.29%     1.47%
-shift VSS                            0.99%     1.20%     1.56%     1.18%
-workload x 1.25, VDD                 0.22%     0.87%     0.51%     0.47%
-workload x 1.25, VSS                 0.25%     0.25%     0.44%     0.87%
-shift power                          199 mW    222 mW    181 mW    178 mW
-===================================  ========  ========  ========  ========
+===========================  =======  =======  =======  ==============  =======
+Case                         r23      r24      pdn40    pdn40 at 60 um  pdn60
+===========================  =======  =======  =======  ==============  =======
+gap                          40 um    60 um    40 um    60 um           60 um
+shift VDD, as recorded       0.96%    3.34%
+shift VDD, fed at the pads   2.85%    3.34%    1.29%    1.30%           1.47%
+shift VSS                    0.99%    1.20%    1.56%    1.58%           1.18%
+workload x 1.25, VDD         0.22%    0.87%    0.51%    0.51%           0.47%
+workload x 1.25, VSS         0.25%    0.25%    0.44%    0.44%           0.87%
+shift power                  199 mW   222 mW   181 mW   181 mW          178 mW
+===========================  =======  =======  =======  ==============  =======
 
 The r23 and r24 workload figures are the recorded ones, with the old sources
-on VDD. The worst pins of pdn40 and pdn60 are local peaks of two different
-placements (flop clusters in the logic band, and in the workload case the
+on VDD. On the same placement the 60 um gap adds 0.10 mV to the worst VDD pin
+and 0.15 mV to the worst VSS pin in shift, and 0.02 to 0.04 mV in the workload
+case, within the 0.2 mV that the derived resistance allows. pdn60's own
+placement moves the worst pins by up to 0.43 points either way, because they
+are local peaks (flop clusters in the logic band, and in the workload case the
 ``test_clocks`` muxes at the west core edge, which drive whole clock nets
-before the tree), so they move by up to 0.43 points either way. The level
-of the whole core, which the joins set, is better read from the median cell:
+before the tree). The median cell shows the level of the whole core, which the
+joins set:
 
-===================================  ========  ========  ========  ========
-Median cell drop in shift            r23       r24       pdn40     pdn60
-===================================  ========  ========  ========  ========
-VDD                                  25.9 mV   29.9 mV   3.5 mV    3.6 mV
-VSS                                  5.8 mV    6.3 mV    3.2 mV    3.3 mV
-===================================  ========  ========  ========  ========
+===========================  =======  =======  =======  ==============  =======
+Median cell drop in shift    r23      r24      pdn40    pdn40 at 60 um  pdn60
+===========================  =======  =======  =======  ==============  =======
+VDD                          25.9 mV  29.9 mV  3.5 mV   3.6 mV          3.6 mV
+VSS                          5.8 mV   6.3 mV   3.2 mV   3.3 mV          3.3 mV
+===========================  =======  =======  =======  ==============  =======
 
 The 20 um of extra gap adds 0.1 mV to the median with the joins, against
-4 mV without them, in line with the derived 5 to 7 mOhm of longer fingers.
-The maps of pdn40 and pdn60 look alike: a warm area over the middle of the
-logic band and low drop at every core edge.
+4 mV on VDD without them. The maps of pdn40 and of pdn40 at 60 um cannot be
+told apart: a warm area over the middle of the logic band and low drop at
+every core edge. pdn60's is alike, with its peaks in other cells.
 
 Checks
 ------
