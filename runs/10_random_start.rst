@@ -273,44 +273,37 @@ Open and unchecked
 - The abort limit is a finding against the natural rule, not fixed in the RTL.
   A FIFO threshold of 13 free entries, or a held abort flag beside the write
   side, would accept a second abort.
-- The ``crossings`` run takes 2.6 ms of simulated time, 4.4 s in the sign-off
-  bench check below. The twelve runs there took 38 s of run time together on
-  a loaded machine (``capacity`` alone 13.4 s), close to the 40 s that the check asks
-  for.
-- The ``memory_faults`` run, added beside this work, fails in the sign-off bench
-  check because it needs the SRAM fault models, which the sign-off configuration
-  does not name yet. Coverage cannot be judged while a run fails.
+- The ``crossings`` run takes 2.6 ms of simulated time, 4.4 s to 8.7 s of run
+  time in the sign-off bench checks below, depending on the load. The whole
+  RTL simulation there took 29 s and 36 s, close to the 40 s that the check
+  asks for, and ``capacity`` alone 13 to 15 s.
 
 Sign-off bench check
 --------------------
 
 ``signoff run signoff/tevel_chip.toml --only bench,coverage --out
-build/tb_reset/so_bench`` on the checkout with all the changes above:
+build/tb_reset/so_bench`` at the end of this work, with the twelve runs of
+``design.json`` (``memory_faults`` among them) and the SRAM models that the
+sign-off configuration names:
 
 .. code-block:: text
 
-   FAIL  bench        16 of 17 items passed, 71 s
-           fail run/test=memory_faults: BENCH FAIL, after: BENCH error at 29409.0 ns: 0 of the 14 SRAMs run on the fault models of tb/models
-   ERROR coverage     1 of 2 items passed, 79 s
+   PASS  bench        17 of 17 items passed, 95 s
+   PASS  coverage     3 of 3 items passed, 113 s
+           note: 2 points in constant functions, or in code that constants switch off, are not counted
    figures: bench_lookup_cycles=9 bench_cycles_per_packet=1730
-   SIGNOFF FAIL tevel_chip (not signed off): 0 passed; failed: bench, coverage
-
-The eleven runs of this record pass in it, ``crossings`` among them. The same
-command on a copy of the checkout without the ``memory_faults`` entry
-(``--out build/tb_reset/so_bench_mine``) gives:
-
-.. code-block:: text
-
-   PASS  bench        16 of 16 items passed, 77 s
-   PASS  coverage     3 of 3 items passed, 91 s
    SIGNOFF PARTIAL tevel_chip (not signed off): 2 passed
+
+An earlier run of the same command, before the configuration named those
+models, failed only on ``memory_faults`` (0 of the 14 SRAMs run on the fault
+models), with the eleven runs of this record passing.
 
 .. list-table:: Bench check figures
    :header-rows: 1
 
    * - Figure
      - before (ten runs from zeros, two of them ``resets``)
-     - after (eleven runs from random starts, ``crossings`` among them)
+     - after (random starts, ``crossings`` in place of the second ``resets``)
    * - line coverage
      - 98.05%
      - 99.11%
@@ -319,10 +312,11 @@ command on a copy of the checkout without the ``memory_faults`` entry
      - 98.70%
    * - RTL simulation time
      - 21.1 s
-     - 29.3 s
+     - 35.8 s
    * - cycles per packet, lookup cycles
      - 1,730, 9
      - 1,730, 9
 
 The before column is the bench check at RTL freeze, which had no
-``backpressure`` run yet. The machine was busier during the after run.
+``backpressure`` run yet. The machine ran another sign-off job during the after
+run.
