@@ -163,9 +163,21 @@ Checks
   spacing: 0 parallel runs over 50 um closer than 5 um``, closest parallel run
   beside a wide line 5.000 um (the gap between a pad's two fingers and
   between ring lines).
+* The sign-off command's grid and macros checks pass on both placed layouts
+  (``signoff run ... --only grid,macros -D build=build/pdnNN -D layout=placed``,
+  11 of 11 items each). Its routing check on pdn40 finds 0 shorts, with the
+  joins on the pads' pins; its rules item needs a routed layout and did not
+  run.
 * A scratch scan of the placed databases, within 100 um of each supply pad,
   found no VDD special shape overlapping a VSS one or closer to it than
   1.64 um on TopMetal1 or 2 um on TopMetal2.
+* The router's checker (``drt::check_drc``) in a box round each join finds
+  nothing as the router checks. With spacing between fixed shapes turned on,
+  which the sign-off command leaves out, it marks one 0.5 um sliver on each
+  of pdn40's two north VSS pads, beside the second finger and inside the
+  pad's own TopMetal1 rail, where finger and rail are one piece of metal. It
+  names an I/O filler 60 um away as the other shape, and marks nothing on
+  pdn60. We have not found its cause.
 
 Not run
 -------
