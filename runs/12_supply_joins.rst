@@ -85,7 +85,10 @@ the 2,420 um core::
    make tm2-spacing CHECK_GDS=build/pdnNN/def/placed.def
 
 Placement met setup on both (pdn40 +0.204 ns, pdn60 +0.287 ns, no
-unconstrained endpoint) at 51.8% and 51.5% utilization.
+unconstrained endpoint) at 51.8% and 51.5% utilization. IR figures are from
+placement-estimated parasitics, before the clock tree. The workload case
+reads the activity of the sign-off command's power run on r23, matched by
+name.
 
 Because pdn40 and pdn60 are two placements, we also widened the gap of pdn40
 itself to 60 um in a scratch session (build/pdn60/same, not a flow step): the
@@ -93,10 +96,7 @@ core, its cells, rows and grid moved by (20, 20) um and every I/O cell 20 um
 outward, a 20 um I/O filler closed each of the eight openings beside the
 corners, and the joins were drawn again by the grid hook's procedure
 (fingers 76.5 to 80.9 um long, ``check_power_grid`` clean). Only the gap and
-the joins differ from pdn40. IR figures are from
-placement-estimated parasitics, before the clock tree. The workload case
-reads the activity of the sign-off command's power run on r23, matched by
-name.
+the joins differ from pdn40.
 
 .. code-block:: text
 
@@ -182,11 +182,12 @@ Checks
 Not run
 -------
 
-* No GDS was made from these builds, so the kit's DRC deck (including TM2.bR
-  and the slit rules, which its default run leaves out), LVS and the router's
-  checker have not seen the joins. The joins overlap each pad's pin shapes
-  exactly where the grid generator's vias on the pad rails did on r23, which
-  routed clean.
+* No GDS was made from these builds, so the kit's DRC and density decks and
+  LVS have not seen the joins, and the router's checker has seen them only
+  without signal routing. On r23 the grid generator's own TopVia2 arrays sat
+  on the pads' TopMetal1 rails in the same way, and r23 passed the kit's DRC.
+  The joins add under 0.3% of the die to either top metal, against the
+  decks' 70% maximum density.
 * The joins have not been routed around, timed or extracted; the figures above
   are from placement. The IR maps are not committed, since neither build is
   the final layout. The maps of r23 in this folder were drawn with the old
