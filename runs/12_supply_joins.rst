@@ -76,8 +76,8 @@ pdn40 reach the west and east ring lines (the rest are cut back at a join).
 Runs
 ----
 
-Both builds start from the synthesized netlist of r23 (unchanged RTL) with
-the 2,420 um core::
+Both builds start from the synthesized netlist of r23, from before the
+ctx_loader reset fix, with the 2,420 um core::
 
    make place BUILD=build/pdn40 CORE_SIDE=2420 FLOW_THREADS=4
    make place BUILD=build/pdn60 CORE_SIDE=2420 PAD_RING_DEPTH=380 FLOW_THREADS=4
