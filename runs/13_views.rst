@@ -163,13 +163,16 @@ hold figure moved by 5 ps, and on the report of the extraction of
    FAIL  1 worst slacks differ from sign-off; see build/views_work2/summary_bad.rst
    FAIL  build/flow/so_route/report.json judged another layout than build/flow/def/final.def
 
+``make timing-extraction``, which runs sign-off's parasitics and slack checks
+alone for a layout with no whole run yet, took 3 min 44 s on r23 (into
+``build/views_work2/so_extraction``). The timing reports on its SPEF gave the
+same 12 figures, equal to sign-off's.
+
 Not run
 -------
 
 * ``make signoff`` was not run with the two new steps. Each ran alone on r23
   with the same variables that the steps pass.
-* ``make timing-extraction`` (sign-off's parasitics and slack alone, for a
-  layout with no whole run yet) was not run.
 * The models cover mode func only. The test modes are timed from their SDC on
   the netlist and SPEF.
 * The merged models were checked against flat timing with the same bounds.

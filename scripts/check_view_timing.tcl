@@ -9,9 +9,10 @@ set flat_table $check_dir/ports_flat_$corner.tsv
 set model_table $check_dir/ports_model_$corner.tsv
 
 # The model may differ from flat timing by interpolation in its slew and load
-# tables and by the boundary slew of the driving cell, which it leaves out.
-# 50 ps is the hold uncertainty, the smallest margin that the constraints
-# keep, so an error of the model stays within what the top budgets anyway.
+# tables, by the boundary slew of the driving cell, which it leaves out, and
+# on set_max_delay bounds by the clock slew of its ideal-clock arcs. 50 ps is
+# the hold uncertainty, the smallest margin that the constraints keep, so an
+# error of the model stays within what the top budgets anyway.
 set tolerance 0.050
 
 proc fail { text } {
