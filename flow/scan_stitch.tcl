@@ -365,6 +365,46 @@ proc serpentine { flops } {
   return $ordered
 }
 
+# A synchronizer's first stage goes straight ahead of its second stage, so
+# that its output feeds that one flop alone, through data and scan input.
+# Placement order put tx_data[12] after the tx_ready synchronizer's first
+# stage in r26, and the crossing check failed in capture mode.
+proc single_flop_load { flop } {
+  set net [[$flop findITerm Q] getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"
+       || [[[lindex $loads 0] getMTerm] getName] ne "D" } {
+    return ""
+  }
+  return [[lindex $loads 0] getInst]
+}
+
+proc follow_synchronizers { run stage_array } {
+  upvar $stage_array first_stage
+  foreach flop $run {
+    if { ![info exists first_stage($flop)] } {
+      continue
+    }
+    set second [single_flop_load $flop]
+    set second_index [lsearch -exact $run $second]
+    if { $second eq "" || $second_index < 0 } {
+      continue
+    }
+    set run [lreplace $run [lsearch -exact $run $flop] [lsearch -exact $run $flop]]
+    set second_index [lsearch -exact $run $second]
+    set run [linsert $run $second_index $flop]
+  }
+  return $run
+}
+
 # Chains 2g and 2g+1 belong to group g. The link and ring flops of group 3 come
 # first, smallest tree first, and the core flops follow from south to north,
 # so each chain changes clock tree as seldom as possible.
@@ -419,6 +459,7 @@ foreach group {0 1 2 3} {
     set ordered_runs {}
     foreach run $runs {
       set run [serpentine $run]
+      set run [follow_synchronizers $run first_stage]
       if { [info exists first_stage([lindex $run end])] } {
         for { set i [expr { [llength $run] - 2 }] } { $i >= 0 } { incr i -1 } {
           if { ![info exists first_stage([lindex $run $i])] } {
