@@ -33,3 +33,4 @@ r25,ctx_loader reset fix (46263 cells); core 2420 um; strips 40.32 um in from th
 pdn40,r23 netlist; core 2420 um; drawn joins from the supply pads to the core ring; 40 um pad gap,2420,placement,0.204,0.000,-0.478,,,,51.8,IR drop fed at the pads: shift VDD 1.29% VSS 1.56%; workload x1.25 VDD 0.51% VSS 0.44%
 pdn60,pdn40 with a 60 um pad gap (3180 um die),2420,placement,0.287,0.000,-0.414,,,,51.5,shift VDD 1.47% VSS 1.18%; workload x1.25 VDD 0.47% VSS 0.87%; median cell drop 0.1 mV above pdn40
 pdn40-60,pdn40 placement with its pad gap widened to 60 um in a scratch session,2420,placement,,,,,,,,IR drop fed at the pads: shift VDD 1.30% VSS 1.58%; workload x1.25 VDD 0.51% VSS 0.44%; only the gap and the joins differ from pdn40
+x9,r25 with placement density 0.50 in place of 0.60,2420,global route,0.15,,0.10,86 tracks on 76 edges,,,,spread cells lengthened wires (8.15 m) and moved the hot spots without clearing them
