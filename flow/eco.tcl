@@ -64,6 +64,54 @@ remove_fillers
 set cells_before [cell_state $block]
 set pins_before [net_pins $block]
 
+# PORT REGISTER CLOCKS
+# The sign-off command holds the registers at the link ports within 0.5 ns of
+# their clock's mean arrival. In r26 the tree builder left a drive-1 inverter
+# on the branch of five transmit registers, which then came 0.53 ns after the
+# mean. Every clock inverter or buffer of drive 1 or 2 on the path of a port
+# register that is over 0.25 ns late is resized to drive 4.
+set port_pattern {^u_core\.u_link_(rx\.in|tx\.tx)_(data|valid|last)}
+set port_clocks {}
+foreach inst [$block getInsts] {
+  if { [regexp $port_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" } {
+    set pin [get_pins "[$inst getName]/CLK"]
+    lappend port_clocks [list $inst [get_property $pin arrival_max_rise]]
+  }
+}
+if { [llength $port_clocks] == 0 } {
+  utl::error FLW 197 "No link port register found."
+}
+set mean 0.0
+foreach entry $port_clocks {
+  set mean [expr { $mean + [lindex $entry 1] / [llength $port_clocks] }]
+}
+set resized {}
+foreach entry $port_clocks {
+  lassign $entry inst arrival
+  if { $arrival - $mean <= 0.25 } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^sg13g2_(inv|buf)_(\d+)$} [[$driver getMaster] getName] -> kind drive] } {
+      break
+    }
+    if { $drive < 4 && [lsearch -exact $resized [$driver getName]] < 0 } {
+      replace_cell [$driver getName] sg13g2_${kind}_4
+      lappend resized [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+utl::info FLW 198 [format "Link port registers: mean clock arrival %.3f ns; %d clock cells resized to drive 4." \
+  $mean [llength $resized]]
+
 # REPAIR
 # The cells that repair adds get estimated wires, which read up to 0.35 ns
 # short of sign-off's extraction on the memory test's compare paths, so setup
