@@ -72,16 +72,20 @@ Supplies and power
      - 199 mW at the slow corner
      - ``make ir-drop`` (shift case)
    * - IR drop, 1.25 times the workload
-     - VDD 0.22%, VSS 0.25% (limit 2% per rail)
-     - ``make ir-drop`` (``runs/09_closure.rst``), maps in ``runs/ir_workload_*.png``
+     - VDD 0.85%, VSS 0.25% (limit 2% per rail)
+     - ``make ir-drop``
    * - IR drop, scan shift
-     - VDD 0.96%, VSS 0.99% (limit 2% per rail)
-     - ``make ir-drop`` (``runs/09_closure.rst``), maps in ``runs/ir_shift_*.png``
+     - VDD 2.85%, over the limit, and VSS 0.99%
+     - ``make ir-drop``
    * - IR drop, sign-off's own analysis of the workload
      - VDD 0.64% (7.7 mV), VSS 0.16% (2.0 mV)
      - sign-off ir check
 
-The I/O supply IOVDD is not analysed.
+``make ir-drop`` feeds each supply pad at its bond-side pin. On r23 the core
+ring reaches the north and south VDD pads only along the pad ring's rails,
+which puts the shift drop on VDD over its limit. The next layout joins every
+supply pad to its ring line directly (``runs/12_supply_joins.rst``). The I/O
+supply IOVDD is not analysed.
 
 Power-up and reset
 ------------------

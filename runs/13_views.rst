@@ -168,6 +168,26 @@ alone for a layout with no whole run yet, took 3 min 44 s on r23 (into
 ``build/views_work2/so_extraction``). The timing reports on its SPEF gave the
 same 12 figures, equal to sign-off's.
 
+Figures for the integration notes
+---------------------------------
+
+The power and IR figures of the integration notes come from ``make ir-drop``
+on r23 with the script that feeds each supply pad at its bond-side pin (9 min,
+``CHECK_DIR=build/views_work2/checks``):
+
+.. code-block:: text
+
+   case workload, workload activity of the sign-off command's power run, total power 64.5 mW, parasitics slow_1p08V_125C.spef
+   PASS  workload VDD drop 9.13 mV (0.845 % of 1.08 V, under 2.0 %; 1.25 times 7.30 mV) at FILLER_252_3138 (1866.4800 1319.2200)
+   PASS  workload VSS drop 2.71 mV (0.250 % of 1.08 V, under 2.0 %; 1.25 times 2.16 mV) at clkbuf_7_3_0__000834_ (2005.8850 2018.3070)
+   case shift, 10550 flop outputs at 0.5 a shift cycle (40 ns), total power 199.0 mW, parasitics slow_1p08V_125C.spef
+   FAIL  shift VDD drop 30.74 mV (2.846 % of 1.08 V, under 2.0 %; 1.00 times 30.74 mV) at FILLER_262_2062 (1351.6800 1357.0200)
+   PASS  shift VSS drop 10.65 mV (0.986 % of 1.08 V, under 2.0 %; 1.00 times 10.65 mV) at FILLER_264_2054 (1347.8400 1360.8000)
+
+The link margins are the worst port slacks of the timing reports' ``ports.tsv``
+in mode func, and the chain lengths those of ``make chain-check`` on the
+final layout.
+
 Not run
 -------
 
