@@ -54,7 +54,7 @@ The test command is
     bash .ci/run
 
 It runs the reference model's tests, `signoff run signoff/tevel_chip.toml
---only lock,design,bench,coverage,mutants,goals`, the flow through global placement (which
+--only lock,design,bench,coverage,mutants`, the flow through global placement (which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence check of the placed
 netlist against the RTL, the early sign-off run on the placed DEF and the
