@@ -17,8 +17,9 @@ another layout.
      - Limit and method
    * - ``die-util``
      - ``scripts/die_util.tcl``
-     - Square die. Core utilization of 52% within 2 points, counting standard
-       cells (no pads, fill or decap) and SRAMs over the core rows.
+     - Square die. Core utilization at least 52.0% (rounded to 0.1 point) for
+       die cost and at most 60.0% for routing, counting standard cells (no
+       pads, fill or decap) and SRAMs over the core rows.
    * - ``hold-buffers``
      - ``scripts/hold_buffers.tcl``
      - Hold buffers under 10% of standard-cell area. A hold buffer is an
@@ -51,7 +52,9 @@ the final GDS, and then runs these steps in order:
 #. The chain check and the netlist simulations of scan shift, memory BIST and
    reset (``chain-check``, ``scan-sim``, ``mbist-sim``, ``reset-xcheck``) on
    the netlist of the final layout, written to ``build/flow/dft_final``.
-#. The hand-off views (``make views``).
+#. The hand-off views (``make views``) and their check (``views-check``).
+#. The timing reports of every mode and corner (``timing-reports``), which
+   also write ``runs/timing_summary.rst``.
 
 Every step runs whatever the earlier ones gave. The run ends with the
 command's verdict line and a PASS or FAIL line for each step, kept in
@@ -136,13 +139,21 @@ path exceptions that use ``-through`` or ``-to``, so it can be tighter than
 the layout. The SPEF comes from the sign-off run, so ``make views`` fails when
 the command's SPEF is missing or older than the layout.
 
-Utilization tolerance
----------------------
+``views/MANIFEST`` gives each file's size, SHA-256 and the commit it was built
+from. ``make views-check`` then compares the LEF's outline and pins with the
+GDS and the netlist's ports, loads each SDC on the netlist with no unmatched
+object, and compares each Liberty's port checks with flat timing of the
+netlist and SPEF at the same corner, within 50 ps (the hold uncertainty). Run
+record 13 gives the method and the damaged views on which the check was seen
+to fail.
 
-The outline was sized from an estimate of what the clock tree and hold repair
-add, about 6% of the cell area or 1.1 points of utilization. We allow twice that
-either way, 2 points, which corresponds to a core side within about 47 um of the
-one that gives exactly 52%.
+Utilization bounds
+------------------
+
+The 52% of the specification sets the die cost, so it is a floor: a layout
+below 52.0% has a larger die than the design needs. The ceiling of 60% comes
+from routing. The only layout above it, the first plan's 2,240 um core at
+60.5% (run r04), failed global routing (run record 03).
 
 TopMetal2 spacing
 -----------------
@@ -185,9 +196,10 @@ IR drop
 The specification's corner is the slow one, so the limit is 21.6 mV and cells
 draw their slow-corner power (Liberty at 1.08 V and 125 C). The grid's
 resistance is the technology LEF's. Each of the six VDD and six VSS pads is a
-voltage source: a square of the pad's width centred on its core-side TopMetal2
-pin, from which the solver takes the grid's TopMetal2 nodes, or the nearest
-one. The rest of the ring is not a source.
+voltage source at its bond-side TopMetal2 pin, under its bond pad: a square of
+the pin's width on the pin's centre. The solver takes the pad cell's pins as
+one node, so everything from the cell's core-side pin on, the joins across the
+gap, the core ring and the pad ring's rails, is in the model.
 
 * Workload. The activity is the bench's workload run on the final netlist,
   from the sign-off command's power run (``activity/activity.tcl``) or from a
