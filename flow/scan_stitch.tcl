@@ -367,6 +367,7 @@ proc serpentine { flops } {
 
 # A synchronizer's first stage goes straight ahead of its second stage, so
 # that its output feeds that one flop alone, through data and scan input.
+# Scan pins are left out of the count, since the stitch below rewires them.
 # Placement order put tx_data[12] after the tx_ready synchronizer's first
 # stage in r26, and the crossing check failed in capture mode.
 proc single_flop_load { flop } {
@@ -376,12 +377,11 @@ proc single_flop_load { flop } {
   }
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE} } {
       lappend loads $iterm
     }
   }
-  if { [llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"
-       || [[[lindex $loads 0] getMTerm] getName] ne "D" } {
+  if { [llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" } {
     return ""
   }
   return [[lindex $loads 0] getInst]
