@@ -20,16 +20,19 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 15.0 \
   -spacings 5.0 -core_offsets 2.0
 
-# The TopMetal1 straps keep their 4.8 um, because the via stacks down to the
-# rails are as wide as they are and block Metal2 to Metal5 beneath them. The
-# TopMetal2 straps carry the current in from the ring instead.
+# The TopMetal1 straps are 4.8 um wide, and the TopMetal2 straps carry the
+# current in from the ring.
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.8 -pitch 30.0 \
   -offset 10.0 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 9.0 -pitch 30.0 \
   -offset 10.0 -extend_to_core_ring
 
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Each rail crossing carries a few microamperes, so two columns of cuts are
+# enough. A stack as wide as the strap blocked about ten Metal2 and Metal4
+# tracks under every strap, a third of the vertical tracks in the logic band,
+# and global routing of r28 ended 34 tracks over at the strap columns.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
