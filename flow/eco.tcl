@@ -121,6 +121,13 @@ utl::info FLW 198 [format "Link port registers: mean clock arrival %.3f ns; %d c
 global_route -start_incremental
 repair_design {*}[expr { [info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : "" }]
 repair_timing -setup -hold -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# A round can stop with a few hold misses left (RSZ-0064). On r30 it left a
+# scan input at -0.055 ns after 32 passes, which sign-off read at -0.063 ns.
+# Up to two more hold rounds start again from the misses that remain.
+for { set round 0 } { $round < 2 && [worst_slack -min] < 0.0 } { incr round } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement

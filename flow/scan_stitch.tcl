@@ -367,24 +367,33 @@ proc serpentine { flops } {
 
 # A synchronizer's first stage goes straight ahead of its second stage, so
 # that its output feeds that one flop alone, through data and scan input.
-# Scan pins are left out of the count, since the stitch below rewires them.
+# Scan pins are left out of the count, since the stitch below rewires them,
+# and buffers that timing-driven placement put between the stages are
+# followed.
 # Placement order put tx_data[12] after the tx_ready synchronizer's first
 # stage in r26, and the crossing check failed in capture mode.
 proc single_flop_load { flop } {
   set net [[$flop findITerm Q] getNet]
-  if { $net eq "NULL" } {
-    return ""
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE} } {
-      lappend loads $iterm
+  for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE} } {
+        lappend loads $iterm
+      }
     }
+    if { [llength $loads] != 1 } {
+      return ""
+    }
+    set load [lindex $loads 0]
+    if { [[$load getMTerm] getName] eq "D" } {
+      return [$load getInst]
+    }
+    if { ![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]] } {
+      return ""
+    }
+    set net [[[$load getInst] findITerm X] getNet]
   }
-  if { [llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" } {
-    return ""
-  }
-  return [[lindex $loads 0] getInst]
+  return ""
 }
 
 proc follow_synchronizers { run stage_array } {
