@@ -632,16 +632,19 @@ and the north and south sides two each. Resistances are the technology LEF's.
      - 2 x 4 cuts
      - 0.28 Ohm
    * - via stack from a TopMetal1 strap to a Metal1 rail
-     - 12 cuts on Via1 to Via4, 5 on TopVia1
-     - 7.5 Ohm
+     - 2 cuts on each of Via1 to Via4 and TopVia1
+     - 42 Ohm
 
 * The ring fills the 40 um between the pads' inner edge and the core, with
   3 um left to the pads.
 * The TopMetal2 straps leave 6 um between VDD and VSS, above the 5 um of
   TM2.bR, and cover 60% of the layer, under its maximum density of 70%.
-* The TopMetal1 straps stay at 4.8 um. A via stack is as wide as its strap
-  and blocks Metal2 to Metal5 under it, so a wider strap would take signal
-  tracks. The grid change leaves every stack where it was.
+* The TopMetal1 straps stay at 4.8 um. Each joins the Metal1 rails through a
+  stack of two cuts a level, about 0.7 um wide. A rail crossing carries about
+  7 uA on average in shift (180 mA over about 25,600 VDD crossings), so the
+  stack's 42 Ohm costs about 0.3 mV there. Up to r28 the stacks were as wide
+  as the strap (7.5 Ohm), and their landings on Metal2 to Metal5 blocked a
+  third of the vertical signal tracks in the logic band (run record 16).
 
 Up to layout r24 the grid generator joined the ring to the pads itself. It
 found no pad pin to join on the north and south sides, and on the west and

@@ -34,3 +34,8 @@ pdn40,r23 netlist; core 2420 um; drawn joins from the supply pads to the core ri
 pdn60,pdn40 with a 60 um pad gap (3180 um die),2420,placement,0.287,0.000,-0.414,,,,51.5,shift VDD 1.47% VSS 1.18%; workload x1.25 VDD 0.47% VSS 0.87%; median cell drop 0.1 mV above pdn40
 pdn40-60,pdn40 placement with its pad gap widened to 60 um in a scratch session,2420,placement,,,,,,,,IR drop fed at the pads: shift VDD 1.30% VSS 1.58%; workload x1.25 VDD 0.51% VSS 0.44%; only the gap and the joins differ from pdn40
 x9,r25 with placement density 0.50 in place of 0.60,2420,global route,0.15,,0.10,86 tracks on 76 edges,,,,spread cells lengthened wires (8.15 m) and moved the hot spots without clearing them
+r26,ctx_loader reset fix; core 2420 um; edge channels,2420,ECO route,0.21,,0.05,23 tracks on 23 edges (all with free tracks),0,,,partial sign-off: crossings (tx_ready synchronizer first stage feeding tx_data[12] in capture) and port skew of rx_clk (0.535 ns against 0.5) failed
+r28,r26 with drawn supply pad joins and the port register clock step in the ECO round,2420,ECO route,0.21,,0.06,34 tracks on 34 edges (all with free tracks),0,1.110,52.5,whole sign-off stopped at DRC for r30; clocks 44 of 44; crossings failed as r26; power workload name stale
+r29,r28 with two columns of cuts from the Metal1 rails to the TopMetal1 straps,2420,global route,0.15,,0.10,4 tracks on 4 edges,,,,the full-width via stacks had blocked a third of the vertical tracks in the logic band; wirelength 7.36 m
+r30,r29 with the synchronizer stitch fix,2420,ECO route,,,,3 tracks on 3 edges (all with free tracks),,,,
+x10,r30 with the first 40 um of the band in front of each packet buffer passage kept free of cells,2420,global route,0.15,,0.10,2 tracks on 2 edges,,,,the last edges stay at the northwest passage mouth beside packet buffer 0; not kept
