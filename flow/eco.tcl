@@ -117,7 +117,10 @@ utl::info FLW 198 [format "Link port registers: mean clock arrival %.3f ns; %d c
 # short of sign-off's extraction on the memory test's compare paths, so setup
 # repair keeps 0.3 ns in hand. The test
 # mode nets are held constant in every mode, so their loads are buffered only
-# with the tool's own option for nets under case analysis.
+# with the tool's own option for nets under case analysis. The global
+# router's layer and region settings do not stay with the database, so they
+# are set again first.
+source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 repair_design {*}[expr { [info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : "" }]
 repair_timing -setup -hold -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
