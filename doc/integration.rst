@@ -1,16 +1,15 @@
 Integration notes
 =================
 
-Tevel-SRTP is a 3,160 um square die in IHP SG13G2 with 72 pads: 52 signal
+Tevel-SRTP is a 3,140 um square die in IHP SG13G2 with 72 pads: 52 signal
 pads and 20 supply pads, each with a 70 x 70 um bond pad on TopMetal2. The core
 runs from 1.2 V and the pads from 3.3 V. These notes are for the package, board
 and test engineers who connect it. The behaviour at the pins and in the ring
 registers is specified in :doc:`interface`, and the timing budgets are
 derived in :doc:`constraints`.
 
-Figures below come from layout r23, judged by the whole sign-off run and
-``make signoff`` on it, unless another run is named. They will be renewed for
-the final layout.
+The final layout is r32, built by ``make signoff`` from a clean checkout of
+commit 1d624b7. Each figure below names the layout that it comes from.
 
 Pinout
 ------
@@ -18,12 +17,12 @@ Pinout
 The table lists every pad in its place on the die: the south side from west
 to east, the east and west sides from south to north, and the north side from
 west to east. Bond pad centres are in um from the die's lower left corner,
-105 um in from the die edge, at a pitch of 136 um on the south side, 104 um on
-the east and west sides and 371 um on the north side. ``scripts/pinout.tcl``
+105 um in from the die edge, at a pitch of 135 um on the south side, 103 um on
+the east and west sides and 368 um on the north side. ``scripts/pinout.tcl``
 writes the table from the final layout (``make pinout``), so the pad order is
 that of the DEF which was signed off.
 
-.. csv-table:: Pads of layout r23
+.. csv-table:: Pads of layout r32
    :file: pinout.csv
    :header-rows: 1
    :widths: 6 5 11 7 7 7 30 27
@@ -316,7 +315,7 @@ the DEF, GDS and SPEF that they came from.
    * - ``tevel_chip.gds``
      - final layout with seal ring and fill
    * - ``tevel_chip.lef``
-     - abstract: 3,160 x 3,160 um, signal pins on Metal5 at the I/O cells' pad
+     - abstract: 3,140 x 3,140 um, signal pins on Metal5 at the I/O cells' pad
        pins, supply pins on TopMetal2 at the bond pads
    * - ``tevel_chip.v``
      - final netlist, without bond pads, corners and pad fillers
