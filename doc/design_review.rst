@@ -156,11 +156,11 @@ Review of the plan
        nets a row.
      - global route with no overflow on the designed floorplan, with the
        congestion map
-     - open: global routing of r23 ends 1,360 tracks over on 767 edges,
-       none over the real tracks, mostly in the gaps between the core and the
-       west and east pads, and detailed routing is clean. The 40 um edge
-       channels of r25 leave 29 tracks over at global routing, in the logic
-       band
+     - closed: global routing of r32 ends with no overflow on any layer
+       (7.30 m of wire), and so do the incremental routes after repair and in
+       the ECO round. The router writes no congestion report, since no edge
+       stays over. Detailed routing ends with no violations. On r23 global
+       routing had ended 1,360 tracks over, in the gaps beside the strips
    * - DR-12
      - The pad ring takes about 360 um a side, so the derived die of 2,800 um
        is too small, and the pad table counted 50 signal pads instead of 52.
@@ -169,8 +169,10 @@ Review of the plan
        table lists 52 signal pads. The outline follows the measured cell area.
      - floorplan check: 72 pads on their sides; die utilization check: at
        least 52.0% on the final layout
-     - open: the pads pass, but r23 reads 51.5%, under the floor. The
-       2,420 um core of r25 is derived to reach about 52.3%
+     - closed: r32 has its 72 pads on their sides (18 south, 24 east,
+       24 west and 6 north in ``make pinout``), and ``make die-util`` reads
+       52.41% on its 2,420 um core and 3,140 um die, within the bounds of
+       52.0% and 60.0%
 
 Second round, on the specification
 ----------------------------------
