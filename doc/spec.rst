@@ -547,8 +547,8 @@ routed layout r23 measured 1.096 mm2 of cells and 51.46% of its 2,440 um core,
 so it fails the check. With 3.057 mm2 of cells and SRAMs, 52% allows a core of
 at most 2,427 um and a die of 3,147 um, which the die area limit of the
 sign-off targets (9,910,000 um2) also holds. The outline is now a 2,420 um core
-and a 3,140 um die, about 52.3% with r23's cell area. Layout r25 is built on
-it, and its routed figures replace r23's in this section.
+and a 3,140 um die, about 52.3% with r23's cell area. The final layout r32
+holds 1.102 mm2 of cells on it and measures 52.41% (``make die-util``).
 
 .. code-block:: text
 
@@ -580,7 +580,7 @@ it, and its routed figures replace r23's in this section.
   between rows to the central channel and then north or south in it. Each
   channel is at least 100 um wide. Three rows and two channels take at least
   3 x 191.3 + 2 x 100 = 774 um on each side. The floorplan leaves a logic band
-  of 856 um on the 2,420 um core (r25) and left 875 um on r23's core.
+  of 856 um on the 2,420 um core (r32) and left 875 um on r23's core.
 * The logic band runs west to east in the order of the data flow.
 * The ``core_clk`` pad is at the southwest corner. Its tree runs a trunk to the
   centre of the logic band and branches to the 14 macro clock pins and the
