@@ -4,7 +4,7 @@ Tevel-SRTP specification
 Tevel-SRTP is the SRTP media protection chip of a conferencing gateway. It sits
 inline between the gateway's media processor and its network FPGA and protects
 or unprotects RTP packets for up to 512 streams. It is built in IHP SG13G2 as one
-flat level, ``tevel_chip``, with 72 pads, 14 single-port SRAMs and 46,104
+flat level, ``tevel_chip``, with 72 pads, 14 single-port SRAMs and 46,177
 standard cells after synthesis (see `Size`_), and its core runs at 117.5 MHz
 (8.51 ns). What is seen at the pins and registers is specified in
 :doc:`interface`. This document describes how the chip is built and why its
@@ -314,17 +314,20 @@ Size
 ----
 
 The requirements estimate about 31,000 cells. With ``AES_SBOX_COLUMNS`` at 8
-the design synthesizes to 46,104 standard cells of 0.820 mm2, besides the 72
-pads and 14 SRAMs (r23's synthesis, the netlist of layouts r20 to r23).
-Sign-off counts 46,156, the standard cells and the 52 signal pads. This is the
-planned size. No logic was added to reach it, and no function was cut to come
-nearer the estimate. The layout swaps in scan flops and adds the clock trees,
-timing repair and hold cells, so the routed layout r23 holds 61,586 placed
-cells by sign-off's count, and 1.096 mm2 of standard cells.
+the design synthesizes to 46,177 standard cells of 0.820 mm2, besides the 72
+pads and 14 SRAMs (the synthesis of the final layout r32, commit 1d624b7).
+The whole sign-off run on r32 counts 46,229, the standard cells and the 52
+signal pads, or 42,649 with buffers and ties left out. This is the planned
+size. No logic was added to reach it, and no function was cut to come nearer
+the estimate. The layout swaps in scan flops and adds the clock trees, timing
+repair and hold cells, so r32 holds 62,650 placed cells by sign-off's count,
+and 1.102 mm2 of standard cells.
 
-The tables come from ``scripts/count_cells.tcl`` on that netlist (run record
-14). Registers keep their hierarchy path in the flat netlist, so their counts
-are exact. A combinational cell is counted in the unit of the nearest register
+The tables come from ``scripts/count_cells.tcl`` on r32's netlist (run record
+14 gives the script). Against r23's netlist, before the ``ctx_loader`` reset
+fix, the total rose by 73 cells and the registers stayed at 9,718.
+Registers keep their hierarchy path in the flat netlist, so their counts are
+exact. A combinational cell is counted in the unit of the nearest register
 or SRAM that it drives. Counted by the nearest register that drives it instead,
 about a third of the combinational cells would move to a neighbouring unit.
 
@@ -336,81 +339,81 @@ about a third of the combinational cells would move to a neighbouring unit.
      - Registers
      - Area (um2)
    * - ``u_link_rx``
-     - 51
+     - 50
      - 20
-     - 1,306
+     - 1,301
    * - ``u_rx_fifo`` (``cdc_fifo``)
-     - 2,264
+     - 2,275
      - 642
-     - 44,817
+     - 44,857
    * - ``u_hdr_parse``
      - 485
      - 81
-     - 7,550
+     - 7,575
    * - ``u_ctx_lookup``
-     - 6,282
+     - 6,267
      - 1,552
-     - 118,774
+     - 118,546
    * - ``u_seq_unit``
-     - 7,714
+     - 7,728
      - 1,109
-     - 116,475
+     - 116,085
    * - ``u_aes_ctr``
-     - 6,323
+     - 6,315
      - 1,564
-     - 129,416
+     - 129,459
    * - ``u_hmac_ctrl.u_sha1`` (``sha1_core``)
-     - 3,675
+     - 3,721
      - 851
-     - 69,600
+     - 69,903
    * - ``u_hmac_ctrl``
-     - 1,567
+     - 1,573
      - 260
-     - 24,614
+     - 24,601
    * - ``u_pkt_buf``
-     - 791
+     - 788
      - 167
-     - 13,789
+     - 13,809
    * - ``u_pkt_ctrl``
-     - 757
+     - 744
      - 134
-     - 12,098
+     - 11,988
    * - ``u_pkt_ctrl.u_rx`` (``pkt_rx``)
-     - 927
+     - 911
      - 72
-     - 11,679
+     - 11,567
    * - ``u_pkt_ctrl.u_crypt`` (``pkt_crypt``)
-     - 5,084
+     - 5,089
      - 781
-     - 78,631
+     - 78,458
    * - ``u_pkt_ctrl.u_tx`` (``pkt_tx``)
-     - 2,076
+     - 2,084
      - 440
-     - 35,940
+     - 35,898
    * - ``u_tx_fifo`` (``cdc_fifo``)
-     - 1,262
+     - 1,269
      - 328
-     - 24,217
+     - 24,231
    * - ``u_link_tx``
-     - 330
+     - 329
      - 21
-     - 3,970
+     - 3,952
    * - ``u_ring_if``
-     - 987
+     - 981
      - 258
-     - 19,035
+     - 19,048
    * - ``u_ctx_loader``
-     - 2,811
+     - 2,822
      - 476
-     - 45,540
+     - 45,471
    * - ``u_mbist`` and its mode synchronizer
-     - 284
+     - 287
      - 61
-     - 4,917
+     - 4,946
    * - the 14 SRAM wrappers
-     - 2,385
+     - 2,410
      - 874
-     - 56,361
+     - 56,457
    * - ``u_test_clocks``
      - 19
      - 9
@@ -424,9 +427,9 @@ about a third of the combinational cells would move to a neighbouring unit.
      - 0
      - 167
    * - total
-     - 46,104
+     - 46,177
      - 9,718
-     - 820,379
+     - 819,802
 
 .. list-table:: Registers by group
    :header-rows: 1
@@ -517,12 +520,12 @@ breakdown of the 31,000, so the excess cannot be set against it line by line.
   hold data that a stage needs in the cycle that it asks for it, which a
   single-port SRAM shared with the lookup cannot give.
 - The kit has no flop with a load enable, so a register that keeps its value
-  between loads needs a select in front of its D pin. 6,256 of the 9,718
+  between loads needs a select in front of its D pin. 6,266 of the 9,718
   registers read their own output back within two cell levels.
 - The sequence unit estimates the ROC and checks the replay window against
   both the committed and the tentative state. AES runs 12 S-boxes, 8 for the
   state and 4 for the key schedule.
-- Synthesis adds 3,681 buffers for fan-out (8% of the cells).
+- Synthesis adds 3,527 buffers for fan-out (8% of the cells).
 - Scan adds no cells here. Each scan flop is 14.5 um2 larger than the plain
   flop, about 0.14 mm2 in all, which the layout's cell area includes.
 
