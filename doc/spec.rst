@@ -588,9 +588,11 @@ holds 1.102 mm2 of cells on it and measures 52.41% (``make die-util``).
 * The ``core_clk`` pad is at the southwest corner. Its tree runs a trunk to the
   centre of the logic band and branches to the 14 macro clock pins and the
   registers. The shift-clock divider and the ``core_clk`` muxes sit next to the
-  pad. On r23 every tree reaches its sinks within 2.94 ns of its pad
-  (``shift_clk1`` at the slow corner), with at most 0.30 ns of skew
-  (``make clock-tree``).
+  pad. On r32 every tree reaches its sinks within 3.01 ns of its pad
+  (``shift_clk2`` at the slow corner), against the 3.5 ns allowed, and
+  ``core_clk`` within 2.55 ns with 0.23 ns of skew. The largest skew is
+  0.53 ns, of ``shift_clk3`` at the slow corner, whose earliest sink is the
+  lockup latch of chain 6 (``make clock-tree``, limit 0.6 ns).
 
 Power
 -----
