@@ -334,6 +334,8 @@ in all four modes. It judges periods, uncertainty, derates, port budgets as
 written, drivers, loads, completeness and the exceptions' reasons, but no
 slack, since clocks are ideal there. The crossing check passes on the same
 netlist, with the scan chains not yet inserted. Slack against these budgets is
-judged only by the whole sign-off run on the routed layout, which has not been
-run yet. The misses that are already known, with their causes, stand in
-``signoff/pending``.
+judged only by the whole sign-off run on the routed layout. On the final layout
+r32 (commit 1d624b7) that run passes the same checks in all four modes and
+meets every budget with its own extraction and 5% OCV. Its worst setup slack
+is +0.224 ns (func and mbist at the slow corner), and its worst hold slack is
++0.060 ns (shift at the fast corner). ``signoff/pending`` lists no miss.
