@@ -54,8 +54,9 @@ Review of the plan
      - bench ``contention`` (8 words after ready falls, both links), and the
        rx_ready output budget at the slow corner in func and mbist
      - closed: the rx_ready register sits on its own short branch of the
-       rx_clk mux (run r10), and the whole sign-off run on r23 meets the
-       rx_ready budget at the slow corner in func and mbist (+0.208 ns)
+       rx_clk mux (run r10), and the whole sign-off run on the final layout
+       r32 meets the rx_ready budget at the slow corner in func and mbist
+       (+0.224 ns)
    * - DR-4
      - One SSRC unprotected on the inbound leg and protected on the outbound
        leg, or sent to two legs, hits one tag entry, so one context runs with
@@ -93,10 +94,11 @@ Review of the plan
        transmit FIFO word and a ring write with its acknowledge, each followed
        by an access in the first cycle allowed; every bench run from a random
        start
-     - closed on the RTL: ``crossings`` found a ring write that landed across a
-       ring reset without making the packet in flight on its context stale,
-       fixed in ``ctx_loader`` (runs/10_random_start.rst). Layout r23 predates
-       that change
+     - closed: ``crossings`` found a ring write that landed across a ring
+       reset without making the packet in flight on its context stale, fixed
+       in ``ctx_loader`` (runs/10_random_start.rst). The final layout r32
+       carries the fix, and the whole sign-off run on it passes every bench
+       run on the RTL and on the synthesized and final netlists
    * - DR-7
      - A packet in flight writes its old session's sequence state over a
        context that the ring has just reloaded. The new session then estimates
@@ -143,8 +145,8 @@ Review of the plan
        cycle.
      - lookup_cycles in every bench run; setup at the slow corner on the tag
        compare to context address path after routing
-     - closed: 9 in every bench run, and the whole sign-off run on r23 meets
-       setup in every mode and corner (+0.208 ns worst)
+     - closed: 9 in every bench run, and the whole sign-off run on r32 meets
+       setup in every mode and corner (+0.224 ns worst)
    * - DR-11
      - Channels of about 48 um between memory rows cannot carry about 220 nets
        a macro, and Metal5 over a strip cannot be reached because the strip
