@@ -55,36 +55,37 @@ Supplies and power
      - 3.6 V
      - -40 C (SRAMs characterized at -55 C)
 
-.. list-table:: Power and static IR drop, layout r23
+.. list-table:: Power and static IR drop, layout r32
    :header-rows: 1
 
    * - Case
      - Figure
      - Source
    * - Core power, back-to-back 1,200-byte packets over random streams
-     - 78.6 mW at the typical corner
+     - 78.4 mW at the typical corner
      - sign-off power check (bench run ``test=workload``)
    * - Core power, the same workload at the slow corner
-     - 64.5 mW
+     - 64.0 mW
      - ``make ir-drop`` (workload case)
    * - Core power, scan shift with all four groups at 50% flop toggle
-     - 199 mW at the slow corner
+     - 207 mW at the slow corner
      - ``make ir-drop`` (shift case)
    * - IR drop, 1.25 times the workload
-     - VDD 0.85%, VSS 0.25% (limit 2% per rail)
+     - VDD 0.23% (2.5 mV), VSS 0.23% (2.5 mV), limit 2% per rail
      - ``make ir-drop``
    * - IR drop, scan shift
-     - VDD 2.85%, over the limit, and VSS 0.99%
+     - VDD 1.48% (15.9 mV), VSS 1.56% (16.9 mV)
      - ``make ir-drop``
    * - IR drop, sign-off's own analysis of the workload
-     - VDD 0.64% (7.7 mV), VSS 0.16% (2.0 mV)
+     - VDD 0.16% (1.96 mV), VSS 0.16% (1.94 mV)
      - sign-off ir check
 
-``make ir-drop`` feeds each supply pad at its bond-side pin. On r23 the core
-ring reaches the north and south VDD pads only along the pad ring's rails,
-which puts the shift drop on VDD over its limit. The next layout joins every
-supply pad to its ring line directly (``runs/12_supply_joins.rst``). The I/O
-supply IOVDD is not analysed.
+``make ir-drop`` feeds each supply pad at its bond-side pin, so the drop
+includes the pad ring's rails and the drawn joins from every supply pad to
+its ring line (``runs/12_supply_joins.rst``). Every case is within the limit
+on r32, with shift on VSS the closest at 1.56%. On r23, which had no drawn
+joins, shift reached 2.85% on VDD. Sign-off's own analysis leaves out the
+pads' own current. The I/O supply IOVDD is not analysed.
 
 Power-up and reset
 ------------------
