@@ -798,8 +798,8 @@ shift and 1.68% in the workload estimate with the old grid, and 1.18% and
 The placed design's worst VDD pin is a clock mux of ``test_clocks`` at the
 west core edge, which drives its whole clock net until the tree is built. The
 routed r19 figures rest on 178 mW (workload estimate) and 199 mW (shift), and
-r23's on 64.5 mW (workload) and 199.0 mW (shift). The final layout's figures
-(r25) take the place of r23's row.
+r23's on 64.5 mW (workload) and 199.0 mW (shift). The final layout r32 is
+read with the pads fed at their bond-side pins, in the next table.
 
 Up to r24 the script fed each VDD pad on a square of the pad's width centred
 on its core-side pin. At a 40 um gap that square reached the ring on the
@@ -807,7 +807,7 @@ north and south sides, so the rows above leave out the path from those pads
 to the ring. The script now feeds every pad at its bond-side pin, which puts
 the pad joins, the ring and the pad ring's rails in the model at any gap.
 Read that way, with placement-estimated parasitics for pdn40 and pdn60 (both
-with the 2,420 um core):
+with the 2,420 um core) and sign-off's extraction for the routed layouts:
 
 .. list-table::
    :header-rows: 1
@@ -848,6 +848,12 @@ with the 2,420 um core):
      - 1.18%
      - 0.47%
      - 0.87%
+   * - routed r32, extracted, workload activity, 40 um gap
+     - drawn
+     - 1.48%
+     - 1.56%
+     - 0.23%
+     - 0.23%
 
 On the same placement the 60 um gap adds 0.10 mV (VDD) and 0.15 mV (VSS) to
 the worst pins in shift, within the 0.2 mV derived under Pad joins, and
@@ -855,6 +861,12 @@ the worst pins in shift, within the 0.2 mV derived under Pad joins, and
 placement moves the worst pins by up to 0.43 points either way, since they
 are local peaks, such as a ``test_clocks`` mux that drives its whole clock net
 before the tree.
+
+The final layout r32 rests on 64.0 mW (workload) and 207.0 mW (shift) at the
+slow corner (``make signoff``). Its worst shift pins, 15.9 mV on VDD and
+16.9 mV on VSS, lie side by side in the logic band near (1,340, 1,390) um.
+The sign-off command's own analysis of the workload reads 1.96 mV on VDD and
+1.94 mV on VSS.
 
 Model checking
 --------------
