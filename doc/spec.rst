@@ -263,7 +263,7 @@ join segments clocked by different trees.
 The RTL assigns whole units to the four core clock groups, which leaves the
 groups up to 16% apart. All four group clocks are ``core_clk`` in functional
 mode, so the stitch moves single flops to another group's clock mux, with their
-scan enable, until every group holds a quarter of the flops. On r23 the eight
+scan enable, until every group holds a quarter of the flops. On r32 the eight
 chains hold 1,212 to 1,214 flops (``make chain-check``). The moves add paths
 between staggered groups in capture, which capture timing covers.
 
