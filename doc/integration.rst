@@ -195,7 +195,7 @@ the ``core_clk`` pad at 100 MHz (``test_clk``). The chip divides it into four
 ``test_mode`` high every reset pad drives its registers directly, and the
 ``rx_clk`` and ``ring_clk`` pads are not used.
 
-.. list-table:: Chains of layout r23
+.. list-table:: Chains of layout r32
    :header-rows: 1
 
    * - Chain
@@ -244,8 +244,9 @@ the ``core_clk`` pad at 100 MHz (``test_clk``). The chip divides it into four
      - ``tx_data[7]``
      - 1,214
 
-Chain lengths are those of ``make chain-check`` on the final layout. A load
-therefore takes at least 1,214 tester cycles (48.6 us). The other link and ring
+Chain lengths are those of ``make chain-check`` on r32, the same as the
+stitch's own table. A load therefore takes at least 1,214 tester cycles
+(48.6 us). The other link and ring
 pins belong to group 3 and are inputs and outputs of its registers in both
 scan modes.
 
@@ -270,7 +271,8 @@ the scan inputs of groups 0 to 2 are not sampled. The resets move only between
 patterns.
 
 ``make scan-sim`` flushes random bits through every chain of the final
-netlist and runs one load, capture and unload in this way. It passes on r23.
+netlist and runs one load, capture and unload in this way. It passes on r32,
+where every group makes 1,223 shifts and one capture in the load.
 
 Memory test over the ring
 -------------------------
@@ -297,7 +299,9 @@ is register 01 and ``BIST_START`` register 02, as in :doc:`interface`.
 Memory reads and writes over the ring are refused with an error response
 while memory test mode is seen, so a failing memory is identified by its
 ``STATUS`` bit, not by reading it back. ``make mbist-sim`` runs the test on the
-final netlist, with every memory good, and it passes on r23.
+final netlist, with every memory good and then with one of four faults. On
+r32 it passes all 14 memories in 45.1 us and flags each fault in its own
+memory.
 
 Hand-off views
 --------------
