@@ -354,10 +354,10 @@ insertion. The test modes are timed with their SDC on the netlist and SPEF.
   input to every clock and from every clock to every output must agree
   within 50 ps with flat timing of the netlist and SPEF at the same corner
   under ``func.sdc`` without derates. 50 ps is the hold uncertainty, the
-  smallest margin that the constraints keep. On r23 each corner had 100 such
-  checks, 16 of them under a bound. Checks against a clock agreed to 9 ps
-  (slow), 10 ps (typical) and 4 ps (fast), and the bounds to 33, 13 and 6 ps,
-  with the model the more pessimistic.
+  smallest margin that the constraints keep. On r32 each corner had 100 such
+  checks, 16 of them under a bound. Checks against a clock agreed to 10 ps
+  (slow), 5 ps (typical) and 2 ps (fast), and the bounds to 31, 12 and 6 ps,
+  with the model the more pessimistic on every bound.
 * Each mode's SDC loads on the final netlist with no name that matches
   nothing.
 * Every file still matches the manifest.
