@@ -123,7 +123,8 @@ Review of the plan
      - bench ``capacity``: memory test entered in mid-traffic and left, no
        lookup hit before the reload; netlist simulation of the memory test
      - closed: the netlist simulation of the memory test passes on all 14
-       memories of r23 and fails with a stuck bit in one
+       memories of the final layout r32 and flags each of four injected
+       faults in its own memory
    * - DR-9
      - With every register on a chain, the shift clock divider loads scan data
        and stops the shift clocks, and a reset synchronizer on a chain clears
@@ -134,7 +135,8 @@ Review of the plan
        bypassed to its pad in test mode.
      - netlist shift simulation through every chain in all four groups
      - closed: the stitched chains leave out the divider and scan enable
-       registers, and the netlist shift simulation passes on all eight of r23
+       registers, and the netlist shift simulation passes on all eight of the
+       final layout r32
    * - DR-10
      - The tag memory's 6.4 to 6.7 ns clock-to-output leaves no room for a bus
        and a compare in the same cycle. With the missing registers added the
@@ -253,20 +255,22 @@ Second round, on the specification
        same number of shifts.
      - netlist shift simulation through every chain; test clock unit bench;
        shift and capture timing
-     - closed: in the netlist simulation scan_en falls 15 ns into the last
-       load cycle, and every group makes 1,220 shifts and one capture
+     - closed: in the netlist simulation of r32 scan_en falls 15 ns into the
+       last load cycle, and every group makes 1,223 shifts and one capture
 
 How the states were taken
 -------------------------
 
-- Bench runs on the RTL, all eleven passing in the sign-off command's bench
-  check. The ``backpressure`` run fills the receive FIFO behind a held
+- Bench runs on the RTL, all twelve passing in the sign-off command's bench
+  check on the final layout r32, and again on its synthesized and final
+  netlists. The ``backpressure`` run fills the receive FIFO behind a held
   transmit link and then repeats a receive abort while rx_ready is low, so
   that the later aborts meet a full FIFO. The ``ordering`` run also sweeps the
   end of a dependent packet across the tag decision of the packet before it,
   past a wrap, so that its keystream starts in each cycle around the
   resolution of its index.
 - ``make model`` (both models pass) and ``make model-test`` (36 tests pass).
-- Timing, routing and scan states from the whole sign-off run on layout r23,
-  the run records, ``make die-util`` and the netlist simulations
-  (``make scan-sim``, ``make mbist-sim``).
+- Timing, routing and scan states from the whole sign-off run on the final
+  layout r32 (commit 1d624b7), which gives SIGNOFF PASS, its flow logs, the
+  run records, and the steps of ``make signoff`` on it (``make die-util``,
+  ``make scan-sim``, ``make mbist-sim``).
