@@ -139,7 +139,7 @@ path exceptions that use ``-through`` or ``-to``, so it can be tighter than
 the layout. The SPEF comes from the sign-off run, so ``make views`` fails when
 the command's SPEF is missing or older than the layout.
 
-``views/MANIFEST`` gives each file's size, SHA-256 and the commit it was built
+``views/manifest.txt`` gives each file's size, SHA-256 and the commit it was built
 from. ``make views-check`` then compares the LEF's outline and pins with the
 GDS and the netlist's ports, loads each SDC on the netlist with no unmatched
 object, and compares each Liberty's port checks with flat timing of the
