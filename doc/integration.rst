@@ -151,31 +151,35 @@ and 50 ps of hold uncertainty.
      - Margin, fast
    * - ``rx_data``, ``rx_valid``, ``rx_last`` into the chip
      - change only from 0 to 4.5 ns after each rising ``rx_clk`` edge
-     - setup +1.80 ns, hold +1.12 ns
-     - hold +0.30 ns
+     - setup +2.09 ns, hold +1.33 ns
+     - hold +0.44 ns
    * - ``rx_ready`` out of the chip, against ``rx_clk``
      - sampled with at most 4.0 ns of setup before the next ``rx_clk`` edge and
        no hold after it
-     - setup +0.21 ns, hold +4.74 ns
+     - setup +0.22 ns, hold +4.74 ns
      - hold +1.75 ns
    * - ``tx_data``, ``tx_valid``, ``tx_last`` out of the chip, against
        ``tx_clk``
      - sampled with at most 4.0 ns of setup before the next ``tx_clk`` edge and
        no hold after it
-     - setup +0.91 ns, hold +2.56 ns
-     - hold +0.63 ns
+     - setup +1.69 ns, hold +2.10 ns
+     - hold +0.56 ns
    * - ``ring_in`` into the chip
      - change only from 0 to 20 ns after each rising ``ring_clk`` edge
-     - setup +15.7 ns, hold +1.88 ns
-     - hold +0.62 ns
+     - setup +16.6 ns, hold +1.34 ns
+     - hold +0.40 ns
    * - ``ring_out`` out of the chip
      - sampled with at most 20 ns of setup before the next ``ring_clk`` edge
        and no hold after it
-     - setup +10.8 ns, hold +6.97 ns
-     - hold +2.68 ns
+     - setup +10.5 ns, hold +6.92 ns
+     - hold +2.65 ns
 
-Margins are the worst port slack of ``make timing-reports`` on r23 (mode func,
-``ports.tsv`` of each session). The summary by mode is in
+Margins are the worst port slack of ``make timing-reports`` on r32 (mode func,
+``ports.tsv`` of each session). In func ``rx_data[7:0]`` also reach the scan
+inputs of registers on other clocks, and for those pins ``ports.tsv`` gives
+that path (worst +0.28 ns, into a ``core_clk`` register under its
+``set_max_delay`` bound). The receive setup margin is therefore read at the
+data pins of the receive registers in ``setup_endpoints.tsv``. The summary by mode is in
 ``runs/timing_summary.rst``.
 
 ``tx_ready`` and ``mbist_mode`` are synchronized inside the chip and may come
