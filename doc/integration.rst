@@ -9,7 +9,9 @@ registers is specified in :doc:`interface`, and the timing budgets are
 derived in :doc:`constraints`.
 
 The final layout is r32, built by ``make signoff`` from a clean checkout of
-commit 1d624b7. Each figure below names the layout that it comes from.
+commit 1d624b7. The whole sign-off run on it gives SIGNOFF PASS, and every
+script and simulation that ``make signoff`` runs after it passes. Each figure
+below names the layout that it comes from.
 
 Pinout
 ------
