@@ -96,3 +96,18 @@ passes (RSZ-0064), and sign-off read it at -0.063 ns:
 The path is a chain's scan input, from the rx_data[4] pad to the first flop,
 which needs about 1.7 ns of delay against the shift clock's insertion. The
 round now runs up to two more hold repairs while a hold miss remains.
+
+Outcome
+-------
+
+On r31 the stitch put the tx_ready synchronizer's stages next to each other
+and the ECO round ended at +0.07 ns of hold after its extra rounds. Sign-off
+passed crossings (16 of 16), slack (78 of 78), clocks (44 of 44), routing,
+power and IR. Its global route ended one track over on two edges at the band
+edges, where the buses turn east and west on Metal3 past the passages.
+
+Those edges were over the Metal3 derate only. From 10 um outside to 70 um
+inside the band's north and south edges, Metal3 now keeps 20% of its tracks
+for pins instead of 35% (``flow/fastroute.tcl``). On x11 (r31 routed again)
+and on r32 every global route of the stage and of the ECO round ended with no
+overflow, with 7.30 m of wire. r32 is the final layout (run record 17).

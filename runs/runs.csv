@@ -37,5 +37,7 @@ x9,r25 with placement density 0.50 in place of 0.60,2420,global route,0.15,,0.10
 r26,ctx_loader reset fix; core 2420 um; edge channels,2420,ECO route,0.21,,0.05,23 tracks on 23 edges (all with free tracks),0,,,partial sign-off: crossings (tx_ready synchronizer first stage feeding tx_data[12] in capture) and port skew of rx_clk (0.535 ns against 0.5) failed
 r28,r26 with drawn supply pad joins and the port register clock step in the ECO round,2420,ECO route,0.21,,0.06,34 tracks on 34 edges (all with free tracks),0,1.110,52.5,whole sign-off stopped at DRC for r30; clocks 44 of 44; crossings failed as r26; power workload name stale
 r29,r28 with two columns of cuts from the Metal1 rails to the TopMetal1 straps,2420,global route,0.15,,0.10,4 tracks on 4 edges,,,,the full-width via stacks had blocked a third of the vertical tracks in the logic band; wirelength 7.36 m
-r30,r29 with the synchronizer stitch fix,2420,ECO route,,,,3 tracks on 3 edges (all with free tracks),,,,
+r30,r29 with the synchronizer stitch fix,2420,ECO route,0.23,,-0.063,3 tracks on 3 edges (all with free tracks),0,1.113,52.6,whole sign-off: crossings (buffer between the tx_ready stages) and hold at a scan input failed; LVS 25 of 25; stopped in the density deck
 x10,r30 with the first 40 um of the band in front of each packet buffer passage kept free of cells,2420,global route,0.15,,0.10,2 tracks on 2 edges,,,,the last edges stay at the northwest passage mouth beside packet buffer 0; not kept
+r31,r30 with the stitch following buffers and more ECO hold rounds,2420,ECO route,0.22,,0.07,2 tracks on 2 edges (all with free tracks),0,,,partial sign-off: crossings 16 of 16; slack 78 of 78; clocks 44 of 44; routing; power; ir
+r32,r31 with Metal3 kept 20% for pins near the logic band's edges,2420,final GDS,0.224,0.000,0.060,none,0,1.102,52.4,make signoff from a fresh clone of 1d624b7: SIGNOFF PASS (29 passed) and every step passes; release 1.0
