@@ -181,8 +181,8 @@ Margins are the worst port slack of ``make timing-reports`` on r32 (mode func,
 inputs of registers on other clocks, and for those pins ``ports.tsv`` gives
 that path (worst +0.28 ns, into a ``core_clk`` register under its
 ``set_max_delay`` bound). The receive setup margin is therefore read at the
-data pins of the receive registers in ``setup_endpoints.tsv``. The summary by mode is in
-``runs/timing_summary.rst``.
+data pins of the receive registers in ``setup_endpoints.tsv``. The summary
+by mode is in ``runs/timing_summary.rst``.
 
 ``tx_ready`` and ``mbist_mode`` are synchronized inside the chip and may come
 from any clock. Flow control on both links has an 8-word skid: the FPGA must
@@ -252,9 +252,8 @@ the ``core_clk`` pad at 100 MHz (``test_clk``). The chip divides it into four
 
 Chain lengths are those of ``make chain-check`` on r32, the same as the
 stitch's own table. A load therefore takes at least 1,214 tester cycles
-(48.6 us). The other link and ring
-pins belong to group 3 and are inputs and outputs of its registers in both
-scan modes.
+(48.6 us). The other link and ring pins belong to group 3 and are inputs and
+outputs of its registers in both scan modes.
 
 Test-mode entry and shift:
 
