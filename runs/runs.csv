@@ -40,4 +40,5 @@ r29,r28 with two columns of cuts from the Metal1 rails to the TopMetal1 straps,2
 r30,r29 with the synchronizer stitch fix,2420,ECO route,0.23,,-0.063,3 tracks on 3 edges (all with free tracks),0,1.113,52.6,whole sign-off: crossings (buffer between the tx_ready stages) and hold at a scan input failed; LVS 25 of 25; stopped in the density deck
 x10,r30 with the first 40 um of the band in front of each packet buffer passage kept free of cells,2420,global route,0.15,,0.10,2 tracks on 2 edges,,,,the last edges stay at the northwest passage mouth beside packet buffer 0; not kept
 r31,r30 with the stitch following buffers and more ECO hold rounds,2420,ECO route,0.22,,0.07,2 tracks on 2 edges (all with free tracks),0,,,partial sign-off: crossings 16 of 16; slack 78 of 78; clocks 44 of 44; routing; power; ir
+x11,r31 routed again with Metal3 kept 20% for pins from 10 um outside to 70 um inside the logic band edges,2420,global route,0.15,,0.10,none,,,,kept as r32; wirelength 7.30 m
 r32,r31 with Metal3 kept 20% for pins near the logic band's edges,2420,final GDS,0.224,0.000,0.060,none,0,1.102,52.4,make signoff from a fresh clone of 1d624b7: SIGNOFF PASS (29 passed) and every step passes; release 1.0
