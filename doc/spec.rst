@@ -610,8 +610,8 @@ groups at 50% flop toggle.
 Grid sizes
 ~~~~~~~~~~
 
-We size the grid for shift, which draws about 180 to 200 mW at the slow
-corner, so about 180 mA on each rail. The pads are fixed by the pinout. The
+We size the grid for shift, which draws about 200 mW at the slow corner
+(207 mW on r32), so about 190 mA on each rail. The pads are fixed by the pinout. The
 west and east sides each have one VDD pad, 360 um north of the side's middle,
 and the north and south sides two each. Resistances are the technology LEF's.
 
