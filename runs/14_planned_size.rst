@@ -199,3 +199,8 @@ Not checked
   r25's routed layout gives the figure that the specification will carry.
 - The 60% ceiling rests on one failed layout, on the plan's floorplan before
   the middle channel got its partial blockage.
+
+The specification's tables were counted again with the same script on the
+synthesized netlist of r32 (commit ``1d624b7``), after the ``ctx_loader``
+reset fix: 46,177 standard cells, against 46,229 in sign-off's count, which
+adds the 52 signal pads.
