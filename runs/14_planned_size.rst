@@ -204,3 +204,4 @@ The specification's tables were counted again with the same script on the
 synthesized netlist of r32 (commit ``1d624b7``), after the ``ctx_loader``
 reset fix: 46,177 standard cells, against 46,229 in sign-off's count, which
 adds the 52 signal pads.
+The 2,420 um core measured 52.41% on r32 (``make die-util``).
