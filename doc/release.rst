@@ -2,8 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 of ``tevel_chip`` is layout r32, built from commit ``1d624b7``.
-Its whole sign-off run ends SIGNOFF PASS with nothing pending, and every step
-of ``make signoff`` passes on it. The figures below come from one ``make
+Its whole sign-off run ends SIGNOFF PASS with nothing pending, every step of
+``make signoff`` passes on it, and ``signoff run --release`` on the same GDS
+ends SIGNOFF PASS too. The figures below come from one ``make
 signoff`` in a fresh clone of that commit (run record 17).
 
 Contents

@@ -183,5 +183,19 @@ at the slow corner (tolerance 50 ps).
 Release run
 -----------
 
-``signoff run signoff/tevel_chip.toml --release`` on the same layout (the
-fresh clone's build folder) is recorded below.
+``signoff run signoff/tevel_chip.toml --release`` ran on the same layout (the
+fresh clone's build folder), from commit ``418a8bc``, which holds the record of
+the fresh-clone run and the same design files as ``1d624b7``. It took 53
+minutes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          25 of 25 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tevel_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ``record`` item compares the release run's main figures with
+``runs/signoff.csv``, written by the fresh-clone run: all 17 lie within 2%
+(a slack within 2% of the period). The README's figures are those of the
+fresh-clone run, and the release run repeats them within that tolerance.

@@ -9,43 +9,43 @@ reads statistics and runs the memory test. The chip is built in IHP SG13G2 as
 one flat level, `tevel_chip`: 72 pads, 14 single-port SRAMs and the core
 `srtp_core`, at 117.5 MHz (8.51 ns).
 
-![Routed tevel_chip](runs/routed.png)
+![Routed tevel_chip, layout r32](runs/routed.png)
 
-The design is **not signed off**, and the RTL is frozen. The flow builds the
-full chip from the RTL through scan stitching, clock trees, routing, an ECO
-round timed on sign-off's own extraction and a GDS with seal ring and fill
-(layout r23). The whole sign-off run on r23 ends SIGNOFF OPEN: 28 checks
-pass, and the mutants check is open at 25 of 30 caught against a bar of 26.
-Its figures are recorded in `runs/signoff.csv`. The project's own scripts all
-pass on r23. What stays open is listed below and in
-`signoff/pending`.
+The design is **signed off**. Layout r32, built by `make signoff` from a fresh
+clone of commit `1d624b7`, ends its whole sign-off run with SIGNOFF PASS (29
+checks passed, nothing pending), and every project step of `make signoff`
+passes on it. The release run `signoff run signoff/tevel_chip.toml --release`
+on the same GDS also ends SIGNOFF PASS (30 passed, its figures within 2% of
+the record). This is release 1.0 (`doc/release.rst`, run record
+`runs/17_release.rst`).
 
 ## Targets and results
 
-Figures come from layout r23, made from commit `bf6b9e8`, with the whole
-sign-off run and `make signoff` on it, unless another run is named. Runs are
-recorded in `runs/` (table `runs/runs.csv`, record `runs/09_closure.rst`).
+Figures come from layout r32 and the `make signoff` run that built it from a
+fresh clone of commit `1d624b7` (run record `runs/17_release.rst`; sign-off
+figures in `runs/signoff.csv`, the timing of every mode and corner in
+`runs/timing_summary.rst`, the run table in `runs/runs.csv`).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured on r32 | Source |
 |---|---|---|---|
 | Throughput, 1,200-byte packets back to back | at most 1,800 core cycles a packet | 1,730 | bench `test=workload` |
 | Context lookup latency | at most 9 core cycles | 9 in every run | bench, `LOOKUP_MAX` register |
-| Setup at the slow corner, 5% OCV, 250 ps uncertainty | no negative slack, every mode | +0.208 ns worst | sign-off slack, 78 of 78 |
-| Hold at the fast corner | no negative slack, every mode | +0.052 ns worst | sign-off slack |
-| Clock insertion from the pad | at most 3.5 ns, every mode and corner | 2.94 ns worst (shift_clk1, slow); core_clk 2.60 ns | `make clock-tree` |
-| Clock skew | at most 0.6 ns | 0.30 ns worst (core_clk, shift_clk2, slow) | `make clock-tree` |
-| Cells | about 31,000 | 46,156 after synthesis with 8 S-box columns (48,777 with 16) | sign-off size; runs r01, r08 |
+| Setup at the slow corner, 5% OCV, 250 ps uncertainty | no negative slack, every mode | +0.224 ns worst (func, mbist) | sign-off slack, 78 of 78 |
+| Hold at the fast and slow corners | no negative slack, every mode | +0.060 ns worst (shift, fast) | sign-off slack |
+| Clock insertion from the pad | at most 3.5 ns, every mode and corner | 3.006 ns worst (shift_clk2, slow); core_clk 2.547 ns | `make clock-tree` |
+| Clock skew | at most 0.6 ns | 0.527 ns worst (shift_clk3, slow, from a lockup latch); core_clk 0.231 ns | `make clock-tree` |
+| Cells | about 31,000 planned | 46,229 after synthesis with 8 S-box columns (breakdown in `doc/spec.rst`) | sign-off size |
 | SRAMs, pads | 14, 72 | 14, 72 | floorplan check |
-| Square die, core utilization | 52% | 3,160 um die, 2,440 um core, 51.46% | `make die-util` |
+| Square die, core utilization | 52% for die cost; die at most 3,148 um | 3,140 um die, 2,420 um core, 52.41% | `make die-util`, sign-off goals |
 | Scan chains | 8, two per shift clock, within 5% | 8 chains of 1,212 to 1,214 flops (0.16%), 2 lockup latches | `make chain-check`, `make scan-sim` |
-| Hold buffers | under 10% of cell area | 2.15% | `make hold-buffers` |
-| Static IR drop, 1.25 x workload | under 2% per rail | VDD 0.22%, VSS 0.25% | `make ir-drop`, maps in `runs/ir_*.png` |
-| Static IR drop, shift at 50% toggle | under 2% per rail | VDD 0.96%, VSS 0.99% | `make ir-drop` |
-| Global route | no overflow | 1,360 tracks over the adjusted capacity, none over the real tracks; detailed routing clean | run r23 |
-| DRC, density and LVS | clean | clean (main and density decks; LVS 24 of 24) | sign-off drc, lvs |
-| Power, func workload | | 78.6 mW | sign-off power |
-| Mutants | 85% | 25 of 30 (83%), survivors listed | sign-off mutants check |
-| Coverage | 90% lines and branches | met | sign-off coverage check |
+| Hold buffers | under 10% of cell area | 2.41% | `make hold-buffers` |
+| Static IR drop, 1.25 x workload | under 2% per rail | VDD 0.233%, VSS 0.230% | `make ir-drop`, maps `runs/ir_workload_*.png` |
+| Static IR drop, shift at 50% toggle | under 2% per rail | VDD 1.475%, VSS 1.560% | `make ir-drop`, maps `runs/ir_shift_*.png` |
+| Global route | no overflow | none, at every global route of the flow and the ECO round | flow logs of r32 |
+| Routing, DRC and LVS | clean | 0 router violations; main, wells and density decks clean; LVS 25 of 25 | sign-off routing, drc, lvs |
+| Power, functional workload | | 78.4 mW | sign-off power |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | sign-off mutants |
+| Coverage | 90% lines and branches | 99.1% lines, 98.7% branches | sign-off coverage |
 
 ## Test
 
@@ -66,19 +66,26 @@ floorplan check, and ends with a count of passed and failed steps.
 `make floorplan`, `make place`, `make cts`, `make route`, `make eco` and
 `make gds` run the flow stages. `make chain-check`, `make scan-sim`,
 `make mbist-sim` and `make reset-xcheck` run the chain check and the netlist
-simulations alone, on the placed database, and `tests/unit/*/run.sh` run the
-unit benches.
+simulations alone, and `tests/unit/*/run.sh` run the unit benches.
 
 `make signoff` builds the layout from the checkout to the final GDS and then
 runs the sign-off command whole (output in `build/flow/so_full`), the
-project's own checks (`make signoff-scripts`: die and utilization, hold
-buffers, TopMetal2 spacing, clock trees, IR drop), the chain check, the
-netlist simulations of scan shift, memory BIST and reset, and `make views`.
-It runs every step, prints a PASS or FAIL line for each, and fails unless
-the command's verdict is SIGNOFF PASS or OPEN and every step passes.
+project's own checks (die and utilization, hold buffers, TopMetal2 spacing,
+clock trees, IR drop), the chain check, the netlist simulations of scan shift,
+memory BIST with its faulty memories and reset, the hand-off views with their
+check, and the timing reports of every mode and corner. It prints a PASS or
+FAIL line for each step, and fails unless the command's verdict is SIGNOFF
+PASS or OPEN and every step passes. From a clean checkout it took 69 minutes
+on this machine. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+
 `make views` writes the hand-off views into `build/flow/views`: GDS, LEF,
-netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC
-of each mode. `doc/signoff_scripts.rst` says what each step reads.
+netlist, Liberty and SPEF at the slow, typical and fast corners, the SDC of
+each mode, and `manifest.txt` with each file's size, SHA-256 and commit.
+`make views-check` checks them against each other, `make timing-reports`
+writes the full timing reports into `build/flow/timing` and
+`runs/timing_summary.rst`, `make ir-maps` cuts the IR maps for `runs/`, and
+`make pinout` writes `doc/pinout.csv` from the final DEF.
+`doc/signoff_scripts.rst` says what each step reads.
 
 ## Tools
 
@@ -106,31 +113,37 @@ Verilator builds the bench, and Python 3 runs the reference model.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure.
+`signoff/pending` is empty. What is still weak or only partly covered:
 
-- Mutants: 25 of 30 caught, one short of the bar. The five survivors change
-  no output at the ports under any input that the specification allows, and
-  the command's proofs did not settle them at this size.
-- Global routing ends 1,360 tracks over the router's adjusted capacity, in
-  the gaps between the core edge and the west and east pads beside the SRAM
-  strips. No edge is over its real tracks and detailed routing is clean. A
-  60 um gap cut it to 52 tracks (r24), but raised the shift IR drop on VDD to
-  3.34%, so it was not kept (run record 09).
-- The design is about 49% above the planned cell count; flip-flops are more
-  than half of the cell area (run record 05). The locked cell limit (62,000)
-  is twice the requirements' estimate, and the measured count is below it.
-- The bench fails in its `drops` and `basic` runs when the simulator starts
-  every RTL variable at a random value (`+verilator+rand+reset+2`); the cause
-  is not found. The gate-level runs of the sign-off command, which also start
-  at random, pass.
-- The interface does not yet say whether the far end may send a receive
-  abort while `rx_ready` is low. The bench's backpressure run assumes that it
-  may, and the receive FIFO keeps room for one such word beyond the skid.
+- The mutant bars are met with no margin in all modules: 26 of 30. Four
+  survivors change no output at the ports under any input that the
+  specification allows (the header extension bound's bit 0, a cancelled ring
+  read's pipe entry, the reset of one receive FIFO pointer synchronizer, and
+  stage 0 of the ring handshake's core-side reset synchronizer stuck at 1);
+  run record 11 gives the reasons.
+- The interface allows one receive abort in each period of `rx_ready` low
+  besides the 8-word skid. A second one is lost, and the next packet is then
+  dropped too (run record 10).
+- The split of logic cells by unit in the specification is approximate, since
+  the netlist is flat (run record 14). The register counts are exact.
+- The timing views cover mode func only. Their arcs on inputs under a
+  `set_max_delay` bound come from an ideal-clock model (run record 13).
+- Shift IR drop is the closest target to its limit: 1.56% on VSS, at a hot
+  spot in the west of the logic band.
+- The locked limits misstate the requirements in three places, and were not
+  edited: the planned cells are 62,000, twice the requirements' about 31,000;
+  `tx_ready` sits in the link input budget although the design review makes
+  it asynchronous; the 3.5 ns insertion and 0.6 ns skew limits are not in the
+  lock, so `make clock-tree` measures them.
 
-## RTL freeze
+## RTL freeze and outline
 
-The RTL is frozen at commit `09cb918`, the last change to `rtl/` (the BIST
-compare strobe registered in each SRAM wrapper). Layout r23 measured
-1.096 mm2 of standard cells and 1.961 mm2 of SRAMs over 5.939 mm2 of core rows,
-51.46%. At exactly 52% the core rows would cover 5.878 mm2, which gives a core
-of 2,427 um a side and a die of 3,147 um with the 360 um pad ring.
+The RTL was frozen at commit `09cb918`. One change followed, with its failing
+run named in the commit (`89a83b8`): `ctx_loader` keeps a captured ring request
+through a ring reset, since the bench's reset sweep across a ring write showed
+a key row written but not reported (run record 10). The outline derived at
+freeze from layout r23 (1.096 mm2 of standard cells and 1.961 mm2 of SRAMs) is
+a die of at most 3,148 um. We use a 2,420 um core with the 360 um pad ring, a
+3,140 um die, and the west and east strips stand 40.32 um in from the core
+edge so that the buses of the outer rows have a channel there (run records 15
+and 16).
