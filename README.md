@@ -34,7 +34,7 @@ figures in `runs/signoff.csv`, the timing of every mode and corner in
 | Hold at the fast and slow corners | no negative slack, every mode | +0.060 ns worst (shift, fast) | sign-off slack |
 | Clock insertion from the pad | at most 3.5 ns, every mode and corner | 3.006 ns worst (shift_clk2, slow); core_clk 2.547 ns | `make clock-tree` |
 | Clock skew | at most 0.6 ns | 0.527 ns worst (shift_clk3, slow, from a lockup latch); core_clk 0.231 ns | `make clock-tree` |
-| Cells | about 31,000 planned | 46,229 after synthesis with 8 S-box columns (breakdown in `doc/spec.rst`) | sign-off size |
+| Cells | about 31,000 planned | 46,177 standard cells after synthesis with 8 S-box columns, 46,229 with the 52 signal pads (breakdown in `doc/spec.rst`) | sign-off size |
 | SRAMs, pads | 14, 72 | 14, 72 | floorplan check |
 | Square die, core utilization | 52% for die cost; die at most 3,148 um | 3,140 um die, 2,420 um core, 52.41% | `make die-util`, sign-off goals |
 | Scan chains | 8, two per shift clock, within 5% | 8 chains of 1,212 to 1,214 flops (0.16%), 2 lockup latches | `make chain-check`, `make scan-sim` |
