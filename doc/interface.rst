@@ -200,14 +200,46 @@ the packet it has not yet received in full.
   reset, starts its own next transmission with a descriptor.
 * An abort on the receive link discards the packet being received. It counts as
   ``DROP_ABORT`` if any word of that packet had arrived.
-* The FPGA may send a receive abort while ``rx_ready`` is low. The abort carries
-  no word and does not count against the skid, but it takes one receive FIFO
-  entry, and after a full skid exactly one entry is left. The FPGA may therefore
-  send one abort in each period in which ``rx_ready`` is low. A marker held
-  high for several cycles is one abort, and an abort with no packet in progress
-  is ignored, so repeating the same abort does no harm. A second abort that
-  ends a packet begun while ``rx_ready`` was low can find the FIFO full and is
-  then lost, and the chip takes the next descriptor as a word of that packet.
+* The FPGA may send a receive abort at any time, also while ``rx_ready`` is low,
+  and any number of them. An abort carries no word and does not count against
+  the skid. A marker held high for several cycles is one abort, and an abort
+  with no packet in progress is ignored, so repeating the same abort does no
+  harm. Every abort that ends a packet is honoured, and the word after it is
+  taken as the descriptor of the next packet.
+
+The receive FIFO holds three kinds of entry, each of 18 bits {abort, last,
+data}. While ``rx_ready`` is high an abort is written as an entry of its own.
+While ``rx_ready`` is low it takes no entry: the chip holds it and writes it
+with the next word, or as an entry of its own once ``rx_ready`` is high again.
+Aborts that arrive while one is held are the same abort, since no word came
+between them. A low period therefore fills at most one entry for each word of
+the skid, and no abort or word is lost.
+
+.. list-table:: Receive FIFO entries
+   :header-rows: 1
+
+   * - Entry
+     - abort
+     - last
+     - data
+   * - word
+     - 0
+     - ``rx_last``
+     - ``rx_data``
+   * - abort
+     - 1
+     - 1
+     - 0
+   * - abort, then a word
+     - 1
+     - ``rx_last``
+     - ``rx_data``, with bit 0 set when ``rx_last`` is high
+
+A one-word packet is dropped whatever its data, so setting its bit 0 keeps the
+third kind apart from the second. The core reads an entry of the third kind in
+two steps. If a packet is in progress, or words are being discarded, the first
+read takes the abort and leaves the entry in the FIFO. The next read, with no
+packet in progress, takes the word as a descriptor.
 
 Packet processing
 -----------------

@@ -1,5 +1,5 @@
 include = "signoff/tevel_chip.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
 # The ECO round reads this command's extraction of the routed layout, named
 # with -D layout=route. -D build names another build folder.
