@@ -170,6 +170,7 @@ proc first_stage { flop } {
 # CHAINS
 set test_mode [pad_net $block test_mode p2c]
 array set on_chain {}
+set order {}
 set lengths {}
 set table {}
 for { set chain 0 } { $chain < 8 } { incr chain } {
@@ -246,6 +247,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
       break
     }
     set on_chain($inst) $chain
+    lappend order [list $chain $length [$inst getName]]
     set mux [clock_mux [$inst findITerm CLK]]
     if { $mux eq "" } {
       fail "chain $chain: [$inst getName] has no clock root"
@@ -311,6 +313,16 @@ if { [info exists ::env(CHAIN_TABLE)] } {
   set stream [open $::env(CHAIN_TABLE) w]
   puts $stream "chain\tgroup\tlength\tlockups"
   foreach row $table {
+    puts $stream [join $row \t]
+  }
+  close $stream
+}
+
+# Position 0 is the flop next to the scan input.
+if { [info exists ::env(CHAIN_ORDER)] } {
+  set stream [open $::env(CHAIN_ORDER) w]
+  puts $stream "chain\tposition\tinstance"
+  foreach row $order {
     puts $stream [join $row \t]
   }
   close $stream

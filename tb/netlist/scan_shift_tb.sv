@@ -53,6 +53,13 @@ module scan_shift_tb;
   int  shifts [4];
   int  captures [4];
   int  capture_edge [4];
+  logic [MAX_BITS-1:0] edge_d [CHAINS];
+  logic [MAX_BITS-1:0] edge_q [CHAINS];
+  logic [MAX_BITS-1:0] edge_clk [CHAINS];
+  logic [MAX_BITS-1:0] captured_d [CHAINS];
+  logic [MAX_BITS-1:0] captured_q [CHAINS];
+  logic [MAX_BITS-1:0] clk_before [CHAINS];
+  logic [MAX_BITS-1:0] clk_after [CHAINS];
   int  errors = 0;
   bit  counting = 1'b0;
 
@@ -71,9 +78,56 @@ module scan_shift_tb;
         data_in[chain][i] = 1'($urandom);
         data_out[chain][i] = 1'bx;
       end
+      captured_d[chain] = 'x;
+      captured_q[chain] = 'x;
+      clk_before[chain] = 'x;
+      clk_after[chain] = 'x;
       rx_data[chain] = data_in[chain][0];
     end
   endtask
+
+  // FLOP PINS AROUND THE CAPTURE EDGE
+  // Bit p of flop_d[k] is the D pin of the flop at position p of chain k, counted
+  // from the scan input, in the layout's chain order. flop_q and flop_clk
+  // follow the same order. The simulation script writes scan_netlist_taps from
+  // the chain check's order table.
+  wire [CHAINS-1:0][MAX_BITS-1:0] flop_d;
+  wire [CHAINS-1:0][MAX_BITS-1:0] flop_q;
+  wire [CHAINS-1:0][MAX_BITS-1:0] flop_clk;
+
+  scan_netlist_taps #(.BITS(MAX_BITS)) u_taps (.d(flop_d), .q(flop_q), .clk(flop_clk));
+
+  // The pins of the group whose edge comes next are read 1 ns before that
+  // edge. The cell models have no delay, so reading them at the edge itself
+  // would race with the flops and the clock tree.
+  always @(negedge core_clk) begin
+    if (test_mode) begin
+      int next;
+      #4;
+      next = test_edge % 4;
+      for (int chain = 2 * next; chain < 2 * next + 2; chain++) begin
+        edge_d[chain] = flop_d[chain];
+        edge_q[chain] = flop_q[chain];
+        edge_clk[chain] = flop_clk[chain];
+      end
+    end
+  end
+
+  // A flop behind a clock gate that stays closed in capture sees no edge and
+  // keeps its loaded bit, so the clock pins are read again 1 ns after the
+  // capture edge to tell which flops were clocked.
+  always @(posedge core_clk) begin
+    if (test_mode && counting) begin
+      int group;
+      #1;
+      group = (test_edge - 1) % 4;
+      if (capture_edge[group] >= 0 && capture_edge[group] == edges[group] - 1) begin
+        for (int chain = 2 * group; chain < 2 * group + 2; chain++) begin
+          clk_after[chain] = flop_clk[chain];
+        end
+      end
+    end
+  end
 
   // A group's inputs change 5 ns after its edge, and its outputs are strobed
   // 5 ns before its next edge.
@@ -89,6 +143,11 @@ module scan_shift_tb;
           captures[group]++;
           if (capture_edge[group] < 0) begin
             capture_edge[group] = edges[group];
+            for (int chain = 2 * group; chain < 2 * group + 2; chain++) begin
+              captured_d[chain] = edge_d[chain];
+              captured_q[chain] = edge_q[chain];
+              clk_before[chain] = edge_clk[chain];
+            end
           end
         end
         edges[group]++;
@@ -227,6 +286,67 @@ module scan_shift_tb;
       end
       $display("unload: chain %0d %0d bits compared, %0d wrong", chain, checked, bad);
       errors += (checked < MARGIN) ? bad + 1 : bad;
+    end
+
+    // CAPTURED BITS
+    // The flop at position p of a chain of n flops comes out before its
+    // group's edge capture + n - p. A flop whose clock pin rose at the capture
+    // edge must give the bit that was at its D pin, and a flop whose clock
+    // stayed low the bit it held. A capture with the scan enable still high,
+    // or no capture at all, shows here.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      automatic int group = chain / 2;
+      automatic int bad = 0;
+      automatic int clocked = 0;
+      automatic int held = 0;
+      automatic int ones = 0;
+      automatic int shifted = 0;
+      if (capture_edge[group] < 0 || capture_edge[group] + length[chain] >= edges[group]) begin
+        $display("capture: chain %0d has no capture edge with a full unload after it", chain);
+        errors++;
+        continue;
+      end
+      for (int position = 0; position < length[chain]; position++) begin
+        automatic logic clock_before = clk_before[chain][position];
+        automatic logic clock_after = clk_after[chain][position];
+        automatic logic expected = clock_after ? captured_d[chain][position] : captured_q[chain][position];
+        automatic logic actual = data_out[chain][capture_edge[group] + length[chain] - position];
+        automatic string pin = clock_after ? "D" : "Q";
+        automatic logic scan_bit = (position == 0) ? logic'(data_in[chain][capture_edge[group]])
+                                                   : captured_q[chain][position - 1];
+        if (clock_before !== 1'b0 || (clock_after !== 1'b0 && clock_after !== 1'b1)) begin
+          if (bad < 4) begin
+            $display("capture: chain %0d flop %0d clock pin went from %b to %b at the capture edge",
+                     chain, position, clock_before, clock_after);
+          end
+          bad++;
+        end else if (expected !== 1'b0 && expected !== 1'b1) begin
+          if (bad < 4) begin
+            $display("capture: chain %0d flop %0d had %s = %b at the capture edge", chain, position,
+                     pin, expected);
+          end
+          bad++;
+        end else begin
+          clocked += clock_after;
+          held += !clock_after;
+          ones += expected;
+          if (actual !== expected) begin
+            if (bad < 4) begin
+              $display("capture: chain %0d flop %0d unloaded %b, its %s pin was %b at the capture edge",
+                       chain, position, actual, pin, expected);
+            end
+            bad++;
+            shifted += (actual === scan_bit);
+          end
+        end
+      end
+      $display("capture: chain %0d (group %0d) %0d bits compared (%0d clocked, %0d held), %0d ones, %0d wrong",
+               chain, group, clocked + held, clocked, held, ones, bad);
+      if (shifted > 0) begin
+        $display("capture: chain %0d %0d of the wrong bits are the bit at the scan input, as if the scan enable were high",
+                 chain, shifted);
+      end
+      errors += bad;
     end
 
     if (errors == 0) begin
