@@ -276,8 +276,11 @@ the scan inputs of groups 0 to 2 are not sampled. The resets move only between
 patterns.
 
 ``make scan-sim`` flushes random bits through every chain of the final
-netlist and runs one load, capture and unload in this way. It passes on r32,
-where every group makes 1,223 shifts and one capture in the load.
+netlist and runs one load, capture and unload in this way. Every unloaded
+captured bit is compared with what its flop should have taken, which is the
+value at its ``D`` pin, or its loaded bit where a clock gate stayed closed.
+It passes on r32, where every group makes 1,223 shifts and one capture in the
+load and all 9,709 captured bits agree.
 
 Memory test over the ring
 -------------------------
