@@ -91,3 +91,54 @@ equivalence: $(RESULTS)/3_place.odb $(SYNTH_NETLIST) tools/eqcheck.yaml tools/eq
 # Scan shift, memory BIST and the reset check run the layout's netlist in four
 # states with the kit's cell models, without their timing.
 NETLIST_SIM = poppy sim -nospecify --threads 4
+
+# ECO EQUIVALENCE
+# The ECO layout's netlist against the RTL with the ECO patches, by the same
+# job as the placed netlist. ECO_EQUIV_RTL=rtl compares it with the frozen RTL
+# instead, which must fail.
+ECO_EQUIV_RTL ?= $(ECO_SRC)/rtl
+ECO_EQUIV_DIR = $(shell readlink -f $(BUILD))/eqcheck_$(ECO_VARIANT)_$(notdir $(patsubst %/rtl,%,$(ECO_EQUIV_RTL)))
+ECO_EQUIV_SOURCES = $(patsubst rtl/%,$(ECO_EQUIV_RTL)/%,$(RTL_SOURCES))
+
+.PHONY: eco-equivalence
+eco-equivalence:
+	test -s $(ECO_LAYOUT)/6_final.odb
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIB_FILES)) \
+	  --threads $(SYNTH_THREADS) --findings $(ECO_EQUIV_DIR)/in/ref.found \
+	  -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_SOURCES) > $(ECO_EQUIV_DIR)/ref.log 2>&1
+	env ODB=$(ECO_LAYOUT)/6_final.odb NETLIST=$(ECO_EQUIV_DIR)/in/placed.v LOCKUP_BYPASS=1 \
+	  $(LAYPNR) -exit -no_init flow/write_netlist.tcl < /dev/null > $(ECO_EQUIV_DIR)/netlist.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	cp tools/eqcheck_pads.v $(ECO_EQUIV_DIR)/in/pads.v
+	sed "s|LIBERTY|$(EQUIV_LIBERTY)|" tools/eqcheck.yaml > $(ECO_EQUIV_DIR)/job.yaml
+	cd $(ECO_EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { grep -E 'Verdict|diagnosis' $(ECO_EQUIV_DIR)/run.log; exit 1; }
+	grep -o 'Verdict: [A-Z-]*' $(ECO_EQUIV_DIR)/run.log
+
+# ECO SYNTHESIS
+# The RTL with the ECO patches, synthesized as the frozen RTL was. Sign-off's
+# equivalence check compares the ECO layout's netlist with it.
+ECO_SYNTH_DIR = $(BUILD)/eco_synth
+ECO_SYNTH_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
+
+.PHONY: eco-synth
+eco-synth:
+	test -s $(ECO_SRC)/rtl/link_rx.sv
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	env DESIGN_NAME=$(DESIGN) \
+	    SYNTH_THREADS=$(SYNTH_THREADS) \
+	    SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" \
+	    SYNTH_LEF_FILES="$(SYNTH_LEF_FILES)" \
+	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	    SYNTH_KEEP_NETS="$(SYNTH_KEEP_NETS)" \
+	    SYNTH_SOURCES="$(abspath $(ECO_SYNTH_SOURCES))" \
+	    SDC_FILE=$(abspath $(SDC)) \
+	    SYNTH_SDC_DIR=/opt/signoff \
+	    SYNTH_STAGES_DIR=$(abspath $(ECO_SYNTH_DIR))/stages \
+	    SYNTH_REPORTS_DIR=$(abspath $(ECO_SYNTH_DIR))/reports \
+	    SYNTH_NETLIST=$(abspath $(ECO_SYNTH_DIR))/$(DESIGN).v \
+	    $(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
