@@ -17,3 +17,56 @@ eco-src:
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
+
+# ECO LAYOUT
+# The base is release 1.0's layout, rebuilt by the targets above from the
+# frozen sources. Its final DEF must equal release 1.0's byte for byte before
+# the ECO stage runs on its routed database. The stage writes the fill step of
+# a flow variant of its own, from which the flow makes the final database and
+# GDS; the seal ring and density fill follow as for the base.
+ECO_BASE_SHA256 = bf3825d8015f1ecfad831e8a1504e0d59b56286ca86c170f3a5ed6392fa2cb9d
+ECO_VARIANT = rx_abort
+ECO_LAYOUT = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
+ECO_FINAL_DIR = $(BUILD)/$(ECO_VARIANT)
+ECO_BASE_CHECK = $(BUILD)/eco_base.sha256
+
+.PHONY: eco-base-check eco-layout eco-stage
+
+$(ECO_BASE_CHECK): $(DEF_DIR)/final.def
+	sha256sum $< | cut -d' ' -f1 > $@.new
+	@if [ "$$(cat $@.new)" != "$(ECO_BASE_SHA256)" ]; then \
+	  echo "FAIL  the base layout's DEF differs from release 1.0's ($$(cat $@.new))"; rm -f $@.new; exit 1; fi
+	mv $@.new $@
+	@echo "PASS  the base layout's DEF equals release 1.0's"
+
+eco-base-check: $(ECO_BASE_CHECK)
+
+$(ECO_LAYOUT)/6_1_fill.odb: $(ECO_BASE_CHECK) eco/rx_abort.tcl flow/fastroute.tcl
+	mkdir -p $(ECO_LAYOUT)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_LAYOUT)/6_0_base.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_LAYOUT)/6_0_base.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_LAYOUT)/5_route.sdc
+	$(MAKE) --no-print-directory eco-stage
+
+# The stage alone, on a base that is already in place.
+eco-stage:
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) ECO_FLOW_DIR=$(abspath flow) \
+	  run RUN_SCRIPT=$(abspath eco/rx_abort.tcl) RUN_LOG_NAME_STEM=6_0_rx_abort
+
+$(ECO_LAYOUT)/6_final.def: $(ECO_LAYOUT)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.def
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+$(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_LAYOUT)/6_final.gds flow/gds_fill.py
+	mkdir -p $(ECO_FINAL_DIR)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
+	  -rd input=$< -rd output=$(ECO_FINAL_DIR)/sealed.gds > $(ECO_FINAL_DIR)/sealring.log 2>&1
+	$(PYTHON_EXE) flow/gds_fill.py $(ECO_FINAL_DIR)/sealed.gds $@ > $(ECO_FINAL_DIR)/fill.log 2>&1
+
+$(DEF_DIR)/$(ECO_VARIANT).def: $(ECO_LAYOUT)/6_final.def
+	mkdir -p $(DEF_DIR)
+	cp $< $@
+
+eco-layout: $(ECO_FINAL_DIR)/$(DESIGN).gds $(DEF_DIR)/$(ECO_VARIANT).def

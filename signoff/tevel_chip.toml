@@ -1,16 +1,26 @@
 include = "signoff/tevel_chip.limits.toml"
 design = "eco/design.json"
 
-# The ECO round reads this command's extraction of the routed layout, named
-# with -D layout=route. -D build names another build folder.
+# Release 1.1 is a functional ECO on release 1.0's layout (def/final.def),
+# with the RTL and bench of eco/design.json. The ECO round of the base flow
+# reads this command's extraction of its routed layout, named with
+# -D layout=route. -D build names another build folder.
 [vars]
 build = "build/flow"
-layout = "final"
+layout = "rx_abort"
 
 [files]
-synth = "$build/synth/tevel_chip.v"
+synth = "$build/eco_synth/tevel_chip.v"
 def = "$build/def/$layout.def"
-gds = "$build/final/tevel_chip.gds"
+gds = "$build/$layout/tevel_chip.gds"
+
+# The ECO adds cells and rewires pins beside the receive link and the packet
+# receiver, and reroutes only the nets that it touched. No cell of release
+# 1.0 moves. Fill is taken out only where a new cell stands.
+[frozen]
+start = "$build/def/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "functional ECO on the routed layout of release 1.0"
 
 # The pad ring's cells and bond pads join the kit's standard cells.
 [platform]
