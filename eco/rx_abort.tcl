@@ -157,7 +157,8 @@ global_route -start_incremental
 
 # RECEIVE LINK: HELD ABORT
 # abort_held is set by an abort that finds rx_ready low and no word beside it,
-# and cleared once the abort is written.
+# and cleared once the abort is written. abort_due is the abort that is new or
+# held, and the write enable's first term becomes !(abort_due & rx_ready).
 set last [net_named u_core.u_link_rx.in_last]
 set ready [net_named u_core.u_link_rx.rx_ready]
 
@@ -180,27 +181,88 @@ if { [llength [input_pins $no_marker]] != 1 || [master_of $write_gate] ne "sg13g
   utl::error FLW 305 "The FIFO write enable is not the expected a21oi of the marker and in_valid."
 }
 
+# rx_ready leaves its register on a short clock branch for the output pad, so
+# the new gates take it from a branch of its buffer tree that does not lead
+# to the pad, where a load would slow the output.
+proc repeater_nets { net polarity } {
+  set nets [list [list $net $polarity]]
+  foreach iterm [input_pins $net] {
+    set inst [$iterm getInst]
+    if { [is_repeater $inst] } {
+      set next [expr { [string match sg13g2_inv* [master_of $inst]] ? !$polarity : $polarity }]
+      lappend nets {*}[repeater_nets [output_net $inst] $next]
+    }
+  }
+  return $nets
+}
+
+proc leads_to_pad { net } {
+  foreach iterm [input_pins $net] {
+    set inst [$iterm getInst]
+    if { [string match sg13g2_IOPad* [master_of $inst]] || ([is_repeater $inst] && [leads_to_pad [output_net $inst]]) } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set not_ready ""
-foreach iterm [input_pins $ready] {
-  set inst [$iterm getInst]
-  if { [string match sg13g2_inv* [master_of $inst]] } {
-    set not_ready [output_net $inst]
+foreach entry [repeater_nets $ready 1] {
+  lassign $entry net polarity
+  if { !$polarity && ![leads_to_pad $net] && ($not_ready eq "" || [llength [$net getITerms]] < [llength [$not_ready getITerms]]) } {
+    set not_ready $net
   }
 }
 if { $not_ready eq "" } {
-  utl::error FLW 306 "No inverter on rx_ready."
+  utl::error FLW 306 "No inverted branch of rx_ready off the pad path."
 }
 
+# The register's scan enable comes from a leaf of in_abort's scan enable
+# tree that has room under the fanout limit of 8, nearest to in_abort.
+lassign [chain_head [pin_net $abort_register SCE]] enable_root enable_polarity
+lassign [$abort_register getLocation] ax ay
+set enable ""
+set best 0
+foreach entry [repeater_nets $enable_root 1] {
+  lassign $entry net polarity
+  if { $polarity != $enable_polarity || [llength [input_pins $net]] >= 8 || [driver_of $net] eq "" } {
+    continue
+  }
+  lassign [[driver_of $net] getLocation] dx dy
+  set distance [expr { abs($dx - $ax) + abs($dy - $ay) }]
+  if { $enable eq "" || $distance < $best } {
+    set enable $net
+    set best $distance
+  }
+}
+if { $enable eq "" } {
+  utl::error FLW 323 "No scan enable leaf with room for the new register."
+}
+
+# The register's next state passes a delay cell, because rx_ready is
+# launched from its early clock branch and would break hold at abort_held.
+set plain_inverted ""
+foreach iterm [input_pins $valid] {
+  set inst [$iterm getInst]
+  if { [string match sg13g2_inv* [master_of $inst]] && [llength [leaf_pins [output_net $inst] 0]] <= 2 } {
+    set plain_inverted [output_net $inst]
+  }
+}
+if { $plain_inverted eq "" } {
+  utl::error FLW 308 "No small inverted branch of in_valid."
+}
 set held [new_net u_core.u_link_rx.abort_held]
 set held_next [new_net eco_abort_held_next]
-set no_abort [new_net eco_no_abort]
+set held_early [new_net eco_abort_held_early]
+set abort_due [new_net eco_abort_due]
 set write_off [new_net eco_write_off]
 new_cell sg13g2_sdfrbpq_1 {u_core.u_link_rx.abort_held$_DFF_PP0_} [list \
   Q $held D $held_next CLK [pin_net $abort_register CLK] RESET_B [pin_net $abort_register RESET_B] \
-  SCE [pin_net $abort_register SCE] SCD $in_abort]
-new_cell sg13g2_nor2b_1 eco_no_abort_gate [list A $held B_N $no_marker Y $no_abort]
-new_cell sg13g2_or2_1 eco_write_off_gate [list A $no_abort B $not_ready X $write_off]
-new_cell sg13g2_nor3_1 eco_abort_held_gate [list A $no_abort B $valid C $ready Y $held_next]
+  SCE $enable SCD $in_abort]
+new_cell sg13g2_nand2b_1 eco_abort_due_gate [list A_N $held B $no_marker Y $abort_due]
+new_cell sg13g2_nand2b_1 eco_write_off_gate [list A_N $not_ready B $abort_due Y $write_off]
+new_cell sg13g2_and3_1 eco_abort_held_gate [list A $abort_due B $plain_inverted C $not_ready X $held_early]
+new_cell sg13g2_dlygate4sd3_1 eco_abort_held_delay [list A $held_early X $held_next]
 move_pin [$write_gate findITerm A1] $write_off
 
 # SCAN CHAIN
@@ -237,7 +299,6 @@ proc feeds_entry_bit { iterm bit } {
   return 1
 }
 
-set plain_inverted ""
 set trees {}
 foreach iterm [input_pins $valid] {
   set inst [$iterm getInst]
@@ -256,11 +317,9 @@ foreach iterm [input_pins $valid] {
   }
   if { $entry > [llength $other] } {
     lappend trees [list $iterm $other]
-  } elseif { $entry == 0 && $polarity == 0 && $plain_inverted eq "" } {
-    set plain_inverted [output_net $inst]
   }
 }
-if { [llength $trees] == 0 || $plain_inverted eq "" } {
+if { [llength $trees] == 0 } {
   utl::error FLW 308 "The in_valid trees are not as expected."
 }
 foreach tree $trees {
