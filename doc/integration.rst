@@ -318,7 +318,10 @@ Hand-off views
 (``VIEWS_DIR`` and ``BUILD`` point it elsewhere). A file ``manifest.txt``
 gives each view's size and SHA-256, the commit of the scripts that wrote them
 (with the tracked files that differed from it, if any), and the checksums of
-the DEF, GDS and SPEF that they came from.
+the DEF, GDS and SPEF that they came from. No view carries the time at which
+it was written. The GDS has its library and structure times at zero and each
+SPEF has an empty ``*DATE``, so every build from the same layout gives the
+same checksums, and the manifest can confirm a file that an integrator holds.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +338,8 @@ the DEF, GDS and SPEF that they came from.
    * - ``tevel_chip_CORNER.lib``
      - timing model of mode func at the slow, typical and fast corners
    * - ``tevel_chip_CORNER.spef``
-     - the sign-off command's extraction at each corner
+     - the sign-off command's extraction at each corner, with an empty
+       ``*DATE``
    * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``, ``scan.sdc``
      - constraints of the four modes, as committed (``shift`` and ``capture``
        read ``scan.sdc``, ``mbist`` reads ``func.sdc``, from their own folder)
@@ -369,6 +373,9 @@ insertion. The test modes are timed with their SDC on the netlist and SPEF.
 * Each mode's SDC loads on the final netlist with no name that matches
   nothing.
 * Every file still matches the manifest.
+* No view carries a time stamp. The GDS library and structure times must be
+  zero, each SPEF's ``*DATE`` must be empty, and no other view may have a
+  date or a time of day in its first 40 lines.
 
 ``make timing-reports`` times every mode at the slow corner for setup and hold
 and at the fast corner for hold, one OpenSTA session for each, and writes the

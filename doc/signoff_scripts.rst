@@ -140,7 +140,10 @@ the layout. The SPEF comes from the sign-off run, so ``make views`` fails when
 the command's SPEF is missing or older than the layout.
 
 ``views/manifest.txt`` gives each file's size, SHA-256 and the commit it was built
-from. ``make views-check`` then compares the LEF's outline and pins with the
+from. The final GDS is written with its time fields at zero, and the SPEF
+views get an empty ``*DATE``, so a rebuild of the same layout gives the same
+checksums (run record 20). ``make views-check`` then checks that no view
+carries a time stamp, compares the LEF's outline and pins with the
 GDS and the netlist's ports, loads each SDC on the netlist with no unmatched
 object, and compares each Liberty's port checks with flat timing of the
 netlist and SPEF at the same corner, within 50 ps (the hold uncertainty). Run

@@ -170,5 +170,11 @@ for name in ["activ", "gatpoly"] + [job[0] for job in metal_jobs]:
     top.insert(db.CellInstArray(layout.cell(name + "_fill").cell_index(), db.Trans()))
 for _, lines in results:
     print("\n".join(lines))
-layout.write(target)
+
+# The library and structure times are written as zero, so the same layout
+# always gives the same file and checksum.
+options = db.SaveLayoutOptions()
+options.set_format_from_filename(target)
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"done in {time.time() - start:.0f} s")

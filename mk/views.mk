@@ -46,9 +46,13 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_LAYOUT) flow/writ
 	  < /dev/null > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1; }
 
 # PARASITICS
+# The *DATE field of the extraction's header is emptied, so that the view
+# keeps its checksum from one extraction of the same layout to the next.
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_LAYOUT)
 	mkdir -p $(VIEWS_DIR)
-	cp $(VIEWS_PARASITICS)/$*.spef $@
+	sed '1,20s/^\*DATE .*/*DATE ""/' $(VIEWS_PARASITICS)/$*.spef > $@.new
+	head -n 20 $@.new | grep -qx '\*DATE ""' || { echo "FAIL  $(VIEWS_PARASITICS)/$*.spef has no *DATE in its header"; exit 1; }
+	mv $@.new $@
 
 # TIMING MODELS
 # One session for each corner: with several corners loaded, the fast model

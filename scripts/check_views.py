@@ -1,6 +1,7 @@
 import hashlib
 import os
 import re
+import struct
 import sys
 
 import klayout.db as db
@@ -53,6 +54,54 @@ for name in (f"{design}.lef", f"{design}.gds", f"{design}.v"):
         fail(f"{name} is missing")
 if failures:
     finish()
+
+# TIME STAMPS
+# A view that carries its write time changes its checksum on every rebuild,
+# and the manifest can then no longer confirm a file. The GDS is read up to
+# its first structure, since the writer zeroes all its times or none. The
+# SPEF header must hold an empty *DATE, and no other view may have a time of
+# day or a date among its first lines.
+date_pattern = re.compile(r"\b\d{1,2}:\d{2}:\d{2}\b|\b(19|20)\d\d-\d\d-\d\d\b"
+                          r"|\b(Jan|Feb|Mar|Apr|May|Jun|Jul|Aug|Sep|Oct|Nov|Dec)\w* \d{1,2},? (19|20)\d\d\b")
+stamped = []
+for name in listed:
+    path = os.path.join(views, name)
+    if name.endswith(".gds"):
+        with open(path, "rb") as handle:
+            head = handle.read(4096)
+        offset = 0
+        times = {}
+        while offset + 4 <= len(head) and "BGNSTR" not in times:
+            length, kind = struct.unpack_from(">HH", head, offset)
+            if length < 4:
+                break
+            if kind in (0x0102, 0x0502) and offset + length <= len(head):
+                times["BGNLIB" if kind == 0x0102 else "BGNSTR"] = struct.unpack_from(">12h", head, offset + 4)
+            offset += length
+        if set(times) != {"BGNLIB", "BGNSTR"}:
+            stamped.append(f"{name}: no BGNLIB and BGNSTR record in its first 4 kB")
+        for record, values in times.items():
+            if any(values):
+                stamped.append(f"{name}: {record} time {values[0]}-{values[1]:02}-{values[2]:02} "
+                               f"{values[3]:02}:{values[4]:02}:{values[5]:02}")
+        continue
+    with open(path, errors="replace") as handle:
+        head = [handle.readline() for _ in range(40)]
+    if name.endswith(".spef"):
+        dates = [line.strip() for line in head if line.startswith("*DATE")]
+        if dates != ['*DATE ""']:
+            stamped.append(f"{name}: {dates[0] if dates else 'no *DATE line'}")
+        head = [line for line in head if not line.startswith("*DATE")]
+    for line in head:
+        if date_pattern.search(line):
+            stamped.append(f"{name}: {line.strip()}")
+            break
+for text in stamped:
+    print(f"      {text}")
+if stamped:
+    fail(f"{len(stamped)} views carry a time stamp")
+elif listed:
+    print(f"PASS  time stamps: none in the {len(listed)} views")
 
 # LEF
 # The abstract as the LEF writer gives it: one MACRO, its SIZE and FOREIGN

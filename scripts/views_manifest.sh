@@ -17,7 +17,6 @@ changes=$(git status --porcelain --untracked-files=no)
   else
     echo "tree      clean"
   fi
-  echo "written   $(date -u +%Y-%m-%dT%H:%M:%SZ)"
   echo "layout    (checksums of the inputs)"
   sed 's/^/          /' "$stamp"
   echo
