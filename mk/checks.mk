@@ -3,8 +3,8 @@
 # missing input. CHECK_DEF and CHECK_GDS point them at another layout, and
 # CHECK_DIR keeps the results of each build apart.
 
-CHECK_DEF ?= $(BUILD)/def/final.def
-CHECK_GDS ?= $(BUILD)/final/$(DESIGN).gds
+CHECK_DEF ?= $(SIGNOFF_DEF)
+CHECK_GDS ?= $(SIGNOFF_GDS)
 CHECK_DIR ?= build/checks
 CHECK_TOOL = openroad -exit -no_init -no_splash
 CLOCK_MODES = func mbist shift capture

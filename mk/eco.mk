@@ -70,3 +70,16 @@ $(DEF_DIR)/$(ECO_VARIANT).def: $(ECO_LAYOUT)/6_final.def
 	cp $< $@
 
 eco-layout: $(ECO_FINAL_DIR)/$(DESIGN).gds $(DEF_DIR)/$(ECO_VARIANT).def
+
+# SIGN-OFF INPUTS
+# The layout that make signoff, its scripts and the views judge, and the
+# sources that the sign-off command reads for it.
+SIGNOFF_DEF = $(DEF_DIR)/$(ECO_VARIANT).def
+SIGNOFF_GDS = $(ECO_FINAL_DIR)/$(DESIGN).gds
+SIGNOFF_ODB = $(ECO_LAYOUT)/6_final.odb
+
+.PHONY: eco-inputs
+
+eco-inputs:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-synth

@@ -1,29 +1,32 @@
 # SIGN-OFF
-# The sign-off command runs whole on the final layout, followed by the
-# project's own scripts, the netlist simulations, the hand-off views with
-# their check, and the timing reports of every mode. Every step runs whatever
-# the earlier ones gave, and the run fails if the command's verdict is neither
-# PASS nor OPEN or if any step fails.
+# make signoff builds release 1.0's layout from the frozen sources, checks it
+# against release 1.0, applies the ECO stage and judges the ECO layout: the
+# sign-off command runs whole on it, followed by the project's own scripts,
+# the netlist simulations, the ECO's equivalence proof and footprint, the
+# hand-off views with their check, and the timing reports of every mode.
+# Every step runs whatever the earlier ones gave, and the run fails if the
+# command's verdict is neither PASS nor OPEN or if any step fails.
 
 SIGNOFF_OUT = $(BUILD)/so_full
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 SIGNOFF_DFT = chain-check scan-sim mbist-sim reset-xcheck
-SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views views-check timing-reports
+SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) eco-equivalence views views-check timing-reports
 
 # The scripts take the command's own extraction and workload activity. The
 # netlist simulations run on the final layout, in a folder of their own so
 # that a netlist written from the placed database is never taken for it.
 SIGNOFF_STEP_VARS = IR_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
-  SCAN_ODB=$(ECO_RESULTS)/6_final.odb DFT_BUILD=$(BUILD)/dft_final
+  SCAN_ODB=$(SIGNOFF_ODB) DFT_BUILD=$(BUILD)/dft_final
 
 # Every step judges the layout that the command read. None of them remakes
 # it, even where a source has changed during the run.
-SIGNOFF_KEEP = -o $(ECO_RESULTS)/6_final.def -o $(FINAL_DIR)/$(DESIGN).gds
+SIGNOFF_KEEP = -o $(ECO_LAYOUT)/6_final.def -o $(SIGNOFF_GDS)
 
 .PHONY: signoff-run signoff-steps
 
-signoff: gds
+signoff: gds eco-layout
+	@$(MAKE) --no-print-directory eco-inputs
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:

@@ -15,12 +15,12 @@ TIMING_EXTRACTION = $(BUILD)/so_extraction
 .PHONY: timing-reports timing-extraction
 
 timing-reports:
-	@scripts/layout_stamp.sh $(BUILD)/def/final.def $(BUILD)/final/$(DESIGN).gds $(TIMING_PARASITICS) \
+	@scripts/layout_stamp.sh $(SIGNOFF_DEF) $(SIGNOFF_GDS) $(TIMING_PARASITICS) \
 	  $(TIMING_DIR)/layout.sha256
 	@printf '%s\n' $(TIMING_RUNS) | xargs -P 4 -I RUN sh -c \
 	  'mode=$${0%%-*}; corner=$${0#*-}; checks=hold; [ $${corner%%_*} = slow ] && checks="setup hold"; \
 	   rm -rf $(TIMING_DIR)/$$mode/$$corner; mkdir -p $(TIMING_DIR)/$$mode/$$corner; \
-	   env DEF=$(BUILD)/def/final.def MODE=$$mode CORNER=$$corner CHECKS="$$checks" \
+	   env DEF=$(SIGNOFF_DEF) MODE=$$mode CORNER=$$corner CHECKS="$$checks" \
 	   SPEF=$(TIMING_PARASITICS)/$$corner.spef REPORT_DIR=$(TIMING_DIR)/$$mode/$$corner \
 	   openroad -exit -no_init -no_splash -threads 1 scripts/timing_report.tcl \
 	   < /dev/null > $(TIMING_DIR)/$$mode/$$corner/session.log 2>&1' RUN; \
@@ -31,7 +31,7 @@ timing-reports:
 	    grep -q '^PASS' $$log || { echo "FAIL  $$run gave no reports"; status=1; }; \
 	  done; \
 	  [ $$status = 0 ] && $(PYTHON_EXE) scripts/timing_summary.py --reports $(TIMING_DIR) \
-	    --signoff $(dir $(TIMING_PARASITICS))report.json --def $(BUILD)/def/final.def \
+	    --signoff $(dir $(TIMING_PARASITICS))report.json --def $(SIGNOFF_DEF) \
 	    --layout "$(TIMING_LAYOUT)" --output $(TIMING_SUMMARY)
 
 # Sign-off's extraction and slack alone, for a layout that has had no whole

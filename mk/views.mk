@@ -5,8 +5,8 @@
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views_work
-VIEWS_DEF = $(BUILD)/def/final.def
-VIEWS_GDS = $(BUILD)/final/$(DESIGN).gds
+VIEWS_DEF = $(SIGNOFF_DEF)
+VIEWS_GDS = $(SIGNOFF_GDS)
 VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift capture mbist
