@@ -258,6 +258,66 @@ Second round, on the specification
      - closed: in the netlist simulation of r32 scan_en falls 15 ns into the
        last load cycle, and every group makes 1,223 shifts and one capture
 
+Third round, on the receive abort change
+---------------------------------------
+
+Release 1.1 changes the receive FIFO's entries so that no receive abort is
+lost (doc/interface.rst, Abort). The change was reviewed in the same way
+before its RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - AR-1
+     - Two aborts inside one period of rx_ready low, each ending a packet
+       begun in that period, with the skid used up. The FIFO has one entry
+       left after the skid, so the second abort is lost, the next descriptor
+       becomes a word of the aborted packet, and the good packet after it is
+       dropped too.
+     - high
+     - While rx_ready is low an abort takes no entry of its own. link_rx
+       holds it and writes it with the next word, or alone once rx_ready is
+       high again, and pkt_rx reads such an entry twice.
+     - bench ``backpressure``: two and three aborted packets in one period
+       with the skid used up and a good packet at once after them; it fails
+       on release 1.0's RTL (run record 18)
+     - closed
+   * - AR-2
+     - Writing a held abort alone as soon as the FIFO has room spends the
+       entries that the skid's words need. With words and aborts alternating,
+       8 words and 9 aborts in one period need 17 entries, and 9 are left.
+     - high
+     - A held abort is written alone only while rx_ready is high, so a low
+       period fills at most one entry for each word.
+     - bench ``backpressure``: a period in which the good packet starts
+       inside the skid after aborted ones
+     - closed
+   * - AR-3
+     - An abort merged with a one-word packet whose descriptor is 0 would read
+       as a lone abort, and the one-word packet's ``DROP_FRAME`` would be lost.
+     - low
+     - The merged entry sets data bit 0 when last is high. A one-word packet
+       is dropped whatever its data.
+     - RTL and the ECO netlist's equivalence with it; no bench case sends a
+       one-word packet behind a held abort
+     - open
+   * - AR-4
+     - On the ECO layout a new gate on rx_ready's pad net slowed the output
+       to -0.297 ns of slack, and rx_ready, launched from its early clock
+       branch, broke hold at the new register by 0.245 ns.
+     - high
+     - The new gates take rx_ready from a branch of its buffer tree that does
+       not lead to the pad, and abort_held's next state passes a delay cell.
+     - sign-off slack on the ECO layout (run record 22)
+     - closed
+
 How the states were taken
 -------------------------
 
@@ -265,7 +325,9 @@ How the states were taken
   check on the final layout r32, and again on its synthesized and final
   netlists. The ``backpressure`` run fills the receive FIFO behind a held
   transmit link and then repeats a receive abort while rx_ready is low, so
-  that the later aborts meet a full FIFO. The ``ordering`` run also sweeps the
+  that the later aborts meet a full FIFO. For release 1.1 it also sends two
+  and three aborted packets inside one period of rx_ready low with the skid
+  used up, each followed at once by a good packet (run record 18). The ``ordering`` run also sweeps the
   end of a dependent packet across the tag decision of the packet before it,
   past a wrap, so that its keystream starts in each cycle around the
   resolution of its index.

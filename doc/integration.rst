@@ -188,6 +188,10 @@ by mode is in ``runs/timing_summary.rst``.
 from any clock. Flow control on both links has an 8-word skid: the FPGA must
 stop within 8 words after ``rx_ready`` falls at its pins, and the chip sends at
 most 8 words after the ``rx_clk`` edge at which it first sees ``tx_ready`` low.
+The FPGA may send receive aborts at any time and in any number, also while
+``rx_ready`` is low, since they do not count against the skid. Release 1.0
+honoured only one abort in each period of ``rx_ready`` low (doc/interface.rst,
+Abort).
 The output pad takes about 4.4 ns into 10 pF at the slow corner, so a heavier
 board load eats directly into the ``rx_ready`` margin.
 

@@ -47,7 +47,7 @@ Units
      - Job
    * - ``link_rx``
      - rx_clk
-     - input registers, abort detection, receive FIFO write, ``rx_ready``
+     - input registers, abort detection, held abort, receive FIFO write, ``rx_ready``
    * - ``cdc_fifo``
      - both
      - asynchronous FIFO with Gray pointers, one for each direction
