@@ -16,11 +16,14 @@ gds = "$build/$layout/tevel_chip.gds"
 
 # The ECO adds cells and rewires pins beside the receive link and the packet
 # receiver, and reroutes only the nets that it touched. No cell of release
-# 1.0 moves. Fill is taken out only where a new cell stands.
+# 1.0 moves, and the clock trees keep their cells and places. The one new
+# sink is the held-abort register, on in_abort's clock leaf. Fill is taken
+# out only where a new cell stands.
 [frozen]
 start = "$build/def/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "functional ECO on the routed layout of release 1.0"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_core.u_link_rx.abort_held$_DFF_PP0_"]
+reason = "functional ECO on the routed layout of release 1.0; abort_held is the register that the ECO adds"
 
 # The pad ring's cells and bond pads join the kit's standard cells.
 [platform]
@@ -175,6 +178,20 @@ reason = "request and response words are held from before the request or acknowl
 [power]
 workload = "test=workload,verilator+rand+reset+2,verilator+seed+15"
 mode = "func"
+
+# ECO TARGETS
+# The ECO keeps release 1.0's cells where they are.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # DRC
 # The kit's extra rules take over an hour on this die and a release run of a
