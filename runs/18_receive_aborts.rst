@@ -166,7 +166,136 @@ Open and unchecked
 
 * The case ran on the RTL only. The gate simulations, mutants and the
   four-state simulator were not run with it.
-* An abort after a descriptor of illegal length is counted as ``DROP_ABORT`` by
-  the reference model, while ``pkt_rx`` counts ``DROP_FRAME`` at the descriptor
-  and nothing for the abort. The interface specification does not say which is
-  right. No bench case sends it, and it was not simulated.
+* An abort after a descriptor of illegal length was counted differently by the
+  reference model and by ``pkt_rx``. The section below settles it.
+
+One-word packets and aborts while discarding
+--------------------------------------------
+
+Two more cases cover the merged entry and the discard state. A one-word
+packet right after a held abort is written as a merged entry with data bit 0
+set, and with descriptor 0 it would equal a lone abort {1, 1, 0} without that
+bit. An abort that arrives while
+``pkt_rx`` discards words (state ``DISCARD``, after a descriptor of illegal
+length or after a packet that reached its length without a last) counts nothing
+in the RTL, because the packet was already counted as ``DROP_FRAME``. The
+reference model counted it as ``DROP_ABORT``. The first-cause order under
+"Drop reasons" puts ``DROP_FRAME`` first, so the bench and the model now
+follow it. The patch was extended in commit ``eaedb31``:
+
+* The bench's framing counts a packet that an abort ends as ``DROP_FRAME`` when
+  its length is illegal or all the words of its length arrived without a last,
+  and every one-word packet as ``DROP_FRAME``.
+* The reference model counts the abort after an illegal length as ``FRAME``.
+  Two model tests are added. The old model fails the discard test
+  (``got ['ABORT', 'ABORT', ...], expected ['FRAME', 'FRAME', ...]``).
+* The ``backpressure`` run gains three parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Transfers
+     - Expected
+   * - aborts while discarding, ``rx_ready`` high throughout
+     - protect length 11 with 2 words, abort, unprotect length 2,047 alone,
+       abort, protect packet of 12 bytes without its last, marker held for 2
+       cycles, good packet
+     - 3 ``DROP_FRAME``, good packet out
+   * - fourth period of ``rx_ready`` low
+     - A (3 words), abort, one-word packet 0x0000, B (2 words), marker held for
+       2 cycles, one-word packet 0x9029, good packet
+     - 2 ``DROP_ABORT``, 2 ``DROP_FRAME``, good packet out
+   * - fifth period of ``rx_ready`` low
+     - protect length 11 with 2 words, abort, unprotect length 2,047 alone,
+       marker held for 2 cycles, good packet
+     - 2 ``DROP_FRAME``, no ``DROP_ABORT``, good packet out
+
+In both periods every abort is held and written with the next word, and the
+8-word skid is used up. The odd descriptor 0x9029 already has bit 0 set, so the
+merged entry's bit 0 matters only for the first one-word packet.
+
+Results
+~~~~~~~
+
+All patches, with a copy of the configuration naming ``build/bench2/src``:
+
+.. code-block:: text
+
+   make eco-src ECO_SRC=build/bench2/src
+   signoff run build/bench2/tevel_chip.toml --only design,bench,coverage --out build/bench2/so_cov
+
+.. code-block:: text
+
+   BENCH backpressure aborts while discarding: 41 transfers with rx_ready high, 4 packets
+   BENCH backpressure one-word packets after held aborts: rx_ready fell after 22 aborts with no packet, then 31 transfers, 8 words of skid, 2 packets aborted
+   BENCH backpressure held aborts while discarding: rx_ready fell after 22 aborts with no packet, then 33 transfers, 8 words of skid, 0 packets aborted
+   BENCH backpressure seed 1: 24 packets out, 18 dropped, 649.9 us
+   PASS  bench        17 of 17 items passed, 103 s
+   PASS  coverage     3 of 3 items passed, 113 s
+
+The other runs used a Verilator build of the same bench outside sign-off.
+Release 1.0's RTL used
+``ECO_PATCHES=eco/rx_abort_bench.patch``. The two RTL copies were scratch edits
+of ``build/bench2/src_mut_*``, not kept.
+
+.. list-table:: ``backpressure``, bench and Verilator seeds 1 to 12
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - First error of the new parts, seed 1
+   * - with the RTL change
+     - 12 of 12 pass
+     - none
+   * - release 1.0, new parts alone
+     - 12 of 12 pass
+     - none
+   * - merged entry without bit 0 set
+     - 0 of 12 pass
+     - ``one-word packets after held aborts: DROP_FRAME reads 4, expected 5..5``
+   * - abort counted in ``DISCARD``
+     - 0 of 12 pass
+     - ``aborts while discarding: DROP_ABORT reads 4, expected 1..1``
+
+Release 1.0's RTL fails the whole ``backpressure`` run, because the three
+earlier periods still lose aborts and the counters carry the loss. Its counter
+errors in the fourth and fifth periods keep the offsets left by the third
+(``DROP_FRAME`` 3 over, ``DROP_ABORT`` 2 under), and no new part has a wrong
+packet outcome. With the earlier periods cut from a scratch copy of the bench,
+the new parts pass on release 1.0's RTL. That RTL writes each abort as an
+entry of its own, and the 8 words and 2 aborts of each new period fit in the 10
+free entries, so it loses neither one-word packet. Descriptor 0 fails only where
+the merged entry does not set bit 0.
+
+.. list-table:: Sign-off bench and coverage, all patches
+   :header-rows: 1
+
+   * - Figure
+     - Commit bab6ec4
+     - Commit eaedb31
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - ``backpressure`` simulated time
+     - 446.5 us
+     - 649.9 us
+   * - ``rtl_simulation_s``
+     - 25.3 to 31.8 s
+     - 22.7 s
+   * - cycles per packet, ``workload``
+     - 1,730
+     - 1,730
+   * - lookup cycles, worst
+     - 9
+     - 9
+   * - line and branch coverage
+     - 99.11% and 98.70%
+     - 99.11% and 98.70%
+
+The model tests (``python3 tests/model/test_model.py``, as ``make model-test``
+runs them, in the patched copy) pass 40 of 40, and all 324 checks fail on
+altered expected values. The ``drops`` run passed with seeds
+1 to 12. The gate simulations, mutants and the four-state simulator were not
+run with the new parts. The interface specification does not yet say in words
+that an abort during a discard counts nothing.
