@@ -305,9 +305,10 @@ before its RTL patch was written.
      - low
      - The merged entry sets data bit 0 when last is high. A one-word packet
        is dropped whatever its data.
-     - RTL and the ECO netlist's equivalence with it; no bench case sends a
-       one-word packet behind a held abort
-     - open
+     - bench ``backpressure``: one-word packets with descriptors 0x0000 and
+       0x9029 behind held aborts; a copy of the RTL without the bit 0 set
+       loses the first (run record 18)
+     - closed
    * - AR-4
      - On the ECO layout a new gate on rx_ready's pad net slowed the output
        to -0.297 ns of slack, and rx_ready, launched from its early clock

@@ -199,7 +199,8 @@ the packet it has not yet received in full.
   descriptor. The FPGA discards its partial packet and, because the chip was
   reset, starts its own next transmission with a descriptor.
 * An abort on the receive link discards the packet being received. It counts as
-  ``DROP_ABORT`` if any word of that packet had arrived.
+  ``DROP_ABORT`` if any word of that packet had arrived, unless the packet has
+  already counted as ``DROP_FRAME``.
 * The FPGA may send a receive abort at any time, also while ``rx_ready`` is low,
   and any number of them. An abort carries no word and does not count against
   the skid. A marker held high for several cycles is one abort, and an abort
@@ -335,6 +336,12 @@ this order: ``DROP_FRAME``, ``DROP_HEADER``, ``DROP_MISS``, ``DROP_REPLAY`` or
 ``DROP_OLD``, ``DROP_STALE``, ``DROP_AUTH``. A packet cut by an abort or by a
 link or core reset counts as ``DROP_ABORT`` (a core reset then clears the
 counters too).
+
+An abort that arrives while the chip discards the words of a packet, after a
+descriptor of illegal length or after a packet that reached its length without
+``last``, ends the discard and counts nothing, because that packet has already
+counted as ``DROP_FRAME``. A header fault is judged when the packet ends, so a
+packet with a bad header that an abort cuts counts as ``DROP_ABORT``.
 
 A packet whose ``last`` comes early ends at that word. A packet whose ``last`` is
 missing ends at the word that its length gives, and the words up to the next
