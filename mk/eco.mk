@@ -83,3 +83,25 @@ SIGNOFF_ODB = $(ECO_LAYOUT)/6_final.odb
 eco-inputs:
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory eco-synth
+
+# ECO FOOTPRINT
+# Instances added, removed, resized and moved, nets rerouted, and the GDS
+# differences by layer, all of which must lie inside the ECO area.
+# eco/moved_instances.txt, where it exists, lists a moved cell with its reason.
+FOOTPRINT_DIR = $(BUILD)/eco_footprint
+FOOTPRINT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(foreach m,$(SYNTH_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+FOOTPRINT_MOVED = $(wildcard eco/moved_instances.txt)
+
+.PHONY: eco-footprint
+
+eco-footprint:
+	@mkdir -p $(FOOTPRINT_DIR)
+	@$(PYTHON_EXE) scripts/eco_footprint.py \
+	  --base-def $(DEF_DIR)/final.def --base-gds $(BUILD)/final/$(DESIGN).gds \
+	  --eco-def $(SIGNOFF_DEF) --eco-gds $(SIGNOFF_GDS) \
+	  $(addprefix --lef ,$(FOOTPRINT_LEFS)) $(addprefix --moved ,$(FOOTPRINT_MOVED)) \
+	  --layer-names $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --threads 4 --report $(FOOTPRINT_DIR)/report.txt --picture $(FOOTPRINT_DIR)/footprint.png \
+	  > $(FOOTPRINT_DIR)/footprint.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ECO FOOTPRINT)' $(FOOTPRINT_DIR)/report.txt || echo "FAIL  no footprint report"; exit $$status

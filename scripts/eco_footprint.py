@@ -289,7 +289,7 @@ def read_sizes(paths):
             raise InputError(f"cannot read {path}")
         with open(path) as handle:
             text = handle.read()
-        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        for match in re.finditer(r"^MACRO[ \t]+(\S+)[ \t]*$(.*?)^END[ \t]+\1[ \t]*$", text, re.S | re.M):
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", match.group(2), re.M)
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
