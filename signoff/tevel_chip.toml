@@ -1,6 +1,10 @@
 include = "signoff/tevel_chip.limits.toml"
 design = "eco/design.json"
 
+# The gate-level capacity run of the final netlist took 17.8 of its 20
+# minutes in release 1.0's sign-off, and ran out of time on a shared machine.
+patience = 2
+
 # Release 1.1 is a functional ECO on release 1.0's layout (def/final.def),
 # with the RTL and bench of eco/design.json. The ECO round of the base flow
 # reads this command's extraction of its routed layout, named with
