@@ -13,7 +13,7 @@ ECO_PATCHES ?= $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
 eco-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
