@@ -164,7 +164,7 @@ runs/placed.png: $(DEF_DIR)/placed.def flow/picture.tcl
 	  openroad -exit -no_init -no_splash flow/picture.tcl < /dev/null > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/placed.png -colors 16 png8:$@
 
-runs/routed.png: $(DEF_DIR)/final.def flow/picture.tcl
+runs/routed.png: $(SIGNOFF_DEF) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(BUILD)/routed.png \
 	  openroad -exit -no_init -no_splash flow/picture.tcl < /dev/null > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/routed.png -colors 16 png8:$@

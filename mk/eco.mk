@@ -105,3 +105,7 @@ eco-footprint:
 	  --threads 4 --report $(FOOTPRINT_DIR)/report.txt --picture $(FOOTPRINT_DIR)/footprint.png \
 	  > $(FOOTPRINT_DIR)/footprint.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|ECO FOOTPRINT)' $(FOOTPRINT_DIR)/report.txt || echo "FAIL  no footprint report"; exit $$status
+
+# The footprint's picture for the run records.
+runs/eco_footprint.png: $(FOOTPRINT_DIR)/footprint.png
+	cp $< $@
