@@ -42,3 +42,4 @@ x10,r30 with the first 40 um of the band in front of each packet buffer passage 
 r31,r30 with the stitch following buffers and more ECO hold rounds,2420,ECO route,0.22,,0.07,2 tracks on 2 edges (all with free tracks),0,,,partial sign-off: crossings 16 of 16; slack 78 of 78; clocks 44 of 44; routing; power; ir
 x11,r31 routed again with Metal3 kept 20% for pins from 10 um outside to 70 um inside the logic band edges,2420,global route,0.15,,0.10,none,,,,kept as r32; wirelength 7.30 m
 r32,r31 with Metal3 kept 20% for pins near the logic band's edges,2420,final GDS,0.224,0.000,0.060,none,0,1.102,52.4,make signoff from a fresh clone of 1d624b7: SIGNOFF PASS (29 passed) and every step passes; release 1.0
+e1,r32 with the receive abort ECO (13 cells added),2420,final GDS,0.224,0.000,0.060,none,0,1.102,52.4,make signoff from a clean clone of 3411425: base DEF equal to r32; SIGNOFF PASS (30 passed) and every step passes; release 1.1
