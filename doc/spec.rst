@@ -323,6 +323,11 @@ the estimate. The layout swaps in scan flops and adds the clock trees, timing
 repair and hold cells, so r32 holds 62,650 placed cells by sign-off's count,
 and 1.102 mm2 of standard cells.
 
+The RTL of release 1.1, with the receive abort patch, synthesizes to 46,287
+cells with the signal pads (46,235 standard cells). Its layout is r32 with 13
+cells added by the ECO stage, 62,663 placed cells by sign-off's count (run
+record 22).
+
 The tables come from ``scripts/count_cells.tcl`` on r32's netlist (run record
 14 gives the script). Against r23's netlist, before the ``ctx_loader`` reset
 fix, the total rose by 73 cells and the registers stayed at 9,718.
