@@ -144,9 +144,10 @@ proc move_pin { iterm net } {
   $iterm connect $net
 }
 
-# FILL AROUND THE CHANGE
-# Fill is taken out only where the new cells go, so the rest of the layout
-# keeps its cells, fill included.
+# START
+# The incremental session of the global router opens before the first edit,
+# so that it follows every net that the change touches. Its layer and region
+# settings do not stay with the database, so they are set again first.
 set in_abort [net_named u_core.u_link_rx.in_abort]
 set abort_register [driver_of $in_abort]
 set valid [net_named u_core.u_link_rx.in_valid]
@@ -239,8 +240,8 @@ if { $enable eq "" } {
   utl::error FLW 323 "No scan enable leaf with room for the new register."
 }
 
-# The register's next state passes a delay cell, because rx_ready is
-# launched from its early clock branch and would break hold at abort_held.
+# A small inverted branch of in_valid that stays as it is serves the new gate
+# and the pins that lose their branch below.
 set plain_inverted ""
 foreach iterm [input_pins $valid] {
   set inst [$iterm getInst]
@@ -262,6 +263,8 @@ new_cell sg13g2_sdfrbpq_1 {u_core.u_link_rx.abort_held$_DFF_PP0_} [list \
 new_cell sg13g2_nand2b_1 eco_abort_due_gate [list A_N $held B $no_marker Y $abort_due]
 new_cell sg13g2_nand2b_1 eco_write_off_gate [list A_N $not_ready B $abort_due Y $write_off]
 new_cell sg13g2_and3_1 eco_abort_held_gate [list A $abort_due B $plain_inverted C $not_ready X $held_early]
+# The register's next state passes a delay cell, because rx_ready is
+# launched from its early clock branch and would break hold at abort_held.
 new_cell sg13g2_dlygate4sd3_1 eco_abort_held_delay [list A $held_early X $held_next]
 move_pin [$write_gate findITerm A1] $write_off
 
