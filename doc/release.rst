@@ -1,5 +1,134 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``tevel_chip`` is a functional ECO on release 1.0's routed
+layout r32, so that no receive abort is lost. It is built by ``make signoff``
+from commit ``3411425``: release 1.0's layout from the frozen sources, checked
+against r32 byte for byte, then the ECO stage ``eco/rx_abort.tcl``. One ``make
+signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit, with an empty
+build folder, took 74 minutes: the rebuilt base's final DEF equalled r32's,
+the whole sign-off run on the ECO layout ended SIGNOFF PASS (30 passed,
+nothing pending), and every step passed (run record 22).
+``signoff run signoff/tevel_chip.toml --release`` on the same build then ended
+SIGNOFF PASS too (31 passed, the record's 17 figures within 2%, 54 minutes).
+
+What changed
+~~~~~~~~~~~~
+
+* Every receive abort is honoured, however many arrive while ``rx_ready`` is
+  low, and no packet is dropped because an abort came before it. While
+  ``rx_ready`` is low an abort takes no receive FIFO entry of its own: the
+  chip holds it and writes it with the next word, and the core reads such an
+  entry in two steps (:doc:`interface`, Abort). A marker held for several
+  cycles is still one abort, an abort with no packet in progress is still
+  ignored, and the skid and the timing of ``rx_ready`` are as before.
+* An abort that ends the discarding of a packet with an illegal length counts
+  nothing, since that packet has counted as ``DROP_FRAME`` (:doc:`interface`,
+  Drop reasons). The RTL of release 1.0 did the same; the reference model
+  now follows it.
+* The RTL change is ``eco/rx_abort_rtl.patch`` (``link_rx`` and ``pkt_rx``),
+  and the bench changes are ``eco/rx_abort_bench.patch`` and
+  ``eco/ring_reset_bench.patch`` (run records 18 and 19). ``rtl/`` and
+  ``tb/`` stay as in release 1.0.
+* The GDS and the views are written without time stamps, so a rebuild gives
+  every view's checksum again (run record 20). The scan simulation compares
+  every captured bit (run record 21).
+
+ECO footprint
+~~~~~~~~~~~~~
+
+The ECO adds one register and twelve gates and removes, resizes or moves no
+cell of r32. It takes out 22 fill cells where the new cells stand and adds 24
+around them. 22 nets were touched, and the detailed router moved 8
+neighbouring nets with them, all inside one ECO area from (353.8, 1222.5) to
+(1056.0, 1725.4) um. The XOR of the two GDS files has differences on 20
+layers, none outside that area (``make eco-footprint``, run record 22,
+``runs/eco_footprint.png``). The equivalence checker proves the ECO layout's
+netlist equal to the RTL with the ECO patch, after reset, and finds it
+different from release 1.0's RTL.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1
+   * - setup, slow corner, every mode
+     - 0 or more
+     - +0.224 ns
+   * - hold, slow and fast corners, every mode
+     - 0 or more
+     - +0.060 ns
+   * - clock insertion from the pad
+     - at most 3.5 ns
+     - 3.006 ns
+   * - clock skew
+     - at most 0.6 ns
+     - 0.527 ns
+   * - IR drop, 1.25 times the workload
+     - under 2%
+     - 0.233% (VDD), 0.230% (VSS)
+   * - IR drop, shift at 50% toggle
+     - under 2%
+     - 1.475% (VDD), 1.560% (VSS)
+   * - core utilization
+     - 52% or more
+     - 52.41%
+   * - hold buffers
+     - under 10% of cell area
+     - 2.41%
+   * - scan chains
+     - 8, within 5%
+     - 1,212 to 1,215 flops
+   * - throughput
+     - at most 1,800 cycles a packet
+     - 1,730
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 27 of 30, 16 of 20
+   * - power, functional workload
+     -
+     - 78.5 mW
+
+The views of the ECO layout have the same SHA-256 in two builds, the clean
+clone's and an earlier build of the same ECO stage (GDS
+``b0165f6d58ba8ffd...``, DEF ``2cff4394cb513d4f...``).
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of release 1.1, ``make signoff`` builds and judges the
+ECO layout as above in about 74 minutes, and ``make eco-layout`` builds it
+alone (about 24 minutes, base included). Release 1.0 stays buildable from its
+own commit::
+
+    git worktree add ../tevel-1.0 1d624b7
+    cd ../tevel-1.0 && make signoff
+
+which took 69 minutes (run record 17). ``make eco-base-check`` in a 1.1
+checkout shows that the base it builds is release 1.0's layout.
+
+Known limits
+~~~~~~~~~~~~
+
+* The equivalence job starts both designs from their resets. Without the
+  reset it found no answer on the ECO netlist within its 900 s.
+* The timing models cover mode func only, as in release 1.0.
+* Shift IR drop is the closest figure to its limit, 1.56% on VSS.
+* Three mutants survive over all modules and four in control logic, with both
+  bars met. ``wr_full`` of the receive FIFO stuck at 0 is new among them, since
+  no abort takes an entry while ``rx_ready`` is low any more; three control
+  survivors are not analysed (run record 19).
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``tevel_chip`` is layout r32, built from commit ``1d624b7``.
 Its whole sign-off run ends SIGNOFF PASS with nothing pending, every step of
@@ -8,7 +137,7 @@ ends SIGNOFF PASS too. The figures below come from one ``make
 signoff`` in a fresh clone of that commit (run record 17).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +169,7 @@ pinout and the procedures for the board and the tester are in
 :doc:`integration`.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +215,7 @@ Figures
      - 78.4 mW
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools of ``tools/README.rst`` and the
 ``signoff`` command installed::
@@ -97,17 +226,22 @@ builds the layout through the ECO round to the sealed and filled GDS, runs
 the sign-off command whole and then the project's steps, and writes the views
 into ``build/flow/views``. It took 69 minutes. ``make views`` alone rebuilds
 the views from an existing layout. The final DEF of a rebuild equals r32's
-byte for byte (SHA-256 ``bf3825d8015f1ecf...``). The GDS carries the time it
-was written, so its checksum changes with every build.
+byte for byte (SHA-256 ``bf3825d8015f1ecf...``). The GDS of release 1.0
+carries the time it was written, so its checksum changed with every build.
+The scripts of release 1.1 write it without time stamps, and r32's GDS then
+has SHA-256 ``9c5d2aeeb11d8fec...`` in every build (run record 20).
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The timing models cover mode func only, and the arcs of inputs under a
   ``set_max_delay`` bound come from a model written with ideal clocks.
 * A second receive abort within one period of ``rx_ready`` low is lost (see
-  :doc:`interface`).
+  :doc:`interface`). Release 1.1 removes this limit.
 * Shift IR drop is the closest figure to its limit, 1.56% on VSS.
-* Four mutants survive, none reachable from the ports under the inputs that
-  the specification allows (run record 11). The bar of 26 of 30 is met with no
-  margin.
+* Four mutants survive, and the bar of 26 of 30 is met with no margin (run
+  record 11). Three of them change no output under the inputs that the
+  specification allows, as argued there. The fourth, stage 0 of the ring
+  handshake's core-side reset synchronizer stuck at 1, is reachable from a
+  power-up state, which release 1.0's bench does not start from (run record
+  19).

@@ -226,6 +226,10 @@ time-out, so the configuration now doubles the command's time-outs
 no miss, the memory BIST simulation found its four planted faults, and the
 equivalence step proved the ECO netlist in the run.
 
+``signoff run signoff/tevel_chip.toml --release`` on the same build, run next,
+ended ``SIGNOFF PASS tevel_chip: 31 passed; not applicable: rebuilt, levels,
+faults`` in 54 minutes, with all 17 figures of the record within 2%.
+
 A second build of the ECO layout, from an earlier clone with the same stage,
 gave the same ECO DEF (SHA-256 ``2cff4394cb513d4f...``), the same footprint
 report and the same SHA-256 for all 14 views, the GDS ``b0165f6d58ba8ffd...``
