@@ -88,7 +88,7 @@ global router and the detailed router route them again.
 Equivalence
 -----------
 
-The equivalence job of the placed netlist (``tools/eqcheck.yaml``) proved
+The equivalence job of the placed netlist (in ``tools/``) proved
 release 1.0's final netlist against its RTL in 80 s, but on the ECO netlist
 against the new RTL it found no relation between the registers within its
 900 s (exit 2, twice, once without and once with the synthesis stages as
