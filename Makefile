@@ -1,5 +1,8 @@
 DESIGN = tevel_chip
 
+# The 125 MHz grade. signoff/tevel_chip.toml holds the same layout to the 117.5 MHz limits.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_125.toml
+
 RTL_SOURCES ?= $(wildcard rtl/*.sv)
 SDC ?= constraints/func.sdc
 
@@ -33,10 +36,12 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pad_r
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC) flow/config.mk
+# The flow's SDC sources the project's, which reads the core period from
+# design.json beside it.
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC) constraints/core_period.tcl design.json flow/config.mk
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(SDC))" > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
@@ -104,7 +109,7 @@ $(DEF_DIR)/route.def: $(RESULTS)/5_route.odb
 	env ODB=$< DEF=$@ $(LAYOUT_TOOL) -exit -no_init flow/write_def.tcl < /dev/null > $(DEF_DIR)/route.log 2>&1
 
 $(ROUTE_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(DEF_DIR)/route.def
-	signoff run signoff/$(DESIGN).toml --only parasitics -D build=$(BUILD) -D layout=route --out $(ROUTE_EXTRACTION) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) -D layout=route --out $(ROUTE_EXTRACTION) \
 	  > $(BUILD)/so_route.log 2>&1 || { tail -n 20 $(BUILD)/so_route.log; exit 1; }
 	test -s $@ && test -s $(ROUTE_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 

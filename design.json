@@ -31,7 +31,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "core_clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "rx_clk", "period_ns": 10, "target_ns": 10},
     {"port": "ring_clk", "period_ns": 40, "target_ns": 40}
   ],

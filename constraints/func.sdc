@@ -1,6 +1,7 @@
 # CLOCKS
 
-create_clock -name core_clk -period 8.51 [get_ports core_clk]
+source [file join [file dirname [info script]] core_period.tcl]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
@@ -60,7 +61,7 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out[*]}]
 # Every reset is synchronized in each clock it serves. The raw wire from the pad to the synchronizers is kept
 # within one core period, so all synchronizers of one reset see its edges in the same core cycle.
 set reset_pins [get_ports {core_rst_n link_rst_n ring_rst_n}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_pins
+set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # tx_ready returns from the far end too late for one rx_clk cycle, so it is synchronized into rx_clk.
@@ -69,7 +70,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports tx_ready]
 set_false_path -hold -from [get_ports tx_ready]
 
 # mbist_mode is synchronized into core_clk. It is held high in mode mbist, and its edges are timed here.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports mbist_mode]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports mbist_mode]
 set_false_path -hold -from [get_ports mbist_mode]
 
 # CLOCK DOMAIN CROSSINGS
@@ -77,14 +78,14 @@ set_false_path -hold -from [get_ports mbist_mode]
 # The receive and transmit FIFOs pass Gray pointers and their alive flags through two-stage synchronizers, and
 # their words are read only after the write pointer has crossed. Each crossing is held to the core period, the
 # shorter of the two, so pointer bits arrive within one cycle of each other.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # The ring requests and acknowledges through synchronized handshakes, and its address and data are held
 # until the other side has seen the request. Those paths are held to the core period as well.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,17 +1,20 @@
 # SIGN-OFF
-# make signoff builds release 1.0's layout from the frozen sources, checks it
-# against release 1.0, applies the ECO stage and judges the ECO layout: the
-# sign-off command runs whole on it, followed by the project's own scripts,
-# the netlist simulations, the ECO's equivalence proof and footprint, the
-# hand-off views with their check, and the timing reports of every mode.
-# Every step runs whatever the earlier ones gave, and the run fails if the
-# command's verdict is neither PASS nor OPEN or if any step fails.
+# make signoff builds the layout and judges it: the sign-off command runs whole
+# on it under the 125 MHz limits, followed by the project's own scripts, the
+# netlist simulations, the hand-off views with their check, and the timing
+# reports of every mode. Every step runs whatever the earlier ones gave, and
+# the run fails if the command's verdict is neither PASS nor OPEN or if any
+# step fails. SIGNOFF_CONFIG=signoff/tevel_chip.toml judges the same layout
+# under the 117.5 MHz limits.
 
+SIGNOFF_DEF = $(DEF_DIR)/final.def
+SIGNOFF_GDS = $(FINAL_DIR)/$(DESIGN).gds
+SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT = $(BUILD)/so_full
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 SIGNOFF_DFT = chain-check scan-sim mbist-sim reset-xcheck
-SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) eco-equivalence eco-footprint views views-check timing-reports
+SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views views-check timing-reports
 
 # The scripts take the command's own extraction and workload activity. The
 # netlist simulations run on the final layout, in a folder of their own so
@@ -21,12 +24,11 @@ SIGNOFF_STEP_VARS = IR_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
 
 # Every step judges the layout that the command read. None of them remakes
 # it, even where a source has changed during the run.
-SIGNOFF_KEEP = -o $(ECO_LAYOUT)/6_final.def -o $(SIGNOFF_GDS)
+SIGNOFF_KEEP = -o $(ECO_RESULTS)/6_final.def -o $(SIGNOFF_GDS)
 
 .PHONY: signoff-run signoff-steps
 
-signoff: gds eco-layout
-	@$(MAKE) --no-print-directory eco-inputs
+signoff: gds
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
@@ -49,5 +51,5 @@ signoff-steps:
 # A run empties its output folder, so its log is kept beside it.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
 	@grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'

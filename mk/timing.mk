@@ -38,7 +38,7 @@ timing-reports:
 # sign-off run: make timing-extraction, then make timing-reports
 # TIMING_PARASITICS=$(BUILD)/so_extraction/parasitics.
 timing-extraction:
-	signoff run signoff/$(DESIGN).toml --only parasitics,slack -D build=$(BUILD) --out $(TIMING_EXTRACTION) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -D build=$(BUILD) --out $(TIMING_EXTRACTION) \
 	  > $(TIMING_EXTRACTION).log 2>&1 || { tail -n 20 $(TIMING_EXTRACTION).log; exit 1; }
 	test -s $(TIMING_EXTRACTION)/parasitics/slow_1p08V_125C.spef
 	test -s $(TIMING_EXTRACTION)/parasitics/fast_1p32V_m40C.spef

@@ -510,11 +510,11 @@ class Device:
     def receive_link(self, items):
         """Takes the receive link's transfers in order: (data, last) for a word
         and ABORT for last high with valid low. Returns one result for each
-        packet that the link words start, as receive gives it, or "ABORT"."""
+        packet that the link words start, as receive gives it, "ABORT" or "FRAME"."""
         results = []
         for kind, words, last_index in split_link(items):
-            if kind == "ABORT":
-                results.append(self._count("ABORT"))
+            if kind in ("ABORT", "FRAME"):
+                results.append(self._count(kind))
             else:
                 results.append(self.receive(words, last_index))
         return results
@@ -523,7 +523,9 @@ class Device:
 # RECEIVE LINK FRAMING
 # The FPGA may send an abort in any cycle, also while rx_ready is low. It ends
 # the packet in progress, and an abort with no packet in progress is ignored,
-# so a repeated marker changes nothing.
+# so a repeated marker changes nothing. After a descriptor of illegal length
+# the words up to the next last or abort are discarded, and the packet counts
+# as FRAME whichever ends it.
 
 ABORT = "abort"
 
@@ -531,15 +533,16 @@ ABORT = "abort"
 def split_link(items):
     """Cuts the receive link's transfers into packets. A packet ends at the word
     its length gives or at an earlier last; with last missing, the words up to
-    the next last are discarded with it. Returns ("PACKET", words, last_index)
-    or ("ABORT", words, None) for each packet started."""
+    the next last are discarded with it. Returns ("PACKET", words, last_index),
+    ("ABORT", words, None) or ("FRAME", words, None) for each packet started."""
     packets = []
     words = []
     discarding = False
     for item in items:
         if item == ABORT:
             if words:
-                packets.append(("ABORT", words, None))
+                direction, _, length = split_descriptor(words[0])
+                packets.append(("ABORT" if legal_length(direction, length) else "FRAME", words, None))
             words = []
             discarding = False
             continue

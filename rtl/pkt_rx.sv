@@ -125,7 +125,13 @@ module pkt_rx (
     end
   end
 
-  assign rxf_rd_en = pop;
+  // An entry that holds an abort and the word after it is read twice while a packet is in progress:
+  // first as the abort, which leaves it in the FIFO, then in IDLE as the word.
+
+  logic head_merged;
+
+  assign head_merged = rxf_rd_data[17] && (!rxf_rd_data[16] || rxf_rd_data[0]);
+  assign rxf_rd_en = pop && !(head_merged && (state != IDLE));
 
   // WORD STAGE
 
@@ -144,7 +150,7 @@ module pkt_rx (
     end else begin
       word_valid <= pop;
       if (pop) begin
-        word_abort <= rxf_rd_data[17];
+        word_abort <= rxf_rd_data[17] && !(head_merged && (state == IDLE));
         word_last <= rxf_rd_data[16];
         word_data <= rxf_rd_data[15:0];
         if (state == IDLE) begin

@@ -78,7 +78,7 @@ if { $spef ne "" } {
 # Registers that the sign-off configuration lists as clocked apart for pin
 # timing sit on their own short branches, so they are left out of the skew.
 set offsets {}
-set config [open $root/signoff/tevel_chip.toml]
+set config [open $root/signoff/implementation.toml]
 set in_offset 0
 while { [gets $config line] >= 0 } {
   if { [regexp {^\s*\[\[?([^\]]+)\]} $line -> table] } {

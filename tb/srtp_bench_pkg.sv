@@ -35,7 +35,7 @@ package srtp_bench_pkg;
     endfunction
   endclass
 
-  // Words for the receive link: {abort, last, data}
+  // Transfers on the receive link: {abort, last, data}, where abort with last low is an idle cycle
   class link_packet;
     expectation expected;
     bit [17:0]  words[$];
@@ -248,6 +248,10 @@ package srtp_bench_pkg;
     endfunction
 
     // EXPECTATIONS AND LINK WORDS
+    function bit legal_length(bit protect, int length);
+      return protect ? (length >= 12 && length <= 2036) : (length >= 22 && length <= 2046);
+    endfunction
+
     function expectation expect_drop(bit protect, outcome_t outcome);
       expectation e = new(next_id, protect);
       next_id++;
@@ -263,7 +267,7 @@ package srtp_bench_pkg;
       bytes_t result;
       bit [47:0] index;
       next_id++;
-      if (protect ? (length < 12 || length > 2036) : (length < 22 || length > 2046)) begin
+      if (!legal_length(protect, length)) begin
         e.outcome = DROP_FRAME;
         return e;
       end
@@ -442,6 +446,7 @@ package srtp_bench_pkg;
     function void drive_receive_link();
       bit ready;
       bit may_send;
+      bit send = 0;
       bit [17:0] word;
       ready = rx_ready === 1'b1;
 
@@ -471,7 +476,16 @@ package srtp_bench_pkg;
         rx_word_index = 0;
         rx_current_cut = 0;
       end
-      if (rx_have_current && may_send && rand_range(0, 99) >= rx_gap_percent) begin
+
+      // A marker or an idle cycle carries no word, so it goes out in any cycle, also while rx_ready is
+      // low, and never waits for a gap. A held marker therefore stays one abort.
+      if (rx_have_current) begin
+        if (rx_current.words[rx_word_index][17])
+          send = !rx_blocked;
+        else
+          send = may_send && rand_range(0, 99) >= rx_gap_percent;
+      end
+      if (send) begin
         word = rx_current.words[rx_word_index];
         if (rx_word_index == 0)
           rx_current.expected.first_word_time = $realtime;
@@ -485,7 +499,7 @@ package srtp_bench_pkg;
         end
         if (word[17]) begin
           rx_valid = 1'b0;
-          rx_last = 1'b1;
+          rx_last = word[16];
           rx_data = 16'h0;
         end else begin
           rx_valid = 1'b1;
@@ -1129,14 +1143,99 @@ package srtp_bench_pkg;
 
     // Link words cut short by an abort after a number of data words
     function void send_aborted(int s, int rtp_length, int words_before_abort);
+      bit [17:0] transfers[$];
+      push_packet(transfers, s, rtp_length, words_before_abort + 1);
+      push_markers(transfers, 1);
+      enqueue_transfers(transfers);
+    endfunction
+
+    // RECEIVE FRAMING
+    // Link transfers are cut into packets as the chip must cut them: a packet ends at a last word or at an
+    // abort, a marker held for several cycles is one abort, and an abort with no packet in progress changes
+    // nothing. Every packet is enqueued with the outcome that this gives, and the markers and idle cycles
+    // after it go out with it.
+    function void enqueue_transfers(bit [17:0] transfers[$]);
+      link_packet packet = new;
+      expectation ended = null;
+      bit [15:0] words[$];
+      bit marker_before = 0;
+      foreach (transfers[i]) begin
+        bit [17:0] transfer = transfers[i];
+        bit marker = transfer[17] && transfer[16];
+        if (!transfer[17] && words.size() == 0 && ended != null) begin
+          enqueue(ended, packet);
+          packet = new;
+          ended = null;
+        end
+        packet.words.push_back(transfer);
+        if (marker && !marker_before && words.size() > 0) begin
+          ended = expect_cut(words);
+          words = {};
+        end else if (!transfer[17]) begin
+          words.push_back(transfer[15:0]);
+          if (transfer[16]) begin
+            ended = expect_words(words);
+            words = {};
+          end
+        end
+        marker_before = marker;
+      end
+      if (ended == null || words.size() > 0)
+        fail("bench: receive transfers end inside a packet");
+      else
+        enqueue(ended, packet);
+    endfunction
+
+    // Outcome of a packet that ends with last high on its final word. A one-word packet is a frame drop
+    // whatever its descriptor.
+    function expectation expect_words(bit [15:0] words[$]);
+      int length = int'(words[0][10:0]);
+      bytes_t packet_bytes;
+      if (words.size() == 1 || words.size() != 1 + (length + 1) / 2)
+        return expect_drop(words[0][15], DROP_FRAME);
+      for (int i = 0; i < length; i++)
+        packet_bytes.push_back(i[0] ? words[1 + i / 2][7:0] : words[1 + i / 2][15:8]);
+      return expect_packet(words[0][15], words[0][14:11], packet_bytes);
+    endfunction
+
+    // Outcome of a packet that an abort ends. A packet that is already a frame drop, by an illegal length
+    // or by all the words of its length without a last, is being discarded, and the abort counts nothing.
+    function expectation expect_cut(bit [15:0] words[$]);
+      bit protect = words[0][15];
+      int length = int'(words[0][10:0]);
+      if (!legal_length(protect, length) || words.size() > (length + 1) / 2)
+        return expect_drop(protect, DROP_FRAME);
+      return expect_drop(protect, DROP_ABORT);
+    endfunction
+
+    // The first transfers of the next packet of stream s, or all of them for a negative count
+    function void push_packet(ref bit [17:0] transfers[$], input int s, input int rtp_length, input int count);
       bit [47:0] index = next_index(s);
-      bytes_t packet_bytes = wire_form(s, make_rtp(s, rtp_length, index[15:0]), index);
-      link_packet packet = frame_words(streams[s].protect, streams[s].leg, packet_bytes);
-      link_packet cut = new;
-      for (int i = 0; i <= words_before_abort; i++)
-        cut.words.push_back(packet.words[i]);
-      cut.words.push_back(18'h30000);
-      enqueue(expect_drop(streams[s].protect, DROP_ABORT), cut);
+      link_packet packet = frame_words(streams[s].protect, streams[s].leg, wire_at(s, index, rtp_length));
+      foreach (packet.words[i])
+        if (count < 0 || i < count)
+          transfers.push_back(packet.words[i]);
+    endfunction
+
+    function void push_markers(ref bit [17:0] transfers[$], input int cycles);
+      repeat (cycles)
+        transfers.push_back(18'h30000);
+    endfunction
+
+    function void push_idle(ref bit [17:0] transfers[$]);
+      transfers.push_back(18'h20000);
+    endfunction
+
+    function void push_word(ref bit [17:0] transfers[$], input bit [15:0] data, input bit last);
+      transfers.push_back({1'b0, last, data});
+    endfunction
+
+    // A descriptor of any length and the first data words after it, with random data
+    function void push_frame(ref bit [17:0] transfers[$], input bit protect, input bit [3:0] leg, input int length,
+                             input int count);
+      push_word(transfers, descriptor(protect, leg, length), 0);
+      repeat (count)
+        push_word(transfers, 16'(rand32()), 0);
     endfunction
 
     function void send_bad_frame(bit protect, bit [3:0] leg, int length, int last_word, int extra_words);
@@ -2112,6 +2211,131 @@ package srtp_bench_pkg;
       end
     endtask
 
+    // A ring request of each kind cut by a ring reset: a counter read, a CONTROL write that clears the
+    // statistics, and a read and a write of row 300, which no stream uses. The pin is swept from before
+    // the frame's last symbol into the response, and the next request comes in the first cycle after the
+    // 4 idle cycles. A request is done whole or not at all, and a ring reset clears no counter, context
+    // or LOOKUP_MAX.
+    localparam int      REQUEST_STEPS = 64;
+    localparam realtime REQUEST_STEP_NS = 43.0;
+
+    task crossing_ring_requests(int sp, int su, int steps, realtime step_ns, ref int cleared, ref int landed);
+      int row = 300;
+      bit [63:0] lookup_max;
+      bit [63:0] value;
+
+      for (int sel = 0; sel < 3; sel++)
+        mem_write(sel, row, rand64());
+      void'(send_next(sp, 40));
+      settle(500.0);
+      reg_read(REG_LOOKUP_MAX, lookup_max);
+
+      for (int step = 0; step < steps; step++) begin
+        int request = step % 4;
+        int sel = (step / 4) % 3;
+        bit [1:0]  op;
+        bit [15:0] address;
+        bit [63:0] data = 64'h0;
+        bit [63:0] old_row = shadow[sel][row];
+        bit [63:0] unused;
+        bit [63:0] first;
+        bit        answered;
+        bit [1:0]  status;
+        bit        zeroed;
+
+        // counters to clear
+        if (request == 1) begin
+          void'(send_next(sp, 40));
+          void'(send_next(su, 40));
+          settle(500.0);
+        end
+        wait_link_quiet();
+
+        case (request)
+          0: begin
+            op = 2'b00;
+            address = 16'(REG_PROTECTED);
+          end
+          1: begin
+            op = 2'b01;
+            address = 16'(REG_CONTROL);
+            data = 64'h1;
+          end
+          2: begin
+            op = 2'b10;
+            address = mem_address(sel, row);
+          end
+          default: begin
+            op = 2'b11;
+            address = mem_address(sel, row);
+            data = rand64();
+          end
+        endcase
+
+        @(negedge vif.ring_clk);
+        ring_frame_start = -1.0;
+        fork
+          ring_transfer(op, address, data, answered, status, unused);
+          begin
+            while (ring_frame_start < 0)
+              @(negedge vif.ring_clk);
+            reset_of_kind(1, ring_frame_start + 41 * 40.0 - 120.0 + (step / 4) * step_ns);
+          end
+        join
+
+        // first request after the release
+        ring_probe_pending = 0;
+        if (request < 2)
+          ring_transfer(2'b00, 16'(REG_PROTECTED), 64'h0, answered, status, first);
+        else
+          ring_transfer(2'b10, mem_address(sel, row), 64'h0, answered, status, first);
+        if (!answered || status != 2'b00) begin
+          fail($sformatf("crossings: first request after a ring reset in request %0d answered %0d with status %0d",
+                         op, answered, status));
+          continue;
+        end
+
+        case (request)
+          0: begin
+            if (first < tally_low[0] || first > tally_high[0])
+              fail($sformatf("crossings: PROTECTED reads %0d after a ring reset, expected %0d..%0d", first, tally_low[0],
+                             tally_high[0]));
+          end
+          1: begin
+            // both counters cleared or both kept
+            zeroed = (first == 0);
+            reg_read(REG_UNPROTECTED, value);
+            if (zeroed != (value == 0) || (!zeroed && (first < tally_low[0] || first > tally_high[0]
+                                                       || value < tally_low[1] || value > tally_high[1])))
+              fail($sformatf("crossings: CONTROL across a ring reset left PROTECTED %0d and UNPROTECTED %0d (%0d and %0d before)",
+                             first, value, tally_low[0], tally_low[1]));
+            if (zeroed) begin
+              clear_tallies();
+              cleared++;
+            end
+          end
+          2: begin
+            if (first != old_row)
+              fail($sformatf("crossings: memory %0d row %0d reads %h after a ring reset in a read, expected %h",
+                             sel, row, first, old_row));
+          end
+          default: begin
+            if (first != old_row && first != data)
+              fail($sformatf("crossings: memory %0d row %0d reads %h after a ring reset in a write (old %h, new %h)",
+                             sel, row, first, old_row, data));
+            if (first == data)
+              landed++;
+            shadow[sel][row] = first;
+          end
+        endcase
+      end
+
+      // LOOKUP_MAX clears only on a core reset
+      reg_read(REG_LOOKUP_MAX, value);
+      if (value < lookup_max)
+        fail($sformatf("crossings: LOOKUP_MAX fell from %0d to %0d across ring resets", lookup_max, value));
+    endtask
+
     task test_crossings();
       int sp = add_loaded_stream(1, 4'd3, 50);
       int su = add_loaded_stream(0, 4'd6, 51);
@@ -2141,6 +2365,15 @@ package srtp_bench_pkg;
         crossing_ring(kind, sr, ring_steps, ring_step_ns, landed, aborted);
         $display("BENCH crossings at %0.1f us: %s reset, receive %0d steps (%0d cut), transmit %0d steps (%0d cut), ring %0d steps (%0d landed, %0d aborted)",
                  $realtime / 1000.0, reset_name(kind), link_steps, rx_cut, link_steps, tx_cut, ring_steps, landed, aborted);
+        if (kind == 1) begin
+          int cleared = 0;
+          int request_landed = 0;
+          crossing_ring_requests(sp, su, REQUEST_STEPS, REQUEST_STEP_NS, cleared, request_landed);
+          $display("BENCH crossings at %0.1f us: ring reset in %0d requests (%0d statistics clears taken, %0d writes landed)",
+                   $realtime / 1000.0, REQUEST_STEPS, cleared, request_landed);
+          if (cleared == 0 || cleared == REQUEST_STEPS / 4 || request_landed == 0 || request_landed == REQUEST_STEPS / 4)
+            fail("crossings: the ring reset sweep did not cross the register and memory requests");
+        end
         if (kind != 1 && (rx_cut != link_steps || tx_cut == 0))
           fail($sformatf("crossings: the %s reset sweep did not cut the link packets", reset_name(kind)));
         if (kind != 0 && (landed == 0 || landed == ring_steps))
@@ -2609,8 +2842,8 @@ package srtp_bench_pkg;
 
     // BACKPRESSURE: RECEIVE FIFO FILLED BEHIND A HELD TRANSMIT LINK, THEN ABORTS WITH rx_ready LOW
     // The far end stops in a long packet after its 8 words of skid, one or two entries short of a full
-    // FIFO. It aborts that packet and repeats the abort, so the later markers meet a full FIFO and must
-    // find no packet to drop.
+    // FIFO. It aborts that packet and repeats the abort, and the repeats must find no packet to drop.
+    // Three more periods of rx_ready low follow, each with several aborts.
     task test_backpressure();
       int p = add_loaded_stream(1, 4'd2, 0);
       int u = add_loaded_stream(0, 4'd7, 1);
@@ -2619,6 +2852,7 @@ package srtp_bench_pkg;
       int stop_word;
       bit [47:0] index;
       expectation cut;
+      bit [17:0] transfers[$];
       load_stream(p);
       load_stream(u);
       void'(send_next(p, 60));
@@ -2670,6 +2904,171 @@ package srtp_bench_pkg;
       check_statistics("backpressure");
       check_sequence_rows(p);
       check_sequence_rows(u);
+
+      // aborts with rx_ready high while words are discarded: after two descriptors of illegal length, the
+      // first with two words, and after a packet whose last is missing
+      transfers = {};
+      push_frame(transfers, 1, streams[p].leg, 11, 2);
+      push_markers(transfers, 1);
+      push_frame(transfers, 0, streams[u].leg, 2047, 0);
+      push_markers(transfers, 1);
+      push_packet(transfers, p, 12, -1);
+      transfers[transfers.size() - 1][16] = 1'b0;
+      push_markers(transfers, 2);
+      push_packet(transfers, u, 40, -1);
+      aborts_with_ready_high("aborts while discarding", transfers);
+
+      // two aborts, the second held, after a repeated abort
+      hold_both_slots(p, u);
+      transfers = {};
+      push_markers(transfers, 1);
+      push_idle(transfers);
+      push_packet(transfers, p, 40, 4);
+      push_markers(transfers, 1);
+      push_packet(transfers, u, 40, 4);
+      push_markers(transfers, 3);
+      push_packet(transfers, p, 40, -1);
+      aborts_in_one_period("two aborts", transfers);
+
+      // three aborts, the first held, and a repeated abort after the last
+      hold_both_slots(p, u);
+      transfers = {};
+      push_packet(transfers, p, 40, 2);
+      push_markers(transfers, 2);
+      push_packet(transfers, u, 40, 3);
+      push_markers(transfers, 1);
+      push_packet(transfers, p, 40, 3);
+      push_markers(transfers, 1);
+      push_idle(transfers);
+      push_markers(transfers, 1);
+      push_packet(transfers, u, 40, -1);
+      aborts_in_one_period("three aborts", transfers);
+
+      // three aborts, one after the descriptor alone, and the good packet begun inside the skid
+      hold_both_slots(p, u);
+      transfers = {};
+      push_markers(transfers, 1);
+      push_idle(transfers);
+      push_packet(transfers, u, 40, 2);
+      push_markers(transfers, 1);
+      push_packet(transfers, p, 40, 1);
+      push_markers(transfers, 1);
+      push_packet(transfers, u, 40, 2);
+      push_markers(transfers, 3);
+      push_packet(transfers, p, 40, -1);
+      aborts_in_one_period("three aborts, then a packet in the skid", transfers);
+
+      // one-word packets at once after held aborts, with descriptor 0, which the merged entry must keep
+      // apart from a lone abort, and with an odd descriptor
+      hold_both_slots(p, u);
+      transfers = {};
+      push_packet(transfers, p, 40, 3);
+      push_markers(transfers, 1);
+      push_word(transfers, 16'h0000, 1);
+      push_packet(transfers, u, 40, 2);
+      push_markers(transfers, 2);
+      push_word(transfers, descriptor(1, streams[p].leg, 41), 1);
+      push_packet(transfers, p, 40, -1);
+      aborts_in_one_period("one-word packets after held aborts", transfers);
+
+      // held aborts while words are discarded after descriptors of illegal length
+      hold_both_slots(p, u);
+      transfers = {};
+      push_frame(transfers, 1, streams[p].leg, 11, 2);
+      push_markers(transfers, 1);
+      push_frame(transfers, 0, streams[u].leg, 2047, 0);
+      push_markers(transfers, 2);
+      push_packet(transfers, u, 40, -1);
+      aborts_in_one_period("held aborts while discarding", transfers);
+      check_sequence_rows(p);
+      check_sequence_rows(u);
+    endtask
+
+    // Transfers sent with rx_ready high throughout, so every abort takes a FIFO entry of its own
+    task aborts_with_ready_high(string name, bit [17:0] transfers[$]);
+      int first = next_id;
+      expectation made[$];
+      bit ready_fell = 0;
+      enqueue_transfers(transfers);
+      foreach (expect_q[i])
+        if (expect_q[i].id >= first)
+          made.push_back(expect_q[i]);
+      while (rx_queue.size() > 0 || rx_have_current) begin
+        @(negedge vif.rx_clk);
+        if (rx_ready !== 1'b1)
+          ready_fell = 1;
+      end
+      if (ready_fell)
+        fail($sformatf("backpressure %s: rx_ready fell during the transfers", name));
+      wait_idle();
+      foreach (made[i])
+        if (made[i].delivered != (made[i].outcome == SENT))
+          fail($sformatf("backpressure %s: packet %0d %s, expected %s", name, made[i].id,
+                         made[i].delivered ? "came out" : "was dropped", made[i].outcome.name()));
+      $display("BENCH backpressure %s: %0d transfers with rx_ready high, %0d packets", name, transfers.size(),
+               made.size());
+      check_statistics($sformatf("backpressure %s", name));
+    endtask
+
+    // Two packets wait in the slots behind the held transmit link, so the core reads no more words.
+    task hold_both_slots(int p, int u);
+      tx_ready_mode = 3;
+      void'(send_next(p, 40));
+      void'(send_next(u, 40));
+      while (rx_queue.size() > 0 || rx_have_current)
+        @(negedge vif.rx_clk);
+      #(3000.0);
+    endtask
+
+    // Several aborts in one period of rx_ready low. With the core stalled, aborts with no packet in
+    // progress fill the receive FIFO until rx_ready falls. The transfers then go out in that period, and
+    // their words use up the skid. An abort that took a FIFO entry of its own there would find the FIFO
+    // full.
+    task aborts_in_one_period(string name, bit [17:0] transfers[$]);
+      int first = next_id;
+      int fill = 0;
+      int aborted = 0;
+      expectation made[$];
+
+      // fill the FIFO
+      while (rx_ready !== 1'b0) begin
+        if (fill == 40) begin
+          fail($sformatf("backpressure %s: rx_ready still high after %0d aborts with the core stalled", name, fill));
+          return;
+        end
+        if (abort_markers == 0) begin
+          abort_markers = 1;
+          fill++;
+        end
+        @(negedge vif.rx_clk);
+      end
+      while (abort_markers > 0)
+        @(negedge vif.rx_clk);
+
+      // the period's transfers, then release the transmit link
+      enqueue_transfers(transfers);
+      foreach (expect_q[i])
+        if (expect_q[i].id >= first) begin
+          made.push_back(expect_q[i]);
+          if (expect_q[i].outcome == DROP_ABORT)
+            aborted++;
+        end
+      repeat (transfers.size() + 20)
+        @(negedge vif.rx_clk);
+      if (rx_ready !== 1'b0 || rx_after_fall != 8)
+        fail($sformatf("backpressure %s: %0d words after rx_ready fell and rx_ready %b, expected 8 and low",
+                       name, rx_after_fall, rx_ready));
+      $display("BENCH backpressure %s: rx_ready fell after %0d aborts with no packet, then %0d transfers, %0d words of skid, %0d packets aborted",
+               name, fill, transfers.size(), rx_after_fall, aborted);
+      tx_ready_mode = 0;
+      wait_idle(10000.0);
+
+      // every packet's outcome
+      foreach (made[i])
+        if (made[i].delivered != (made[i].outcome == SENT))
+          fail($sformatf("backpressure %s: packet %0d %s, expected %s", name, made[i].id,
+                         made[i].delivered ? "came out" : "was dropped", made[i].outcome.name()));
+      check_statistics($sformatf("backpressure %s", name));
     endtask
 
     // Where the traffic stands, for a run that hangs

@@ -10,9 +10,9 @@ module tevel_tb;
   logic        core_clk = 1'b0;
   logic        rx_clk = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        link_rst_n = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        link_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
   logic [15:0] rx_data = 16'h0;
   logic        rx_valid = 1'b0;
   logic        rx_last = 1'b0;
@@ -34,9 +34,14 @@ module tevel_tb;
   // unknown to low at power-up, which Verilator's two states cannot show. Without a falling edge the
   // RTL never applies the asynchronous clear of the test-clock registers, which get no clock in
   // functional mode, so they would keep their start values (a scan enable high at every clock gate).
+  // The reset pins are held high until then and fall 0.1 ns later. While test_mode is high every reset
+  // synchronizer is bypassed, and a low pin would clear each domain at once. On the chip test_mode is
+  // low from power-up, so each domain leaves its start state only through its own synchronizer.
   initial begin
     #(0.1);
     test_mode = 1'b0;
+    #(0.1);
+    {core_rst_n, link_rst_n, ring_rst_n} = 3'b000;
   end
 
   // BENCH TO PINS

@@ -420,6 +420,56 @@ def test_receive_link_aborts():
            "missing last discards up to the next last")
 
 
+def test_receive_link_abort_run():
+    device = m.Device()
+    sender, _ = _pair(ssrc=0x0BADCAFE)
+    device.load(0, sender)
+    plain = m.rtp_packet(78, sender.ssrc, _payload(78, 60))
+    words = m.frame(m.PROTECT, 1, plain)
+    items = [(word, index == len(words) - 1) for index, word in enumerate(words)]
+    protected = m.frame(m.PROTECT, 1, m.protect(sender, plain).output)
+
+    # three packets begun and aborted in a row, among repeated aborts, then a whole one at once
+    got = device.receive_link([m.ABORT] + items[:2] + [m.ABORT, m.ABORT] + items[:3] + [m.ABORT]
+                              + items[:1] + [m.ABORT, m.ABORT] + items)
+    expect(got, ["ABORT", "ABORT", "ABORT", protected], "three cut packets, then the next one whole")
+    expect(device.counters.get("ABORT"), 3, "three aborts counted")
+
+
+def test_receive_link_abort_while_discarding():
+    device = m.Device()
+    sender, _ = _pair(ssrc=0x0BADCAFE)
+    device.load(0, sender)
+    plain = m.rtp_packet(79, sender.ssrc, _payload(79, 60))
+    words = m.frame(m.PROTECT, 1, plain)
+    items = [(word, index == len(words) - 1) for index, word in enumerate(words)]
+    protected = m.frame(m.PROTECT, 1, m.protect(sender, plain).output)
+
+    # the packet is a frame drop at its descriptor, so the abort only ends the discard
+    illegal = [(m.descriptor(m.PROTECT, 1, 11), False), (0x1234, False), (0x5678, False)]
+    got = device.receive_link(illegal + [m.ABORT] + [(m.descriptor(m.UNPROTECT, 1, 2047), False), m.ABORT]
+                              + items)
+    expect(got, ["FRAME", "FRAME", protected], "aborts after illegal lengths")
+    expect(device.counters.get("FRAME"), 2, "two frame drops")
+    expect(device.counters.get("ABORT", 0), 0, "no abort counted")
+
+
+def test_receive_link_one_word_after_abort():
+    device = m.Device()
+    sender, _ = _pair(ssrc=0x0BADCAFE)
+    device.load(0, sender)
+    plain = m.rtp_packet(80, sender.ssrc, _payload(80, 60))
+    words = m.frame(m.PROTECT, 1, plain)
+    items = [(word, index == len(words) - 1) for index, word in enumerate(words)]
+    protected = m.frame(m.PROTECT, 1, m.protect(sender, plain).output)
+
+    got = device.receive_link(items[:4] + [m.ABORT, (0x0000, True)] + items[:3] + [m.ABORT, m.ABORT]
+                              + [(m.descriptor(m.PROTECT, 1, 41), True)] + items)
+    expect(got, ["ABORT", "FRAME", "ABORT", "FRAME", protected], "one-word packets after aborts")
+    expect(device.counters.get("ABORT"), 2, "two aborts counted")
+    expect(device.counters.get("FRAME"), 2, "two frame drops")
+
+
 def test_same_ssrc_on_three_legs():
     device = m.Device()
     _, inbound = _pair(ssrc=0x77)

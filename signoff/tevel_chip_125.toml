@@ -1,0 +1,1 @@
+include = ["signoff/tevel_chip_125.limits.toml", "signoff/implementation.toml"]
