@@ -36,7 +36,11 @@ SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13
 # Nets that only scan insertion will read.
 SYNTH_KEEP_NETS = u_core.scan_en_grp*
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(SDC) tools/synth.tcl tools/tools.mk
+# The SDC reads the core period from design.json, so synthesis may read below
+# the project's root (DESIGN_HOME). gatesyn only warns (SDC-002) on an SDC
+# line that it can't run, which would leave a clock or an exception out, so
+# the netlist is refused on any such warning.
+$(SYNTH_NETLIST): $(RTL_SOURCES) $(SDC) constraints/core_period.tcl design.json tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	env DESIGN_NAME=$(DESIGN) \
@@ -48,12 +52,14 @@ $(SYNTH_NETLIST): $(RTL_SOURCES) $(SDC) tools/synth.tcl tools/tools.mk
 	    SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" \
 	    SDC_FILE=$(abspath $(SDC)) \
 	    SYNTH_SDC_DIR=/opt/signoff \
+	    DESIGN_HOME=$(CURDIR) \
 	    SYNTH_STAGES_DIR=$(abspath $(SYNTH_DIR))/stages \
 	    SYNTH_REPORTS_DIR=$(abspath $(SYNTH_DIR))/reports \
 	    SYNTH_NETLIST=$(abspath $@) \
 	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|BASE-009' $(SYNTH_DIR)/synth.log || true
+	@! grep 'SDC-002' $(SYNTH_DIR)/synth.log || { rm -f $@; echo "FAIL  SDC lines that synthesis could not run"; exit 1; }
 
 # EQUIVALENCE
 # The placed netlist against the RTL. eqcheck refuses paths through a link and
@@ -91,54 +97,3 @@ equivalence: $(RESULTS)/3_place.odb $(SYNTH_NETLIST) tools/eqcheck.yaml tools/eq
 # Scan shift, memory BIST and the reset check run the layout's netlist in four
 # states with the kit's cell models, without their timing.
 NETLIST_SIM = poppy sim -nospecify --threads 4
-
-# ECO EQUIVALENCE
-# The ECO layout's netlist against the RTL with the ECO patches, by the same
-# job as the placed netlist. ECO_EQUIV_RTL=rtl compares it with the frozen RTL
-# instead, which must fail.
-ECO_EQUIV_RTL ?= $(ECO_SRC)/rtl
-ECO_EQUIV_DIR = $(shell readlink -f $(BUILD))/eqcheck_$(ECO_VARIANT)_$(notdir $(patsubst %/rtl,%,$(ECO_EQUIV_RTL)))
-ECO_EQUIV_SOURCES = $(patsubst rtl/%,$(ECO_EQUIV_RTL)/%,$(RTL_SOURCES))
-
-.PHONY: eco-equivalence
-eco-equivalence:
-	test -s $(ECO_LAYOUT)/6_final.odb
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIB_FILES)) \
-	  --threads $(SYNTH_THREADS) --findings $(ECO_EQUIV_DIR)/in/ref.found \
-	  -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_SOURCES) > $(ECO_EQUIV_DIR)/ref.log 2>&1
-	env ODB=$(ECO_LAYOUT)/6_final.odb NETLIST=$(ECO_EQUIV_DIR)/in/placed.v LOCKUP_BYPASS=1 \
-	  $(LAYPNR) -exit -no_init flow/write_netlist.tcl < /dev/null > $(ECO_EQUIV_DIR)/netlist.log 2>&1
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
-	cp tools/eqcheck_pads.v $(ECO_EQUIV_DIR)/in/pads.v
-	sed "s|LIBERTY|$(EQUIV_LIBERTY)|" tools/eqcheck.yaml > $(ECO_EQUIV_DIR)/job.yaml
-	cd $(ECO_EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
-	  || { grep -E 'Verdict|diagnosis' $(ECO_EQUIV_DIR)/run.log; exit 1; }
-	grep -o 'Verdict: [A-Z-]*' $(ECO_EQUIV_DIR)/run.log
-
-# ECO SYNTHESIS
-# The RTL with the ECO patches, synthesized as the frozen RTL was. Sign-off's
-# equivalence check compares the ECO layout's netlist with it.
-ECO_SYNTH_DIR = $(BUILD)/eco_synth
-ECO_SYNTH_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
-
-.PHONY: eco-synth
-eco-synth:
-	test -s $(ECO_SRC)/rtl/link_rx.sv
-	mkdir -p $(ECO_SYNTH_DIR)
-	rm -rf $(ECO_SYNTH_DIR)/stages
-	env DESIGN_NAME=$(DESIGN) \
-	    SYNTH_THREADS=$(SYNTH_THREADS) \
-	    SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" \
-	    SYNTH_LEF_FILES="$(SYNTH_LEF_FILES)" \
-	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
-	    SYNTH_KEEP_NETS="$(SYNTH_KEEP_NETS)" \
-	    SYNTH_SOURCES="$(abspath $(ECO_SYNTH_SOURCES))" \
-	    SDC_FILE=$(abspath $(SDC)) \
-	    SYNTH_SDC_DIR=/opt/signoff \
-	    SYNTH_STAGES_DIR=$(abspath $(ECO_SYNTH_DIR))/stages \
-	    SYNTH_REPORTS_DIR=$(abspath $(ECO_SYNTH_DIR))/reports \
-	    SYNTH_NETLIST=$(abspath $(ECO_SYNTH_DIR))/$(DESIGN).v \
-	    $(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
