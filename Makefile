@@ -3,6 +3,12 @@ DESIGN = tevel_chip
 # The 125 MHz grade. signoff/tevel_chip.toml holds the same layout to the 117.5 MHz limits.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN)_125.toml
 
+# The core period, from design.json's clock list, as the SDC reads it.
+CORE_PERIOD := $(shell sed -n 's/.*"port": *"core_clk", *"period_ns": *\([0-9.]*\).*/\1/p' design.json)
+ifeq ($(CORE_PERIOD),)
+$(error design.json gives no core_clk period_ns)
+endif
+
 RTL_SOURCES ?= $(wildcard rtl/*.sv)
 SDC ?= constraints/func.sdc
 

@@ -64,6 +64,13 @@ set reset_pins [get_ports {core_rst_n link_rst_n ring_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
+# rx_data also feeds the scan input (SCD) of each chain's first flop, which takes it only while its group's
+# scan enable is high. Those enables are held low above, so here the wire carries no data. It is held
+# to one rx_clk period, like the tx_ready wire, only to keep it timed: the core period would leave no room for
+# the delay that the same wire needs for hold in shift mode at the fast corner. rx_data reaches no other
+# core_clk register.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rx_data[*]}] -to [get_clocks core_clk]
+
 # tx_ready returns from the far end too late for one rx_clk cycle, so it is synchronized into rx_clk.
 # The wire to the first stage is held to one rx_clk period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports tx_ready]

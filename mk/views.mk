@@ -12,6 +12,7 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift capture mbist
 VIEW_MODEL_MODE = func
 VIEW_SDC_FILES = $(notdir $(wildcard constraints/*.sdc))
+VIEW_PERIOD_SED = s|^source .*core_period\.tcl.*|set core_period $(CORE_PERIOD)|
 
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
@@ -60,9 +61,9 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_LAYOUT)
 # The model reads the mode's constraints without set_driving_cell, which it
 # would otherwise count into every arc from an input. The setup arcs of paths
 # under a set_max_delay bound come from a second model with ideal clocks.
-$(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
+$(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc design.json
 	mkdir -p $(dir $@)
-	sed '/set_driving_cell/d' $< > $@
+	sed -e '/set_driving_cell/d' -e '$(VIEW_PERIOD_SED)' $< > $@
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_LAYOUT) $(addprefix $(VIEWS_WORK)/constraints/,$(VIEW_SDC_FILES)) \
   flow/write_views_timing.tcl flow/views_bound_arcs.py scripts/corner_libraries.tcl scripts/read_layout.tcl
@@ -77,10 +78,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_LAYOUT) $(addprefix $(VIEWS_WORK)/constrai
 
 # CONSTRAINTS
 # The modes' files as written, with scan.sdc, which shift and capture read
-# from their own folder.
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+# from their own folder. The line that reads the core period from design.json
+# becomes a plain setting of its value, so that each file stands alone.
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc design.json
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	sed '$(VIEW_PERIOD_SED)' $< > $@
 
 # VIEW CHECK
 # The LEF against the GDS and the netlist, each Liberty model against flat
