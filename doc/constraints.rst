@@ -4,7 +4,7 @@ Timing constraints
 Tevel-SRTP is timed in four modes, each with its own SDC in ``constraints/``.
 The functional and memory BIST modes run three asynchronous clocks, and the two
 scan modes run one tester clock and the four shift clocks divided from it. The
-sign-off configuration ``signoff/tevel_chip.toml`` names the files.
+sign-off configuration ``signoff/implementation.toml`` names the files.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Clocks
      - Modes
    * - ``core_clk``
      - port ``core_clk``
-     - 8.51
+     - 8.0 (125 MHz grade), from ``design.json``
      - func, mbist
    * - ``rx_clk``
      - port ``rx_clk``
@@ -223,6 +223,10 @@ transmit output registers.
 Asynchronous inputs and crossings
 ---------------------------------
 
+The core period is given once, as ``core_clk``'s entry in ``design.json``.
+``constraints/core_period.tcl`` reads it for every mode, and the hand-off copies
+of the SDC files set it as a plain value, so that each stands alone.
+
 Every crossing and every asynchronous input has a maximum delay that ignores
 clock latency, and no hold check. No path is cut outright and no clock groups
 are declared.
@@ -236,7 +240,7 @@ are declared.
      - Reason for the value
    * - ``core_rst_n``, ``link_rst_n``, ``ring_rst_n``
      - first stage of each ``reset_sync``
-     - 8.51
+     - core period
      - all synchronizers of one reset see its edge in the same core cycle
    * - ``tx_ready``
      - ``link_tx`` synchronizer
@@ -244,16 +248,21 @@ are declared.
      - one ``rx_clk`` period, so the first stage keeps its resolution time
    * - ``mbist_mode``
      - core synchronizer
-     - 8.51
+     - core period
      - one core period
    * - rx_clk and core_clk, both ways
      - FIFO pointers, alive flags and words
-     - 8.51
+     - core period
      - the shorter period, so Gray pointer bits arrive within one cycle of each other
    * - ring_clk and core_clk, both ways
      - handshake request, acknowledge and held words
-     - 8.51
+     - core period
      - the shorter period
+   * - ``rx_data[7:0]``
+     - scan input (SCD) of each chain's first flop in ``core_clk``
+     - 10.0
+     - the scan enables are held low in this mode, so the wire carries no data; one ``rx_clk``
+       period keeps it timed and leaves room for the delay that shift-mode hold needs on it
 
 The 400 ns minimum reset length of the specification covers three stages of the
 slowest clock and the handshake's return, so the bound on the raw reset wire

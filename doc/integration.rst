@@ -297,7 +297,7 @@ is register 01 and ``BIST_START`` register 02, as in :doc:`interface`.
    receive FIFO fills.
 #. Write ``BIST_START``. ``STATUS`` bit 2 is set while the test runs.
 #. Poll ``STATUS`` until bit 3 (done) is set. The test makes 10 accesses to
-   each of the 512 rows, about 5,140 core cycles (44 us at 117.5 MHz).
+   each of the 512 rows, about 5,140 core cycles (41 us at 125 MHz).
 #. ``STATUS`` bit 4 is set if any memory failed, and bits 29:16 name the
    failing memories, one bit each. Bit 16 + n is memory select n of the ring's
    memory addresses: 0 and 1 the key memories, 2 and 3 the salt memories, 4 to

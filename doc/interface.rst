@@ -65,7 +65,7 @@ its 16 mA output pad.
    * - ``core_clk``
      - in
      - south
-     - Core clock, 117.5 MHz. Test clock (100 MHz) in scan modes.
+     - Core clock, 125 MHz (8.0 ns), or 117.5 MHz in the slower grade. Test clock (100 MHz) in scan modes.
    * - ``core_rst_n``
      - in
      - south
@@ -116,7 +116,7 @@ Clocks
      - Period
      - Relation
    * - ``core_clk``
-     - 8.51 ns
+     - 8.0 ns (125 MHz grade) or 8.51 ns (117.5 MHz grade), at most
      - asynchronous to the others
    * - ``rx_clk``
      - 10 ns

@@ -4,9 +4,10 @@ Tevel-SRTP specification
 Tevel-SRTP is the SRTP media protection chip of a conferencing gateway. It sits
 inline between the gateway's media processor and its network FPGA and protects
 or unprotects RTP packets for up to 512 streams. It is built in IHP SG13G2 as one
-flat level, ``tevel_chip``, with 72 pads, 14 single-port SRAMs and 46,177
-standard cells after synthesis (see `Size`_), and its core runs at 117.5 MHz
-(8.51 ns). What is seen at the pins and registers is specified in
+flat level, ``tevel_chip``, with 72 pads, 14 single-port SRAMs and about
+46,000 standard cells after synthesis (see `Size`_). Release 2.0 runs its core
+at 125 MHz (8.0 ns), and the same layout also serves the 117.5 MHz (8.51 ns)
+grade of releases 1.0 and 1.1 (see `Core period`_). What is seen at the pins and registers is specified in
 :doc:`interface`. This document describes how the chip is built and why its
 sizes and margins are what they are.
 
@@ -110,9 +111,9 @@ to back, in any mix of directions. HMAC sets the pace.
 * A 1,188-byte payload needs 75 AES blocks. With 16 S-box columns a block takes
   11 cycles (825 a packet), with 8 columns 22 (1,650). AES works a packet ahead,
   so a packet costs the larger of AES and MAC time, never their sum.
-* Each link moves 200 MB/s, so 1,210 bytes take about 710 core cycles. The
-  buffer that is not in the crypto pass does transmit and then receive in about
-  1,420 cycles, inside the 1,800.
+* Each link moves 200 MB/s, so 1,210 bytes take 6.05 us, about 760 core
+  cycles at 125 MHz (710 at 117.5 MHz). The buffer that is not in the crypto
+  pass does transmit and then receive in about 1,520 cycles, inside the 1,800.
 
 Context lookup
 --------------
@@ -223,7 +224,7 @@ Clocks and test
 ---------------
 
 The chip has three functional clocks, all asynchronous to each other:
-``core_clk`` (8.51 ns), ``rx_clk`` (10 ns, forwarded as ``tx_clk``) and
+``core_clk`` (8.0 ns, see `Core period`_), ``rx_clk`` (10 ns, forwarded as ``tx_clk``) and
 ``ring_clk`` (40 ns). Every crossing goes through ``cdc_fifo`` or a four-phase
 request and acknowledge handshake built from ``sync_cell``.
 
@@ -235,6 +236,50 @@ the receive side ``rx_ready`` leaves 5.75 ns for the ``rx_clk`` pad, a
 clock-to-output and the output pad, so it is launched by a register beside the
 neighbouring ``rx_clk`` and ``rx_ready`` pads on its own short branch of the clock
 (at most 0.3 ns of insertion).
+
+Core period
+~~~~~~~~~~~
+
+The core period is given once, as ``core_clk``'s ``period_ns`` in
+``design.json``. The SDC of every mode reads it there
+(``constraints/core_period.tcl``), and so do synthesis, the layout flow and
+the benches. Release 2.0 sets it to 8.0 ns. The link clocks, the ring clock and
+the shift clocks do not change, and neither do the cycle counts of the core: a
+packet takes 1,730 core cycles (13.8 us at 125 MHz) and a lookup 9. The link
+moves a packet in the same time as before, which is now about 760 core cycles
+(see `Throughput`_). Every crossing exception that is held to one core period
+follows the period.
+
+The paths that bind at 8.0 ns are known from release 1.1, where the worst core
+paths had about 0.56 ns to spare at 8.51 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Path
+     - Budget at 8.0 ns, slow corner
+     - Placed at 8.0 ns (r33)
+   * - SRAM clock to the read register beside the macro
+     - 6.4 to 6.7 ns clock-to-output, 5% derate, setup and 0.25 ns
+       uncertainty leave about 0.6 ns for the wire and the clock arrival
+       difference between macro and register
+     - +0.23 ns (``u_ctx_salt0`` read data), ideal clocks
+   * - AES round, ``step`` to the state register
+     - one round with 8 S-box columns and the key schedule on the fly
+     - +0.33 ns
+   * - Crossing exceptions (resets, ``mbist_mode``, FIFO pointers, ring
+       handshake)
+     - ``set_max_delay`` of one core period, now 8.0 ns
+     - +1.5 ns or more
+
+Synthesis at 8.0 ns, with ``AES_SBOX_COLUMNS`` at 8, gives 46,445 cells with
+the signal pads, against 46,287 at 8.51 ns. The trial placement on the
+unchanged floorplan met 8.0 ns with 0.23 ns to spare at the slow corner, with
+scan flops, clock gates, 5% OCV and the uncertainty in, so no path was long in
+the RTL and release 2.0 keeps release 1.1's RTL. The clock trees then carry the
+SRAM read path: each macro's clock must not arrive later than its read
+registers' clock by more than the slack that placement shows (run record 24).
 
 Scan
 ~~~~

@@ -16,7 +16,7 @@ set signals {
   tx_valid     {out "Transmit word valid" "group 3 output"}
   tx_last      {out "Last transmit word, or abort with tx_valid low" "group 3 output"}
   tx_ready     {in  "Transmit flow control from the FPGA, asynchronous" "group 3 input"}
-  core_clk     {in  "Core clock, 117.5 MHz" "test clock, 100 MHz"}
+  core_clk     {in  "Core clock, 125 MHz (117.5 MHz grade also)" "test clock, 100 MHz"}
   core_rst_n   {in  "Core reset, active low" "reset pins directly, moved between patterns only"}
   link_rst_n   {in  "Link reset, active low" "reset pins directly, moved between patterns only"}
   ring_rst_n   {in  "Ring reset, active low" "reset pins directly, moved between patterns only"}
