@@ -150,8 +150,11 @@ proc first_stage { flop } {
   if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
     set own [clock_mux [$flop findITerm CLK]]
     set other [clock_mux [$inst findITerm CLK]]
+    # Each group's mux takes its functional clock from a leaf of its own, so the
+    # clocks are compared at the root that the leaves share.
     return [expr { $own ne "" && $other ne ""
-                   && [[$own findITerm A0] getNet] ne [[$other findITerm A0] getNet] }]
+                   && [lindex [net_source [[$own findITerm A0] getNet]] 0]
+                      ne [lindex [net_source [[$other findITerm A0] getNet]] 0] }]
   }
   set inputs 0
   set pads 0
