@@ -8,6 +8,13 @@ netlist=$1
 shift
 : "${NETLIST_SIM:?NETLIST_SIM is not set}"
 
+# CORE CLOCK PERIOD
+core_period=$(sed -n 's/.*"port": *"core_clk", *"period_ns": *\([0-9.]*\).*/\1/p' "$root/design.json")
+if [ -z "$core_period" ]; then
+  echo "design.json gives no core_clk period_ns" >&2
+  exit 1
+fi
+
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
   $kit/sg13g2_io/verilog/sg13g2_io.v"
@@ -19,7 +26,8 @@ srams="$root/tb/models/sram_fault_pkg.sv $root/tb/models/sram_macro_model.sv
 
 start=$SECONDS
 set +e
-$NETLIST_SIM -DFUNCTIONAL --top mbist_tb $srams "$root/tb/netlist/mbist_tb.sv" "$netlist" $models "$@" 2>&1 \
+$NETLIST_SIM -DFUNCTIONAL --top mbist_tb $srams "$root/tb/netlist/mbist_tb.sv" "$netlist" $models \
+  +period_ns="$core_period" "$@" 2>&1 \
   | tee mbist.log
 status=${PIPESTATUS[0]}
 set -e

@@ -39,7 +39,15 @@ module mbist_tb;
   );
 
   // CLOCKS
-  always #4.255 core_clk = ~core_clk;
+  real core_period;                         // ns
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "no core clock period: give +period_ns=");
+    if (core_period <= 0.0) $fatal(1, "core clock period of %0.3f ns refused", core_period);
+    $display("core clock period %0.3f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
   always #5 rx_clk = ~rx_clk;
   always #20 ring_clk = ~ring_clk;
 

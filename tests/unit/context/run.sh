@@ -46,19 +46,35 @@ open(path, "w").write(source.replace(text, os.environ["REPLACEMENT"]))
   exit
 fi
 
+# CORE CLOCK PERIODS
+. "$root/tests/unit/core_periods.sh"
+declare -A periods=(
+  [tb_ctx_loader]=$core_grades
+)
+
 benches=${*:-tb_seq_unit tb_ctx_lookup tb_ctx_loader}
 status=0
 for bench in $benches; do
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME \
+  verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-DECLFILENAME \
     --top-module "$bench" --Mdir "$work/$bench" -o "$bench" \
     ${sources[$bench]} "$here/$bench.sv" > "$work/$bench.build.log" 2>&1 \
     || { echo "$bench: build failed, see $work/$bench.build.log"; status=1; continue; }
-  if "$work/$bench/$bench" > "$work/$bench.log" 2>&1; then
-    grep -E "checks|PASSED" "$work/$bench.log"
-  else
-    grep -E "FAIL|checks" "$work/$bench.log" | head -n 20
-    echo "$bench: FAILED"
-    status=1
-  fi
+  for period in ${periods[$bench]:-none}; do
+    log=$work/$bench.log
+    label=""
+    plusargs=()
+    if [ "$period" != none ]; then
+      log=$work/$bench.${period}ns.log
+      label=" (core clock $period ns)"
+      plusargs=("+period_ns=$period")
+    fi
+    if "$work/$bench/$bench" "${plusargs[@]}" > "$log" 2>&1; then
+      grep -E "checks|PASSED" "$log" | sed "s/\$/$label/"
+    else
+      grep -E "FAIL|checks" "$log" | head -n 20
+      echo "$bench: FAILED$label"
+      status=1
+    fi
+  done
 done
 exit $status

@@ -6,7 +6,14 @@ module tb_ctx_loader;
   logic rst_n = 1'b0;
   logic counter_rst_n = 1'b0;
 
-  always #4 clk = ~clk;
+  initial begin
+    real core_period;
+
+    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "no core clock period: give +period_ns=");
+    if (core_period <= 0.0) $fatal(1, "core clock period of %0.3f ns refused", core_period);
+    forever #(core_period / 2.0) clk = ~clk;
+  end
+
   always #20 ring_clk = ~ring_clk;
 
   // DUT SIGNALS

@@ -2,10 +2,11 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/datapath
-work=$root/build/datapath/unit
+work=${WORK_DIR:-$root/build/datapath/unit}
 pdk_sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 pdk_cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$work"
+. "$root/tests/unit/core_periods.sh"
 
 flags="--binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --assert -O2"
 
@@ -55,16 +56,19 @@ for test in $tests; do
     *" $bench "*) ;;
     *) build_bench "$bench"; built="$built $bench" ;;
   esac
-  for seed in 1 2 3; do
-    log=$work/$bench.$name.$seed.log
-    if "$work/$bench/$bench" +verilator+error+limit+50 +test="$name" +seed="$seed" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
-      grep -h '^PASS\|^FIGURE' "$log" | sed "s/^/$bench: /"
-    else
-      echo "$bench: FAIL $name seed $seed (see $log)"
-      grep -h '%Error\|Error:\|^FAIL' "$log" | head -5
-      status=1
-    fi
-    case $name in throughput_*) break ;; esac
+  for period in $core_grades; do
+    for seed in 1 2 3; do
+      log=$work/$bench.$name.${period}ns.$seed.log
+      if "$work/$bench/$bench" +verilator+error+limit+50 +test="$name" +seed="$seed" +period_ns="$period" \
+          > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+        grep -h '^PASS\|^FIGURE' "$log" | sed "s/^/$bench: /"
+      else
+        echo "$bench: FAIL $name seed $seed at $period ns (see $log)"
+        grep -h '%Error\|Error:\|^FAIL' "$log" | head -5
+        status=1
+      fi
+      case $name in throughput_*) break ;; esac
+    done
   done
 done
 exit $status

@@ -3,8 +3,11 @@
 
 module tb_cdc_fifo;
 
-  int wr_period;
-  int rd_period;
+  localparam realtime LINK_PERIOD = 10ns;
+
+  real     core_period;                     // ns
+  realtime wr_period;
+  realtime rd_period;
   string test_name;
   int seed;
   int failures;
@@ -24,12 +27,19 @@ module tb_cdc_fifo;
       seed = 1;
     end
     void'($urandom(seed));
-    wr_period = (test_name == "fast_write") ? 8510 : 10000;
-    rd_period = (test_name == "fast_write") ? 10000 : 8510;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      $fatal(1, "no core clock period: give +period_ns=");
+    end
+    if (core_period <= 0.0) begin
+      $fatal(1, "core clock period of %0.3f ns refused", core_period);
+    end
+    wr_period = (test_name == "fast_write") ? core_period * 1ns : LINK_PERIOD;
+    rd_period = (test_name == "fast_write") ? LINK_PERIOD : core_period * 1ns;
+    fork
+      forever #(wr_period / 2) wr_clk = !wr_clk;
+      forever #(rd_period / 2) rd_clk = !rd_clk;
+    join_none
   end
-
-  always #(wr_period / 2) wr_clk = !wr_clk;
-  always #(rd_period / 2) rd_clk = !rd_clk;
 
   reset_sync u_wr_reset (
     .clk       (wr_clk),
@@ -182,9 +192,10 @@ module tb_cdc_fifo;
       failures++;
     end
     if (failures == 0) begin
-      $display("PASS %s seed %0d: %0d written, %0d read, %0d resets", test_name, seed, written, reads, resets_seen);
+      $display("PASS %s seed %0d at %0.2f ns: %0d written, %0d read, %0d resets", test_name, seed, core_period,
+               written, reads, resets_seen);
     end else begin
-      $display("FAIL %s seed %0d: %0d failures", test_name, seed, failures);
+      $display("FAIL %s seed %0d at %0.2f ns: %0d failures", test_name, seed, core_period, failures);
     end
     $finish;
   end

@@ -4,8 +4,7 @@
 module tb_datapath;
   import dp_model_pkg::*;
 
-  localparam int CORE_PERIOD = 8510;
-  localparam int LINK_PERIOD = 10000;
+  localparam realtime LINK_PERIOD = 10ns;
 
   // DROP REASONS
 
@@ -51,7 +50,18 @@ module tb_datapath;
   logic core_rst_n = 1'b0;
   logic link_rst_n = 1'b0;
 
-  always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  real  core_period;                        // ns
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      $fatal(1, "no core clock period: give +period_ns=");
+    end
+    if (core_period <= 0.0) begin
+      $fatal(1, "core clock period of %0.3f ns refused", core_period);
+    end
+    forever #(core_period * 1ns / 2) core_clk = !core_clk;
+  end
+
   always #(LINK_PERIOD / 2) rx_clk = !rx_clk;
 
   logic core_rst_sync_n;
@@ -1157,9 +1167,9 @@ module tb_datapath;
       end
     end
     if (failures == 0) begin
-      $display("PASS %s seed %0d: %0d packets out", test_name, seed, received_packets);
+      $display("PASS %s seed %0d at %0.2f ns: %0d packets out", test_name, seed, core_period, received_packets);
     end else begin
-      $display("FAIL %s seed %0d: %0d failures", test_name, seed, failures);
+      $display("FAIL %s seed %0d at %0.2f ns: %0d failures", test_name, seed, core_period, failures);
     end
     $finish;
   end

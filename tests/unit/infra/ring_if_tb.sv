@@ -28,7 +28,14 @@ module ring_if_tb;
   );
 
   always #20 ring_clk = ~ring_clk;
-  always #4.255 core_clk = ~core_clk;
+
+  initial begin
+    real core_period;
+
+    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "no core clock period: give +period_ns=");
+    if (core_period <= 0.0) $fatal(1, "core clock period of %0.3f ns refused", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   task automatic fail(input string what);
     $error("%s", what);

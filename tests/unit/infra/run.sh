@@ -66,26 +66,47 @@ if [ ${#benches[@]} -eq 0 ]; then
   done
 fi
 
+# CORE CLOCK PERIODS
+. "$root/tests/unit/core_periods.sh"
+declare -A periods
+periods[test_clocks_tb]=$core_period
+periods[ring_if_tb]=$core_grades
+periods[chip_tb]=$core_grades
+
 passed=0
 failed=0
 for bench in "${benches[@]}"; do
+  source_files="$root/tests/unit/infra/$bench.sv ${files[$bench]}"
   for sim in $sims; do
-    log=$work/$bench.$sim.log
-    source_files="$root/tests/unit/infra/$bench.sv ${files[$bench]}"
+    built=0
     if [ "$sim" = verilator ]; then
       verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN \
-        -DFUNCTIONAL --Mdir "$work/$bench.obj" --top-module "$bench" -j 4 $source_files > "$log" 2>&1 \
-        && "$work/$bench.obj/V$bench" >> "$log" 2>&1
-    else
-      $FOUR_STATE_SIM "$bench" $source_files > "$log" 2>&1
+        -DFUNCTIONAL --Mdir "$work/$bench.obj" --top-module "$bench" -j 4 $source_files > "$work/$bench.build.log" 2>&1 \
+        && built=1
     fi
-    if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error\|Error:" "$log"; then
-      echo "PASS $bench ($sim)"
-      passed=$((passed + 1))
-    else
-      echo "FAIL $bench ($sim), see $log"
-      failed=$((failed + 1))
-    fi
+    for period in ${periods[$bench]:-none}; do
+      log=$work/$bench.$sim.log
+      label=$sim
+      plusargs=()
+      if [ "$period" != none ]; then
+        log=$work/$bench.$sim.${period}ns.log
+        label="$sim, $period ns"
+        plusargs=("+period_ns=$period")
+      fi
+      if [ "$sim" = verilator ]; then
+        cp "$work/$bench.build.log" "$log"
+        [ "$built" -eq 1 ] && "$work/$bench.obj/V$bench" "${plusargs[@]}" >> "$log" 2>&1
+      else
+        $FOUR_STATE_SIM "$bench" $source_files "${plusargs[@]}" > "$log" 2>&1
+      fi
+      if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error\|Error:" "$log"; then
+        echo "PASS $bench ($label)"
+        passed=$((passed + 1))
+      else
+        echo "FAIL $bench ($label), see $log"
+        failed=$((failed + 1))
+      fi
+    done
   done
 done
 

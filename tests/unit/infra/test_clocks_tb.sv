@@ -10,7 +10,7 @@ module test_clocks_tb;
   logic       rx_clk_mux;
   logic       ring_clk_mux;
   logic [3:0] scan_en_grp;
-  realtime    half_period = 4.255;
+  realtime    half_period;
   realtime    rise_time [4][$];
   realtime    fall_time [4][$];
   int         shift_edges [4];
@@ -21,7 +21,15 @@ module test_clocks_tb;
     .core_clk_grp(core_clk_grp), .rx_clk_mux(rx_clk_mux), .ring_clk_mux(ring_clk_mux), .scan_en_grp(scan_en_grp)
   );
 
-  always #(half_period) core_clk = ~core_clk;
+  initial begin
+    real core_period;
+
+    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "no core clock period: give +period_ns=");
+    if (core_period <= 0.0) $fatal(1, "core clock period of %0.3f ns refused", core_period);
+    half_period = core_period / 2.0;
+    forever #(half_period) core_clk = ~core_clk;
+  end
+
   always #5 rx_clk = ~rx_clk;
   always #20 ring_clk = ~ring_clk;
 
@@ -56,7 +64,7 @@ module test_clocks_tb;
 
   initial begin
     // FUNCTIONAL MODE
-    // checked 1 ps after every clock edge, because no two edges here lie closer than 5 ps
+    // Checked 1 ps after every clock edge. Edges of two clocks either coincide or lie at least 5 ps apart.
     for (int step = 0; step < 200; step++) begin
       @(core_clk or rx_clk or ring_clk);
       #0.001;
