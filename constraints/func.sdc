@@ -59,7 +59,7 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out[*]}]
 # ASYNCHRONOUS INPUTS
 
 # Every reset is synchronized in each clock it serves. The raw wire from the pad to the synchronizers is kept
-# within one core period, so all synchronizers of one reset see its edges in the same core cycle.
+# within one core period, so the synchronizers of one reset see its edges at most one core cycle apart.
 set reset_pins [get_ports {core_rst_n link_rst_n ring_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

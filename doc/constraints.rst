@@ -241,7 +241,7 @@ are declared.
    * - ``core_rst_n``, ``link_rst_n``, ``ring_rst_n``
      - first stage of each ``reset_sync``
      - core period
-     - all synchronizers of one reset see its edge in the same core cycle
+     - the synchronizers of one reset see its edge at most one core cycle apart
    * - ``tx_ready``
      - ``link_tx`` synchronizer
      - 10.0

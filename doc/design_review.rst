@@ -319,6 +319,116 @@ before its RTL patch was written.
      - sign-off slack on the ECO layout (run record 22)
      - closed
 
+Fourth round, on the 8.0 ns core period
+----------------------------------------
+
+Release 2.0 runs the core at 8.0 ns on release 1.1's RTL, die and pinout. The
+plan (specification, `Core period`) was reviewed against the requirements with
+the budgets that the period touches worked again: SRAM reads, the AES round,
+the lookup, every crossing bound against the 10 ns link and 40 ns ring clocks,
+FIFO depth and skid, reset lengths, the test modes, clock trees, power and IR
+drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - CR-1
+     - ``func.sdc`` sources ``core_period.tcl``, which reads ``design.json``
+       beside it. The hand-off copies in the views folder stand alone, so
+       they fail to load there, and the timing models and the view check
+       fail with them.
+     - high
+     - The views rule writes each SDC with the core period set as a value.
+     - ``make views`` and ``make views-check`` in ``make signoff``
+     - closed
+   * - CR-2
+     - ``rx_data`` also drives the scan input of each chain's first flop in
+       ``core_clk``. Under the core-period bound of the link crossing, r32's
+       worst such wire had +0.28 ns at 8.51 ns, so about -0.23 ns at 8.0 ns,
+       while shift-mode hold at the fast corner needs delay on the same wire.
+       On r33 setup kept +0.002 ns and shift hold missed by 0.054 ns.
+     - high
+     - These wires carry no data in func and mbist, where the scan enables
+       are held low, so they are held to one ``rx_clk`` period instead; every
+       path from ``rx_data`` into ``core_clk`` ends at such a pin.
+     - sign-off slack on r34, setup +0.061 ns and hold +0.137 ns (run
+       record 24)
+     - closed
+   * - CR-3
+     - With ideal clocks the SRAM read to its register beside the macro
+       keeps about 0.23 ns at 8.0 ns. A macro clocked later than its read
+       registers by the tree's skew of about 0.23 ns, with the slower clock
+       edge's added clock-to-output, leaves about -0.05 ns. Nothing in the
+       flow puts a macro's clock ahead of its read registers.
+     - high
+     - None in the flow. The timing repair after the tree and the routed
+       round work on these paths with sign-off's extraction.
+     - sign-off slack on r34: the worst setup path of func is an SRAM read
+       at +0.061 ns (run record 24)
+     - closed
+   * - CR-4
+     - The netlist benches of memory BIST and the reset check and six unit
+       benches had 8.51 ns written in, so the FIFO unit test never ran at the
+       4 to 5 ratio of core to link clock that ships.
+     - medium
+     - Every one of them takes the period from ``design.json``; the benches
+       whose result depends on the clock ratio run at 8.0 and 8.51 ns.
+     - unit benches, ``make mbist-sim``, ``make reset-xcheck``
+     - closed
+   * - CR-5
+     - At 8.0 ns the core clock is exactly 4 to 5 of the link clock and 1 to
+       5 of the ring clock, and every run used bench seed 1, so every run saw
+       the same few phases. The ring reset sweep of ``crossings`` steps by
+       one core period, so each reset lands at the same point of a core
+       cycle.
+     - medium
+     - Every run has its own bench seed, which moves each clock's start, and
+       ``crossings``, ``ordering`` and ``resets`` also run at 8.51 ns, the
+       slower grade's period, where the phases drift.
+     - sign-off bench (run record 23)
+     - closed
+   * - CR-6
+     - The interface, the constraints notes, the integration notes and the
+       pin table still gave 117.5 MHz or 8.51 ns for the core clock, and the
+       link's share of a packet in core cycles grew from about 710 to 760.
+     - medium
+     - The documents give 8.0 ns and the figures that follow from it.
+     - this review
+     - closed
+   * - CR-7
+     - The plan cited a layout and a run record that were not yet in the
+       run table.
+     - medium
+     - Run record 24 and the run table's rows r33 and r34.
+     - run record 24
+     - closed
+   * - CR-8
+     - The record of sign-off figures held only the 117.5 MHz layout's, so a
+       release run would compare the new layout with them.
+     - low
+     - The sign-off run of the 2.0 layout is recorded under
+       ``tevel_chip_125``.
+     - ``runs/signoff.csv``
+     - closed
+   * - CR-9
+     - The raw reset wire's bound of one core period does not put all
+       synchronizers of one reset in the same core cycle: a release 4 ns
+       before an edge reaches a near synchronizer at that edge and a far one,
+       7.5 ns away, at the next.
+     - low
+     - The constraints notes now say that the synchronizers of one reset
+       leave reset at most one core cycle apart.
+     - none yet: no bench offsets one synchronizer by a cycle against the
+       others
+     - open
+
 How the states were taken
 -------------------------
 
