@@ -42,22 +42,17 @@ another layout.
 Full sign-off run
 -----------------
 
-``make signoff`` builds release 1.0's layout from the frozen sources through
-the ECO round to the final GDS, checks that its DEF equals release 1.0's, runs
-the receive abort ECO stage on it (``make eco-layout``), writes the ECO's
-sources and their synthesis (``make eco-inputs``), and then runs these steps
-in order on the ECO layout:
+``make signoff`` builds the layout from synthesis through the routed ECO
+round to the final GDS, and then runs these steps in order on it:
 
-#. The sign-off command, whole, as ``signoff run signoff/tevel_chip.toml
-   --out build/flow/so_full``. The run empties its output folder first, so its
+#. The sign-off command, whole, as ``signoff run signoff/tevel_chip_125.toml
+   --out build/flow/so_full`` (``SIGNOFF_CONFIG=signoff/tevel_chip.toml``
+   judges the same layout under the 117.5 MHz limits). The run empties its output folder first, so its
    log is kept beside it in ``build/flow/signoff.log``.
 #. The five scripts above.
 #. The chain check and the netlist simulations of scan shift, memory BIST and
    reset (``chain-check``, ``scan-sim``, ``mbist-sim``, ``reset-xcheck``) on
    the netlist of the final layout, written to ``build/flow/dft_final``.
-#. The ECO's equivalence proof against the RTL with the ECO patches
-   (``eco-equivalence``) and its footprint against release 1.0
-   (``eco-footprint``).
 #. The hand-off views (``make views``) and their check (``views-check``).
 #. The timing reports of every mode and corner (``timing-reports``), which
    also write ``runs/timing_summary.rst``.
@@ -80,28 +75,23 @@ The scripts take some of their inputs from the command's output folder:
    * - Step
      - Reads
    * - ``die-util``
-     - ``build/flow/def/rx_abort.def`` with the kit's LEF views
+     - ``build/flow/def/final.def`` with the kit's LEF views
    * - ``hold-buffers``
-     - ``build/flow/def/rx_abort.def``
+     - ``build/flow/def/final.def``
    * - ``tm2-spacing``
-     - ``build/flow/rx_abort/tevel_chip.gds``
+     - ``build/flow/final/tevel_chip.gds``
    * - ``clock-tree``
-     - ``build/flow/def/rx_abort.def``, the modes' constraints, the slow and fast
+     - ``build/flow/def/final.def``, the modes' constraints, the slow and fast
        Liberty, and ``build/flow/so_full/parasitics/CORNER.spef``
        (``SPEF_DIR``)
    * - ``ir-drop``
-     - ``build/flow/def/rx_abort.def``, slow-corner Liberty,
+     - ``build/flow/def/final.def``, slow-corner Liberty,
        ``build/flow/so_full/parasitics/slow_1p08V_125C.spef`` and the
        workload activity ``build/flow/so_full/activity/activity.tcl``
        (``IR_ACTIVITY``)
    * - netlist checks
-     - ``build/flow/results/ihp-sg13g2/tevel_chip/rx_abort/6_final.odb``
+     - ``build/flow/results/ihp-sg13g2/tevel_chip/eco/6_final.odb``
        (``SCAN_ODB``), with the kit's cell and SRAM models
-   * - ``eco-equivalence``
-     - the ECO's final database and ``build/eco/src/rtl``
-   * - ``eco-footprint``
-     - ``build/flow/def/final.def`` and ``build/flow/final/tevel_chip.gds``
-       (release 1.0) against the ECO's DEF and GDS
    * - ``views``
      - the final database and GDS, ``constraints/*.sdc`` and the command's
        three SPEF files
