@@ -12,6 +12,8 @@
 #   or the project's own models in tb/models, which can carry a memory fault (mbist_tb). sram_model_tb
 #   runs both side by side, with the kit's modules renamed kit_* in a copy under the work folder.
 #   Pads: $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+#   reset_skew_tb drives the chip with the packages of the top-level testbench in tb/ (link and ring
+#   agents, scoreboard, reference model), which go ahead of it in the file list, and the models in tb/models.
 #   Define FUNCTIONAL, which selects the macro model without its specify block (both branches simulate
 #   here, and sign-off builds with FUNCTIONAL). Verilator also needs --timing and a timescale
 #   (1ns/1ps) because the kit models carry one and the project files do not, and -Wno-ASSIGNIN
@@ -55,11 +57,17 @@ files[test_clocks_tb]="$rtl/test_clocks.sv $rtl/clock_mux.sv $cells"
 files[mbist_tb]="$rtl/mbist.sv $rtl/sram_512x64.sv $rtl/sram_512x32.sv $models"
 files[sram_model_tb]="$models $renamed"
 files[ring_if_tb]="$rtl/ring_if.sv $rtl/sync_cell.sv"
-files[chip_tb]="$(sed -n 's|^ *"rtl/\(.*\.sv\)",\?$|'"$rtl"'/\1|p' "$root/design.json") $cells $srams $kit/sg13g2_io/verilog/sg13g2_io.v"
+design="$(sed -n 's|^ *"rtl/\(.*\.sv\)",\?$|'"$rtl"'/\1|p' "$root/design.json")"
+files[chip_tb]="$design $cells $srams $kit/sg13g2_io/verilog/sg13g2_io.v"
+files[reset_skew_tb]="$design $root/tb/models/sram_macro_model.sv $root/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $root/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv $cells $kit/sg13g2_io/verilog/sg13g2_io.v"
+
+# Packages that a bench imports, ahead of it
+declare -A ahead
+ahead[reset_skew_tb]="+incdir+$root/tb $root/tb/tevel_pins.sv $root/tb/srtp_model_pkg.sv $root/tb/models/sram_fault_pkg.sv $root/tb/srtp_bench_pkg.sv"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  for bench in cell_tb sram_tb sram_model_tb reset_sync_tb test_clocks_tb mbist_tb ring_if_tb chip_tb; do
+  for bench in cell_tb sram_tb sram_model_tb reset_sync_tb test_clocks_tb mbist_tb ring_if_tb chip_tb reset_skew_tb; do
     if [ -f "$root/tests/unit/infra/$bench.sv" ]; then
       benches+=("$bench")
     fi
@@ -72,11 +80,16 @@ declare -A periods
 periods[test_clocks_tb]=$core_period
 periods[ring_if_tb]=$core_grades
 periods[chip_tb]=$core_grades
+periods[reset_skew_tb]=$core_grades
+
+# Seeds, and a random start state in Verilator
+declare -A run_args
+run_args[reset_skew_tb]="+seed=3 +verilator+rand+reset+2 +verilator+seed+13"
 
 passed=0
 failed=0
 for bench in "${benches[@]}"; do
-  source_files="$root/tests/unit/infra/$bench.sv ${files[$bench]}"
+  source_files="${ahead[$bench]:-} $root/tests/unit/infra/$bench.sv ${files[$bench]}"
   for sim in $sims; do
     built=0
     if [ "$sim" = verilator ]; then
@@ -87,11 +100,11 @@ for bench in "${benches[@]}"; do
     for period in ${periods[$bench]:-none}; do
       log=$work/$bench.$sim.log
       label=$sim
-      plusargs=()
+      plusargs=(${run_args[$bench]:-})
       if [ "$period" != none ]; then
         log=$work/$bench.$sim.${period}ns.log
         label="$sim, $period ns"
-        plusargs=("+period_ns=$period")
+        plusargs+=("+period_ns=$period")
       fi
       if [ "$sim" = verilator ]; then
         cp "$work/$bench.build.log" "$log"
@@ -104,6 +117,7 @@ for bench in "${benches[@]}"; do
         passed=$((passed + 1))
       else
         echo "FAIL $bench ($label), see $log"
+        grep "^CASE FAIL" "$log" | sed 's/^/  /'
         failed=$((failed + 1))
       fi
     done
