@@ -424,10 +424,16 @@ drop.
        7.5 ns away, at the next.
      - low
      - The constraints notes now say that the synchronizers of one reset
-       leave reset at most one core cycle apart.
-     - none yet: no bench offsets one synchronizer by a cycle against the
-       others
-     - open
+       leave reset at most one core cycle apart. The FIFOs and the ring
+       handshake wait for both sides' alive flags or level handshakes, so
+       either order is safe. With the ring-side synchronizer a cycle late,
+       the host's four idle ring cycles after a ring reset have no cycle to
+       spare.
+     - unit bench ``reset_skew_tb``: each synchronizer of each reset pad one
+       cycle early and one late, from idle and in mid-traffic, at 8.0 and
+       8.51 ns, 46 cases pass; it fails on copies of the RTL with one more
+       ring reset stage or with the link reset taken from one pad only
+     - closed
 
 How the states were taken
 -------------------------
