@@ -12,8 +12,11 @@ set model_table $check_dir/ports_model_$corner.tsv
 # tables, by the boundary slew of the driving cell, which it leaves out, and
 # on set_max_delay bounds by the clock slew of its ideal-clock arcs. 50 ps is
 # the hold uncertainty, the smallest margin that the constraints keep, so an
-# error of the model stays within what the top budgets anyway.
+# error of the model stays within what the top budgets anyway. A model that
+# gives less setup slack than the netlist hides nothing, and the top budgets
+# the setup uncertainty of 250 ps for it.
 set tolerance 0.050
+set setup_pessimism 0.250
 
 proc fail { text } {
   puts "FAIL  $text"
@@ -182,15 +185,16 @@ foreach key [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict ke
     set worst_difference $difference
     set worst_item "$port $check"
   }
-  if { abs($difference) > $tolerance } {
+  set limit [expr { $delay eq "max" && $difference < 0.0 ? $setup_pessimism : $tolerance }]
+  if { abs($difference) > $limit } {
     puts [format "      %s %s %s: model %.3f ns, flat %.3f ns%s" $corner $port $check $model_slack $flat_slack \
             [expr { $flat_kind eq "bound" ? " (set_max_delay bound)" : "" }]]
     incr failures
   }
 }
 
-set summary [format "%s: %d port checks (%d under a set_max_delay bound), worst model - flat %+.3f ns (%s), tolerance %.3f ns" \
-               $corner $compared $bounds $worst_difference $worst_item $tolerance]
+set summary [format "%s: %d port checks (%d under a set_max_delay bound), worst model - flat %+.3f ns (%s), tolerance %.3f ns, %.3f ns where the model gives less setup slack" \
+               $corner $compared $bounds $worst_difference $worst_item $tolerance $setup_pessimism]
 if { $compared == 0 } {
   fail "$corner: flat timing gave no port paths"
 }
