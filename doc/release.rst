@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of ``tevel_chip`` is the 125 MHz grade: release 1.1's function on
+the same die, pinout, memories, floorplan, power grid and targets, with the
+core clock at 8.0 ns. It is layout r34, built by ``make signoff`` from commit
+``b1c7548``. One ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+that commit, with an empty build folder, took 75 minutes. Its whole
+sign-off run under ``signoff/tevel_chip_125.toml`` ended SIGNOFF PASS
+(29 passed, no sign-off item pending) and every step passed. The same
+layout under the 117.5 MHz limits (``signoff/tevel_chip.toml``) ended
+SIGNOFF PASS too (29 passed), so one mask set serves both grades.
+``signoff run signoff/tevel_chip_125.toml --release`` on the same build
+was then run on the same build (run record 25).
+
+What changed
+~~~~~~~~~~~~
+
+* The core period is given once, in ``design.json``. The SDC of every mode
+  reads it through ``constraints/core_period.tcl``, and synthesis, the layout
+  flow, the netlist simulations and the unit benches read it too. The
+  hand-off SDC files carry it as a value.
+* No RTL changed. Release 1.1's patches are folded into ``rtl/``, ``tb/``,
+  ``model/`` and ``tests/``, which are the sources of record, and the chip
+  bench is now locked. The trial placement at 8.0 ns kept 0.233 ns with ideal
+  clocks, and its worst core paths were SRAM reads and the AES round
+  (run record 24). The RTL freeze commit is ``99686af``.
+* The receive pins' wires to the chains' first scan inputs are held to one
+  ``rx_clk`` period in func and mbist instead of the core period, since the
+  scan enables are held low there. At 8.0 ns the core period left no room for
+  the delay that shift-mode hold needs on them (r33, run record 24).
+* Every bench run has its own bench seed, and ``crossings`` and ``ordering``
+  run at 8.51 ns so that their sweeps drift against the link and ring clocks
+  (run record 23).
+* The chain check compares two flops' functional clocks at their root, which
+  a chain ending on a flop fed from another scan group had shown.
+* The layout is new: the same floorplan, macro strips, pad ring and grid,
+  with placement, clock trees and routing at 8.0 ns. The pad order and
+  positions equal release 1.1's (``doc/pinout.csv``).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.0
+     - Release 1.1
+   * - setup, slow corner, every mode
+     - 0 or more
+     - +0.061 ns
+     - +0.224 ns
+   * - hold, slow and fast corners, every mode
+     - 0 or more
+     - +0.137 ns
+     - +0.060 ns
+   * - clock insertion from the pad
+     - at most 3.5 ns
+     - 3.226 ns
+     - 3.006 ns
+   * - clock skew
+     - at most 0.6 ns
+     - 0.472 ns
+     - 0.527 ns
+   * - IR drop, 1.25 times the workload
+     - under 2%
+     - VDD 0.234%, VSS 0.231%
+     - 0.233% (VDD), 0.230% (VSS)
+   * - IR drop, shift at 50% toggle
+     - under 2%
+     - VDD 1.453%, VSS 1.433%
+     - 1.475% (VDD), 1.560% (VSS)
+   * - core utilization
+     - 52% or more
+     - 52.56%
+     - 52.41%
+   * - hold buffers
+     - under 10% of cell area
+     - 2.68%
+     - 2.41%
+   * - scan chains
+     - 8, within 5%
+     - 1,213 to 1,214 flops
+     - 1,212 to 1,215 flops
+   * - throughput
+     - at most 1,800 cycles a packet
+     - 1,728
+     - 1,730
+   * - mutants
+     - at least 26 of 30, and 14 of 20 in control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+   * - power, functional workload
+     -
+     - 82.0 mW at 125 MHz
+     - 78.5 mW at 117.5 MHz
+
+Power rises by less than the clock, since the pads, which the link clock
+drives, and leakage stay as they were. At the slow corner the IR script's workload power is 66.9 mW, against 64.0 mW for release 1.1 (``doc/spec.rst``, IR drop).
+
+Known limits
+~~~~~~~~~~~~
+
+* The SRAM reads are the closest setup paths, +0.061 ns. Nothing in the
+  flow puts a macro's clock ahead of its read registers.
+* The synchronizers of one reset may leave reset a cycle apart. A unit bench
+  tries each one early and late and passes, with no cycle to spare on the
+  ring side after a ring reset (design review CR-9).
+* One survivor of the mutant draw is reachable, the memory test's ramp-off
+  timer; the specification does not give the test's length to the cycle,
+  so ``tb/pending`` lists it for the next bench. Two faults of the locked
+  bench are listed there too (run record 23).
+* The equivalence job starts both designs from their resets, and the timing
+  models cover mode func only, as in release 1.1.
+
 Release 1.1
 -----------
 
@@ -29,7 +146,10 @@ What changed
   nothing, since that packet has counted as ``DROP_FRAME`` (:doc:`interface`,
   Drop reasons). The RTL of release 1.0 did the same; the reference model
   now follows it.
-* The RTL change is ``eco/rx_abort_rtl.patch`` (``link_rx`` and ``pkt_rx``),
+* The RTL change is ``eco/rx_abort_rtl.patch`` (``link_rx`` and ``pkt_rx``;
+  this and the other ``eco/`` files named here are in commit ``a5fb155``, and
+  release 2.0 folds the patches into ``rtl/``, ``tb/``, ``model/`` and
+  ``tests/``),
   and the bench changes are ``eco/rx_abort_bench.patch`` and
   ``eco/ring_reset_bench.patch`` (run records 18 and 19). ``rtl/`` and
   ``tb/`` stay as in release 1.0.
@@ -46,7 +166,7 @@ around them. 22 nets were touched, and the detailed router moved 8
 neighbouring nets with them, all inside one ECO area from (353.8, 1222.5) to
 (1056.0, 1725.4) um. The XOR of the two GDS files has differences on 20
 layers, none outside that area (``make eco-footprint``, run record 22,
-``runs/eco_footprint.png``). The equivalence checker proves the ECO layout's
+``runs/eco_footprint.png`` in commit ``a5fb155``). The equivalence checker proves the ECO layout's
 netlist equal to the RTL with the ECO patch, after reset, and finds it
 different from release 1.0's RTL.
 
@@ -90,7 +210,7 @@ Figures
      - at most 1,800 cycles a packet
      - 1,730
    * - mutants
-     - 85% of 30, 70% of 20 in control
+     - at least 26 of 30, and 14 of 20 in control
      - 27 of 30, 16 of 20
    * - power, functional workload
      -
@@ -103,9 +223,11 @@ clone's and an earlier build of the same ECO stage (GDS
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout of release 1.1, ``make signoff`` builds and judges the
-ECO layout as above in about 74 minutes, and ``make eco-layout`` builds it
-alone (about 24 minutes, base included). Release 1.0 stays buildable from its
+From a clean checkout of release 1.1 (commit ``a5fb155``), ``make signoff``
+builds and judges the ECO layout as above in about 74 minutes, and ``make
+eco-layout`` builds it alone (about 24 minutes, base included). One such
+``make eco-layout`` in a clean clone of ``a5fb155``, in a folder with nothing
+beside it, rebuilt the final DEF of release 1.1 byte for byte (run record 25). Release 1.0 stays buildable from its
 own commit::
 
     git worktree add ../tevel-1.0 1d624b7

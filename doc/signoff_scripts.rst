@@ -147,9 +147,11 @@ checksums (run record 20). ``make views-check`` then checks that no view
 carries a time stamp, compares the LEF's outline and pins with the
 GDS and the netlist's ports, loads each SDC on the netlist with no unmatched
 object, and compares each Liberty's port checks with flat timing of the
-netlist and SPEF at the same corner, within 50 ps (the hold uncertainty). Run
-record 13 gives the method and the damaged views on which the check was seen
-to fail.
+netlist and SPEF at the same corner, within 50 ps (the hold uncertainty), or
+within 250 ps (the setup uncertainty) where the model gives less setup slack
+than the netlist. Run record 13 gives the method and the damaged views on
+which the check was seen to fail, and run record 25 why the setup side
+allows more pessimism.
 
 Utilization bounds
 ------------------

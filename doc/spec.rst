@@ -373,6 +373,11 @@ cells with the signal pads (46,235 standard cells). Its layout is r32 with 13
 cells added by the ECO stage, 62,663 placed cells by sign-off's count (run
 record 22).
 
+Release 2.0 synthesizes the same RTL at 8.0 ns to 46,568 cells with the signal
+pads by sign-off's count, 0.6% more than at 8.51 ns, and its layout r34 holds
+63,695 placed cells and 1.111 mm2 of standard cells, 52.56% of the core with
+the SRAMs (run record 25).
+
 The tables come from ``scripts/count_cells.tcl`` on r32's netlist (run record
 14 gives the script). Against r23's netlist, before the ``ctx_loader`` reset
 fix, the total rose by 73 cells and the registers stayed at 9,718.
@@ -904,6 +909,12 @@ with the 2,420 um core) and sign-off's extraction for the routed layouts:
      - 1.56%
      - 0.23%
      - 0.23%
+   * - routed r34 (8.0 ns), extracted, workload activity, 40 um gap
+     - drawn
+     - 1.45%
+     - 1.43%
+     - 0.23%
+     - 0.23%
 
 On the same placement the 60 um gap adds 0.10 mV (VDD) and 0.15 mV (VSS) to
 the worst pins in shift, within the 0.2 mV derived under Pad joins, and
@@ -917,6 +928,16 @@ slow corner (``make signoff``). Its worst shift pins, 15.9 mV on VDD and
 16.9 mV on VSS, lie side by side in the logic band near (1,340, 1,390) um.
 The sign-off command's own analysis of the workload reads 1.96 mV on VDD and
 1.94 mV on VSS.
+
+At 125 MHz the workload power of r34 is 66.9 mW at the slow corner
+(``make signoff``), against 64.0 mW for r32 at 117.5 MHz, and 82.0 mW by
+the sign-off command's power check (78.5 mW for release 1.1). It grows less
+than the clock, since the pads, which the link clock drives, and leakage do
+not change. Shift power is 199.0 mW (207.0 mW on r32), with the same shift
+clocks.
+The worst shift pins, 15.7 mV on VDD and 15.5 mV on VSS, lie in the logic
+band near (1,310, 1,320) um, and the workload's worst pins are at the
+``tx_clk`` pad (run record 25).
 
 Model checking
 --------------

@@ -45,3 +45,4 @@ r32,r31 with Metal3 kept 20% for pins near the logic band's edges,2420,final GDS
 e1,r32 with the receive abort ECO (13 cells added),2420,final GDS,0.224,0.000,0.060,none,0,1.102,52.4,make signoff from a clean clone of 3411425: base DEF equal to r32; SIGNOFF PASS (30 passed) and every step passes; release 1.1
 r33,release 1.1 RTL at 8.0 ns (46445 cells),2420,route and ECO round,0.002,0.000,-0.054,2 tracks on 2 edges (all with free tracks),0,,,sign-off slack 76 of 78: shift hold at the fast corner from rx_data to the chains' first scan inputs; placed WNS +0.233 ns with ideal clocks
 r34,r33 with rx_data to the chains' first scan inputs held to one rx_clk period,2420,final GDS,0.061,0.000,0.137,2 tracks on 2 edges (all with free tracks),0,1.111,52.6,sign-off slack 78 of 78 and clocks 44 of 44; worst setup an SRAM read
+r34f,r34 rebuilt from clean clones of b387a6c and b1c7548,2420,final GDS,0.061,0.000,0.137,2 tracks on 2 edges (all with free tracks),0,1.111,52.6,make signoff: SIGNOFF PASS (29 passed) under tevel_chip_125 and every step passes (b1c7548); same final DEF as r34 in both; SIGNOFF PASS (29) under tevel_chip; release 2.0
