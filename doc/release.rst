@@ -14,7 +14,8 @@ sign-off run under ``signoff/tevel_chip_125.toml`` ended SIGNOFF PASS
 layout under the 117.5 MHz limits (``signoff/tevel_chip.toml``) ended
 SIGNOFF PASS too (29 passed), so one mask set serves both grades.
 ``signoff run signoff/tevel_chip_125.toml --release`` on the same build
-was then run on the same build (run record 25).
+also ended SIGNOFF PASS (30 passed, the record's 17 figures within 2%,
+62 minutes; run record 25).
 
 What changed
 ~~~~~~~~~~~~

@@ -67,8 +67,13 @@ Every hand-off view has the same SHA-256 as in the first build. The README's
 figures, ``runs/timing_summary.rst``, the IR maps and the layout picture come
 from this build.
 
-The release run ``signoff run signoff/tevel_chip_125.toml --release`` was then
-started on the same build.
+The release run ``signoff run signoff/tevel_chip_125.toml --release`` on the
+same build took 62 minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tevel_chip_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Release 1.1 rebuilt
 -------------------

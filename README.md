@@ -22,7 +22,7 @@ ended its whole sign-off run under the 125 MHz limits with SIGNOFF PASS
 (29 checks passed, no sign-off item pending) and passed every step. The same
 layout under the 117.5 MHz limits also ended SIGNOFF PASS
 (29 passed), and the release run `signoff run
-signoff/tevel_chip_125.toml --release` was then run on the same build (run record 25).
+signoff/tevel_chip_125.toml --release` on the same build also ended SIGNOFF PASS (30 passed, the record's 17 figures within 2%, 62 minutes; run record 25).
 
 ## Targets and results
 
