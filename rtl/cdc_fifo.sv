@@ -5,6 +5,7 @@ module cdc_fifo #(
 ) (
   // WRITE SIDE
   input  logic                 wr_clk,
+  input  logic                 wr_test_en,
   input  logic                 wr_rst_n,
   input  logic                 wr_en,
   input  logic [WIDTH-1:0]     wr_data,
@@ -14,6 +15,7 @@ module cdc_fifo #(
 
   // READ SIDE
   input  logic                 rd_clk,
+  input  logic                 rd_test_en,
   input  logic                 rd_rst_n,
   input  logic                 rd_en,
   output logic [WIDTH-1:0]     rd_data,

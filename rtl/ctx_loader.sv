@@ -1,6 +1,7 @@
 // Core side of the register ring: registers, statistics and memory access.
 module ctx_loader (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst_n,            // handshake reset, ring and core
   input  logic        counter_rst_n,    // core reset, statistics and request fields
 

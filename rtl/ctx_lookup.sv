@@ -1,6 +1,7 @@
 // Context lookup pipeline and arbiter for the tag and context SRAMs.
 module ctx_lookup (
   input  logic              clk,
+  input  logic              test_en,
   input  logic              rst_n,
 
   // LOOKUP REQUEST (cycle 0, from pkt_ctrl; at most one start in 6 cycles)

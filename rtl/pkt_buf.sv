@@ -1,6 +1,7 @@
 // Access control of the two packet buffers: receive packing and per-buffer arbitration.
 module pkt_buf (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst_n,
 
   // RECEIVE WORDS (16-bit, packed here)

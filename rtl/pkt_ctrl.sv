@@ -1,6 +1,7 @@
 // Packet sequencer: slot bookkeeping, drop decisions, keystream and tag control.
 module pkt_ctrl (
   input  logic          clk,
+  input  logic          test_en,
   input  logic          rst_n,
   input  logic          fifo_rst_n,          // core side of the link FIFOs
 

@@ -1,6 +1,7 @@
 // Sequence state: rollover estimate, replay window, tentative records and commits.
 module seq_unit (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         rst_n,
 
   // COMMITTED STATE SOURCE (lookup cycle 7, from ctx_lookup)

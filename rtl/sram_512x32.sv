@@ -1,6 +1,7 @@
 // Wrapper of the 512x32 single-port SRAM with read register and BIST compare.
 module sram_512x32 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst_n,
 
   // FUNCTIONAL PORT

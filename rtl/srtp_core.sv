@@ -143,6 +143,7 @@ module srtp_core (
     .ADDR_BITS (5)
   ) u_rx_fifo (
     .wr_clk        (rx_clk_mux),
+    .wr_test_en    (scan_en_grp[3]),
     .wr_rst_n      (link_rst_sync_n),
     .wr_en         (rxf_wr_en),
     .wr_data       (rxf_wr_data),
@@ -150,6 +151,7 @@ module srtp_core (
     .wr_free       (rxf_wr_free),
     .wr_peer_alive (rxf_wr_peer_alive),
     .rd_clk        (core_clk_grp[0]),
+    .rd_test_en    (scan_en_grp[0]),
     .rd_rst_n      (fifo_core_rst_n),
     .rd_en         (rxf_rd_en),
     .rd_data       (rxf_rd_data),
@@ -173,6 +175,7 @@ module srtp_core (
     .ADDR_BITS (4)
   ) u_tx_fifo (
     .wr_clk        (core_clk_grp[0]),
+    .wr_test_en    (scan_en_grp[0]),
     .wr_rst_n      (fifo_core_rst_n),
     .wr_en         (txf_wr_en),
     .wr_data       (txf_wr_data),
@@ -180,6 +183,7 @@ module srtp_core (
     .wr_free       (txf_wr_free),
     .wr_peer_alive (),
     .rd_clk        (rx_clk_mux),
+    .rd_test_en    (scan_en_grp[3]),
     .rd_rst_n      (link_rst_sync_n),
     .rd_en         (txf_rd_en),
     .rd_data       (txf_rd_data),
@@ -291,6 +295,7 @@ module srtp_core (
 
   ctx_lookup u_ctx_lookup (
     .clk             (core_clk_grp[2]),
+    .test_en         (scan_en_grp[2]),
     .rst_n           (core_rst_sync_n),
     .lk_start        (lk_start),
     .lk_key          (lk_key),
@@ -367,6 +372,7 @@ module srtp_core (
 
   seq_unit u_seq_unit (
     .clk            (core_clk_grp[1]),
+    .test_en        (scan_en_grp[1]),
     .rst_n          (core_rst_sync_n),
     .base_load      (base_load),
     .base_ctx       (base_ctx),
@@ -499,6 +505,7 @@ module srtp_core (
 
   pkt_buf u_pkt_buf (
     .clk        (core_clk_grp[0]),
+    .test_en    (scan_en_grp[0]),
     .rst_n      (core_rst_sync_n),
     .rx_valid   (pb_rx_valid),
     .rx_buf     (pb_rx_buf),
@@ -548,6 +555,7 @@ module srtp_core (
 
   pkt_ctrl u_pkt_ctrl (
     .clk            (core_clk_grp[3]),
+    .test_en        (scan_en_grp[3]),
     .rst_n          (core_rst_sync_n),
     .fifo_rst_n     (fifo_core_rst_n),
     .rxf_rd_en      (rxf_rd_en),
@@ -683,6 +691,7 @@ module srtp_core (
 
   ctx_loader u_ctx_loader (
     .clk            (core_clk_grp[2]),
+    .test_en        (scan_en_grp[2]),
     .rst_n          (handshake_core_rst_n),
     .counter_rst_n  (core_rst_sync_n),
     .rq_req         (rq_req),
@@ -771,6 +780,7 @@ module srtp_core (
   // CONTEXT SRAMS
   sram_512x64 u_ctx_key0 (
     .clk           (core_clk_grp[2]),
+    .test_en       (scan_en_grp[2]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[KEY0]),
     .we            (ctx_we[KEY0]),
@@ -791,6 +801,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_key1 (
     .clk           (core_clk_grp[2]),
+    .test_en       (scan_en_grp[2]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[KEY1]),
     .we            (ctx_we[KEY1]),
@@ -811,6 +822,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_salt0 (
     .clk           (core_clk_grp[2]),
+    .test_en       (scan_en_grp[2]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[SALT0]),
     .we            (ctx_we[SALT0]),
@@ -831,6 +843,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_salt1 (
     .clk           (core_clk_grp[2]),
+    .test_en       (scan_en_grp[2]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[SALT1]),
     .we            (ctx_we[SALT1]),
@@ -851,6 +864,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_hash0 (
     .clk           (core_clk_grp[2]),
+    .test_en       (scan_en_grp[2]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[HASH0]),
     .we            (ctx_we[HASH0]),
@@ -871,6 +885,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_hash1 (
     .clk           (core_clk_grp[2]),
+    .test_en       (scan_en_grp[2]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[HASH1]),
     .we            (ctx_we[HASH1]),
@@ -891,6 +906,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_hash2 (
     .clk           (core_clk_grp[2]),
+    .test_en       (scan_en_grp[2]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[HASH2]),
     .we            (ctx_we[HASH2]),
@@ -911,6 +927,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_hash3 (
     .clk           (core_clk_grp[1]),
+    .test_en       (scan_en_grp[1]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[HASH3]),
     .we            (ctx_we[HASH3]),
@@ -931,6 +948,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_hash4 (
     .clk           (core_clk_grp[1]),
+    .test_en       (scan_en_grp[1]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[HASH4]),
     .we            (ctx_we[HASH4]),
@@ -951,6 +969,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_seq0 (
     .clk           (core_clk_grp[1]),
+    .test_en       (scan_en_grp[1]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[SEQ0]),
     .we            (ctx_we[SEQ0]),
@@ -971,6 +990,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_seq1 (
     .clk           (core_clk_grp[1]),
+    .test_en       (scan_en_grp[1]),
     .rst_n         (core_rst_sync_n),
     .en            (ctx_en[SEQ1]),
     .we            (ctx_we[SEQ1]),
@@ -991,6 +1011,7 @@ module srtp_core (
 
   sram_512x64 u_ctx_tag (
     .clk           (core_clk_grp[2]),
+    .test_en       (scan_en_grp[2]),
     .rst_n         (core_rst_sync_n),
     .en            (tag_en),
     .we            (tag_we),
@@ -1013,6 +1034,7 @@ module srtp_core (
 
   sram_512x32 u_pkt_buf0 (
     .clk           (core_clk_grp[0]),
+    .test_en       (scan_en_grp[0]),
     .rst_n         (core_rst_sync_n),
     .en            (buf0_en),
     .we            (buf0_we),
@@ -1033,6 +1055,7 @@ module srtp_core (
 
   sram_512x32 u_pkt_buf1 (
     .clk           (core_clk_grp[0]),
+    .test_en       (scan_en_grp[0]),
     .rst_n         (core_rst_sync_n),
     .en            (buf1_en),
     .we            (buf1_we),
