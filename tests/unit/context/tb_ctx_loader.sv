@@ -2,6 +2,7 @@
 module tb_ctx_loader;
 
   logic clk = 1'b0;
+  logic test_en = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic counter_rst_n = 1'b0;

@@ -2,6 +2,7 @@
 module tb_seq_unit;
 
   logic clk = 1'b0;
+  logic test_en = 1'b0;
   logic rst_n = 1'b0;
 
   always #4 clk = ~clk;

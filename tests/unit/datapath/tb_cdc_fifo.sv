@@ -67,6 +67,7 @@ module tb_cdc_fifo;
 
   cdc_fifo #(.WIDTH(18), .ADDR_BITS(5)) u_fifo (
     .wr_clk        (wr_clk),
+    .wr_test_en    (1'b0),
     .wr_rst_n      (wr_rst_n),
     .wr_en         (wr_en),
     .wr_data       (wr_data),
@@ -74,6 +75,7 @@ module tb_cdc_fifo;
     .wr_free       (wr_free),
     .wr_peer_alive (wr_peer_alive),
     .rd_clk        (rd_clk),
+    .rd_test_en    (1'b0),
     .rd_rst_n      (rd_rst_n),
     .rd_en         (rd_en),
     .rd_data       (rd_data),

@@ -138,6 +138,7 @@ module tb_datapath;
 
   cdc_fifo #(.WIDTH(18), .ADDR_BITS(5)) u_rx_fifo (
     .wr_clk        (rx_clk),
+    .wr_test_en    (1'b0),
     .wr_rst_n      (link_rst_sync_n),
     .wr_en         (rxw_en),
     .wr_data       (rxw_data),
@@ -145,6 +146,7 @@ module tb_datapath;
     .wr_free       (rxw_free),
     .wr_peer_alive (rxw_alive),
     .rd_clk        (core_clk),
+    .rd_test_en    (1'b0),
     .rd_rst_n      (fifo_rst_sync_n),
     .rd_en         (rxr_en),
     .rd_data       (rxr_data),
@@ -154,6 +156,7 @@ module tb_datapath;
 
   cdc_fifo #(.WIDTH(17), .ADDR_BITS(4)) u_tx_fifo (
     .wr_clk        (core_clk),
+    .wr_test_en    (1'b0),
     .wr_rst_n      (fifo_rst_sync_n),
     .wr_en         (txw_en),
     .wr_data       (txw_data),
@@ -161,6 +164,7 @@ module tb_datapath;
     .wr_free       (txw_free),
     .wr_peer_alive (txw_alive),
     .rd_clk        (rx_clk),
+    .rd_test_en    (1'b0),
     .rd_rst_n      (link_rst_sync_n),
     .rd_en         (txr_en),
     .rd_data       (txr_data),
@@ -264,6 +268,7 @@ module tb_datapath;
 
   pkt_ctrl u_ctrl (
     .clk            (core_clk),
+    .test_en        (1'b0),
     .rst_n          (core_rst_sync_n),
     .fifo_rst_n     (fifo_rst_sync_n),
     .rxf_rd_en      (rxr_en),
@@ -394,6 +399,7 @@ module tb_datapath;
 
   pkt_buf u_buf (
     .clk        (core_clk),
+    .test_en    (1'b0),
     .rst_n      (core_rst_sync_n),
     .rx_valid   (pb_rx_valid),
     .rx_buf     (pb_rx_buf),
@@ -428,6 +434,7 @@ module tb_datapath;
 
   sram_512x32 u_pkt_buf0 (
     .clk           (core_clk),
+    .test_en       (1'b0),
     .rst_n         (core_rst_sync_n),
     .en            (buf0_en),
     .we            (buf0_we),
@@ -448,6 +455,7 @@ module tb_datapath;
 
   sram_512x32 u_pkt_buf1 (
     .clk           (core_clk),
+    .test_en       (1'b0),
     .rst_n         (core_rst_sync_n),
     .en            (buf1_en),
     .we            (buf1_we),

@@ -48,7 +48,7 @@ module mbist_tb;
   // FOURTEEN WRAPPERS
   for (genvar i = 0; i < 12; i++) begin : gen_wide
     sram_512x64 u_sram (
-      .clk(clk), .rst_n(rst_n), .en(en), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata[i]),
+      .clk(clk), .test_en(1'b0), .rst_n(rst_n), .en(en), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata[i]),
       .bist_en(bist_en), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_addr(bist_addr),
       .bist_pattern(bist_pattern), .bist_check(bist_check), .bist_expect(bist_expect), .bist_clear(bist_clear),
       .bist_mismatch(bist_mismatch[i])
@@ -57,7 +57,7 @@ module mbist_tb;
 
   for (genvar i = 0; i < 2; i++) begin : gen_narrow
     sram_512x32 u_sram (
-      .clk(clk), .rst_n(rst_n), .en(en), .we(we), .addr(addr), .wdata(wdata[31:0]), .rdata(rdata[12 + i][31:0]),
+      .clk(clk), .test_en(1'b0), .rst_n(rst_n), .en(en), .we(we), .addr(addr), .wdata(wdata[31:0]), .rdata(rdata[12 + i][31:0]),
       .bist_en(bist_en), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_addr(bist_addr),
       .bist_pattern(bist_pattern), .bist_check(bist_check), .bist_expect(bist_expect), .bist_clear(bist_clear),
       .bist_mismatch(bist_mismatch[12 + i])

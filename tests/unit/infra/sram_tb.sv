@@ -24,14 +24,14 @@ module sram_tb;
   int          errors = 0;
 
   sram_512x64 u_wide (
-    .clk(clk), .rst_n(rst_n), .en(en), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata_wide),
+    .clk(clk), .test_en(1'b0), .rst_n(rst_n), .en(en), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata_wide),
     .bist_en(bist_en), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_addr(bist_addr),
     .bist_pattern(bist_pattern), .bist_check(bist_check), .bist_expect(bist_expect), .bist_clear(bist_clear),
     .bist_mismatch(mismatch_wide)
   );
 
   sram_512x32 u_narrow (
-    .clk(clk), .rst_n(rst_n), .en(en), .we(we), .addr(addr), .wdata(wdata[31:0]), .rdata(rdata_narrow),
+    .clk(clk), .test_en(1'b0), .rst_n(rst_n), .en(en), .we(we), .addr(addr), .wdata(wdata[31:0]), .rdata(rdata_narrow),
     .bist_en(bist_en), .bist_men(bist_men), .bist_wen(bist_wen), .bist_ren(bist_ren), .bist_addr(bist_addr),
     .bist_pattern(bist_pattern), .bist_check(bist_check), .bist_expect(bist_expect), .bist_clear(bist_clear),
     .bist_mismatch(mismatch_narrow)
