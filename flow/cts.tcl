@@ -72,6 +72,20 @@ proc move_load { iterm net } {
   }
 }
 
+# Removes tree cells left driving nothing, up to the first one with other loads.
+proc remove_idle_branch { net } {
+  while { [llength [$net getITerms]] == 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      return
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
 # RECEIVE READY BRANCH
 # The rx_ready register leaves the tree and hangs on the rx_clk mux output
 # beside the pads, so its clock arrives about 0.5 ns after the pad edge. The
@@ -332,6 +346,191 @@ set_dont_touch [get_nets [list [$rx_root getName] $tap [$core_pad_net getName] [
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
 set_propagated_clock [all_clocks]
+
+# SRAM CLOCKS
+# The tree builder clocks the SRAMs on a tree of their own, which arrived up
+# to 0.33 ns after the read registers beside them (u_ctx_key0 in release
+# 2.0), and the read into those registers is the closest path of the chip.
+# Each SRAM's clock pins move up the tree that clocks its read registers, to
+# the lowest net above every clock gate whose arrival is not later than the
+# earliest of those registers. Arrivals here are estimates from placement.
+estimate_parasitics -placement
+
+proc clock_arrival { pin_name } {
+  set pattern [string map {"\\" "" "\[" "\\\[" "\]" "\\\]"} $pin_name]
+  set pins [get_pins $pattern]
+  if { [llength $pins] != 1 } {
+    utl::error FLW 209 "$pin_name matches [llength $pins] pins."
+  }
+  sta::redirect_string_begin
+  report_arrival $pins -scene slow -digits 4
+  set text [sta::redirect_string_end]
+  set arrivals {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\((\S+) \^\)\s+r\s+(\S+)\s+f} $line -> clock_name rise] && $clock_name eq "core_clk" } {
+      foreach value [split $rise :] {
+        if { [string is double -strict $value] } {
+          lappend arrivals $value
+        }
+      }
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    utl::error FLW 203 "No clock arrives at $pin_name."
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+
+proc iterm_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Registers whose data input a macro output drives, through buffers.
+proc read_registers { macro } {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if { [$load getIoType] ne "INPUT" } {
+          continue
+        }
+        set inst [$load getInst]
+        if { [[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D" } {
+          lappend registers $inst
+        } elseif { [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Nets above a register's clock pin, lowest first, each with whether it lies
+# above every clock gate and behind an even number of inverters.
+proc nets_above { net } {
+  set nets {}
+  set parity 0
+  set top_gated -1
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    lappend nets [list $net $parity]
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_slgcp_* $master] } {
+      set top_gated $depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      if { [string match sg13g2_inv_* $master] } {
+        set parity [expr { 1 - $parity }]
+      }
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set result {}
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    lassign [lindex $nets $index] net parity
+    lappend result [list $net [expr { $index > $top_gated && !$parity }]]
+  }
+  return $result
+}
+
+# The first cell above a net that is no buffer, inverter or clock gate.
+proc clock_source { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_slgcp_* $master] } {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return $driver
+    }
+  }
+  return ""
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    lappend macros $inst
+  }
+}
+set sram_moves 0
+foreach macro $macros {
+  set clock_pins [lmap name {A_CLK A_BIST_CLK} { $macro findITerm $name }]
+  set source [clock_source [[lindex $clock_pins 0] getNet]]
+  set registers {}
+  foreach register [read_registers $macro] {
+    if { [clock_source [[$register findITerm CLK] getNet]] eq $source } {
+      lappend registers $register
+    }
+  }
+  if { [llength $registers] == 0 } {
+    utl::error FLW 204 "No read register behind [$macro getName] shares its clock mux."
+  }
+  set macro_arrival [clock_arrival [iterm_name [lindex $clock_pins 0]]]
+  set earliest ""
+  set earliest_register ""
+  foreach register $registers {
+    set arrival [clock_arrival "[$register getName]/CLK"]
+    if { $earliest eq "" || $arrival < $earliest } {
+      set earliest $arrival
+      set earliest_register $register
+    }
+  }
+  if { $macro_arrival <= $earliest } {
+    utl::info FLW 205 [format "%s clocked at %.3f ns, read registers from %.3f ns: left as built." \
+      [$macro getName] $macro_arrival $earliest]
+    continue
+  }
+
+  # Wire from the net's driver to the macro pin is allowed 50 ps.
+  set target ""
+  set register_net [[$earliest_register findITerm CLK] getNet]
+  foreach entry [nets_above $register_net] {
+    lassign $entry net eligible
+    set driver_pin ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] eq "OUTPUT" } {
+        set driver_pin $iterm
+      }
+    }
+    if { !$eligible || $driver_pin eq "" || [llength [$net getITerms]] + 2 > 9 } {
+      continue
+    }
+    if { [clock_arrival [iterm_name $driver_pin]] + 0.050 <= $earliest } {
+      set target $net
+      break
+    }
+  }
+  if { $target eq "" } {
+    utl::error FLW 206 "No net above the read registers of [$macro getName] clocks it in time."
+  }
+  foreach pin $clock_pins {
+    set old_net [$pin getNet]
+    $pin disconnect
+    $pin connect $target
+    remove_idle_branch $old_net
+  }
+  incr sram_moves
+  utl::info FLW 207 [format "%s moved from %.3f ns to net %s, read registers from %.3f ns." \
+    [$macro getName] $macro_arrival [$target getName] $earliest]
+}
+utl::info FLW 208 "$sram_moves SRAMs moved up their read registers' tree."
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -173,11 +173,42 @@ foreach flop $flops {
   set flop_group($flop) $mux_group($mux)
   set flop_domain($flop) [[$mux findITerm A0] getNet]
   lappend unit_flops($top) $flop
+  set flop_unit($flop) $top
   foreach gate $gates {
     set unit_gates($top,$gate) 1
   }
 }
 set total [llength $flops]
+
+# SRAM READ REGISTERS
+# A unit that holds an SRAM's read registers stays in the SRAM's group, since
+# the clock tree step clocks each SRAM from its read registers' branch.
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set reader [$load getInst]
+        if { [$load getIoType] ne "INPUT" } {
+          continue
+        }
+        if { [info exists flop_unit($reader)] && [[$load getMTerm] getName] eq "D" } {
+          set pinned($flop_unit($reader)) 1
+        } elseif { [is_buffer $reader] && ![is_inverter $reader] } {
+          lappend nets [[$reader findITerm X] getNet]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 211 "[array size pinned] units hold SRAM read registers and keep their group."
 
 # The order below follows placement, which the skip-IO placement does not make
 # when every pin is already placed.
@@ -276,7 +307,7 @@ foreach receiver {0 1 2 3} {
     set candidates {}
     foreach iterm [$core_net($donor) getITerms] {
       set unit [$iterm getInst]
-      if { [$iterm getIoType] ne "INPUT" || ![info exists unit_flops($unit)] } {
+      if { [$iterm getIoType] ne "INPUT" || ![info exists unit_flops($unit)] || [info exists pinned($unit)] } {
         continue
       }
       lassign [center $unit] x y
