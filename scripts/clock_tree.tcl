@@ -195,6 +195,101 @@ foreach key [lsort [array names latest]] {
   }
 }
 
+# SRAM CLOCKS
+# Each SRAM must be clocked no later than the earliest of its read registers,
+# whose data its output drives (through buffers), on every clock edge that
+# reaches both.
+proc edge_arrivals { pin } {
+  sta::redirect_string_begin
+  report_arrival $pin -digits 4
+  set text [sta::redirect_string_end]
+  set result {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\((\S+) ([\^v])\)\s+r\s+(\S+)\s+f} $line -> clock_name edge rise] } {
+      continue
+    }
+    set values [lmap value [split $rise :] { expr { [string is double -strict $value] ? $value : [continue] } }]
+    if { [llength $values] > 0 } {
+      set time [edge_time $clock_name $edge]
+      dict set result "$clock_name $edge" [list [expr { [tcl::mathfunc::min {*}$values] - $time }] \
+        [expr { [tcl::mathfunc::max {*}$values] - $time }]]
+    }
+  }
+  return $result
+}
+
+proc sram_read_registers { macro } {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if { [$load getIoType] ne "INPUT" } {
+          continue
+        }
+        if { [[$inst getMaster] findMTerm CLK] ne "NULL" && [[$load getMTerm] getName] eq "D" } {
+          lappend registers $inst
+        } elseif { [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+set sram_count 0
+foreach macro [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$macro getMaster] getName]] } {
+    continue
+  }
+  incr sram_count
+  set name [$macro getName]
+  set macro_arrivals [edge_arrivals [get_pins -of_objects [get_cells [string map {\[ \\\[ \] \\\]} $name]] -filter "name == A_CLK"]]
+  set register_arrivals {}
+  set registers [sram_read_registers $macro]
+  if { [llength $registers] == 0 } {
+    puts "FAIL  SRAM $name: no read register found"
+    incr failures
+    continue
+  }
+  foreach register $registers {
+    set pattern [string map {\\ "" \[ \\\[ \] \\\]} [$register getName]]
+    dict for {key range} [edge_arrivals [get_pins $pattern/CLK]] {
+      set early [lindex $range 0]
+      if { ![dict exists $register_arrivals $key] || $early < [dict get $register_arrivals $key] } {
+        dict set register_arrivals $key $early
+      }
+    }
+  }
+  set compared 0
+  dict for {key range} $macro_arrivals {
+    if { ![dict exists $register_arrivals $key] } {
+      continue
+    }
+    incr compared
+    set late [lindex $range 1]
+    set first [dict get $register_arrivals $key]
+    set ok [expr { $late <= $first }]
+    puts [format "%s  SRAM %s %s clocked at %.3f ns, %d read registers from %.3f ns (%+.3f ns)" \
+      [expr { $ok ? "PASS" : "FAIL" }] $name $key $late [llength $registers] $first [expr { $late - $first }]]
+    incr failures [expr { !$ok }]
+  }
+  if { $compared == 0 } {
+    puts "FAIL  SRAM $name: no clock edge reaches both the SRAM and its read registers"
+    incr failures
+  }
+}
+if { $sram_count != 14 } {
+  puts "FAIL  $sram_count SRAMs found, not 14"
+  incr failures
+}
+
 # CLOCK SLEW
 # Measured only where the mode's constraints limit slew on clock paths.
 set sdc_text ""
