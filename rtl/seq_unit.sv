@@ -240,21 +240,14 @@ module seq_unit (
     if (!rst_n) begin
       entry_valid  <= '0;
       entry_newest <= 1'b0;
-      for (int i = 0; i < 2; i++) begin
-        entry_ctx[i]      <= '0;
-        entry_state[i]    <= '0;
-        entry_ssrc_low[i] <= '0;
-        entry_pending[i]  <= '0;
-      end
+      for (int i = 0; i < 2; i++)
+        entry_pending[i] <= '0;
     end else begin
       entry_valid  <= entry_valid_next;
       entry_newest <= entry_newest_next;
       for (int i = 0; i < 2; i++) begin
-        entry_ctx[i]   <= entry_ctx_next[i];
-        entry_state[i] <= entry_state_next[i];
         if (commit_now[i]) begin
-          entry_ssrc_low[i] <= rec_ssrc_low[i];
-          entry_pending[i]  <= 2'b11;
+          entry_pending[i] <= 2'b11;
         end else if (entry_ring_hit[i]) begin
           entry_pending[i] <= 2'b00;
         end else if (commit_grant && (write_pick == i[0])) begin
@@ -262,6 +255,37 @@ module seq_unit (
         end
       end
     end
+  end
+
+  // COMMIT ENTRY CONTENTS, GATED (power table u_seq_unit)
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    logic        entry_clk;
+    logic [8:0]  ctx;
+    seq_state_t  state;
+    logic [15:0] ssrc_low;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (commit_now[slot]),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx      <= '0;
+        state    <= '0;
+        ssrc_low <= '0;
+      end else begin
+        ctx      <= rec_ctx[slot];
+        state    <= rec_after[slot];
+        ssrc_low <= rec_ssrc_low[slot];
+      end
+    end
+
+    assign entry_ctx[slot]      = ctx;
+    assign entry_state[slot]    = state;
+    assign entry_ssrc_low[slot] = ssrc_low;
   end
 
   // COMMITTED BASE (cycle 7)
@@ -279,15 +303,23 @@ module seq_unit (
       base_entry_pick = base_entry_match[1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // COMMITTED BASE, GATED (power table u_seq_unit)
+  logic base_clk;
+
+  clock_gate u_base_gate (
+    .clk     (clk),
+    .en      (base_load),
+    .test_en (test_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
     if (!rst_n)
       base_committed <= '0;
-    else if (base_load) begin
-      if (|base_entry_match)
-        base_committed <= entry_state_next[base_entry_pick];
-      else
-        base_committed <= {base_seq0[63:32], base_seq0[31:16], base_seq1};
-    end
+    else if (|base_entry_match)
+      base_committed <= entry_state_next[base_entry_pick];
+    else
+      base_committed <= {base_seq0[63:32], base_seq0[31:16], base_seq1};
   end
 
   // ESTIMATES (cycle 8)
@@ -322,8 +354,17 @@ module seq_unit (
     resolve_index         = resolve_use_tentative ? lk_index : alt_index;
   end
 
-  // LOOKUP RESULT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // LOOKUP RESULT, GATED (power table u_seq_unit)
+  logic lookup_clk;
+
+  clock_gate u_lookup_gate (
+    .clk     (clk),
+    .en      (est_valid),
+    .test_en (test_en),
+    .gclk    (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk or negedge rst_n) begin
     if (!rst_n) begin
       lk_index    <= '0;
       lk_verdict  <= '0;
@@ -332,7 +373,7 @@ module seq_unit (
       alt_index   <= '0;
       alt_verdict <= '0;
       alt_after   <= '0;
-    end else if (est_valid) begin
+    end else begin
       lk_index    <= chosen.index;
       lk_verdict  <= chosen.verdict;
       lk_pending  <= depends;
@@ -345,7 +386,17 @@ module seq_unit (
 
   assign lk_roc = lk_index[47:16];
 
-  // RECORDS
+  // RECORD FLAGS
+  logic [1:0] record_load;
+  logic [1:0] after_load;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      record_load[i] = est_valid && (est_slot == i[0]);
+      after_load[i]  = record_load[i] || (resolve_now[i] && resolve_use_tentative);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid     <= '0;
@@ -354,25 +405,18 @@ module seq_unit (
       rec_pending   <= '0;
       rec_done      <= '0;
       rec_committed <= '0;
-      for (int i = 0; i < 2; i++) begin
-        rec_ctx[i]      <= '0;
-        rec_ssrc_low[i] <= '0;
-        rec_verdict[i]  <= '0;
-        rec_after[i]    <= '0;
-      end
+      for (int i = 0; i < 2; i++)
+        rec_verdict[i] <= '0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (est_valid && (est_slot == i[0])) begin
+        if (record_load[i]) begin
           rec_valid[i]     <= 1'b1;
           rec_hit[i]       <= est_hit;
           rec_stale[i]     <= est_hit && (est_stale || (ring_ctx_write && (ring_ctx_row == est_ctx)));
           rec_pending[i]   <= depends;
           rec_done[i]      <= 1'b0;
           rec_committed[i] <= 1'b0;
-          rec_ctx[i]       <= est_ctx;
-          rec_ssrc_low[i]  <= est_ssrc[15:0];
           rec_verdict[i]   <= chosen.verdict;
-          rec_after[i]     <= committed_estimate.after;
         end else begin
           if (retire_now[i])
             rec_valid[i] <= 1'b0;
@@ -384,9 +428,7 @@ module seq_unit (
             rec_committed[i] <= 1'b1;
           if (resolve_now[i]) begin
             rec_pending[i] <= 1'b0;
-            if (resolve_use_tentative)
-              rec_after[i] <= alt_after;
-            else
+            if (!resolve_use_tentative)
               rec_verdict[i] <= alt_verdict;
           end
         end
@@ -394,36 +436,105 @@ module seq_unit (
     end
   end
 
+  // RECORD CONTEXT, GATED (power table u_seq_unit)
+  for (genvar slot = 0; slot < 2; slot++) begin : g_record
+    logic        record_clk;
+    logic [8:0]  ctx;
+    logic [15:0] ssrc_low;
+
+    clock_gate u_record_gate (
+      .clk     (clk),
+      .en      (record_load[slot]),
+      .test_en (test_en),
+      .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx      <= '0;
+        ssrc_low <= '0;
+      end else begin
+        ctx      <= est_ctx;
+        ssrc_low <= est_ssrc[15:0];
+      end
+    end
+
+    assign rec_ctx[slot]      = ctx;
+    assign rec_ssrc_low[slot] = ssrc_low;
+  end
+
+  // TENTATIVE STATE, GATED (power table u_seq_unit)
+  // A pending record also loads here when the earlier packet commits, taking the estimate
+  // against that packet's tentative state.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_tentative
+    logic       after_clk;
+    seq_state_t after;
+
+    clock_gate u_after_gate (
+      .clk     (clk),
+      .en      (after_load[slot]),
+      .test_en (test_en),
+      .gclk    (after_clk)
+    );
+
+    always_ff @(posedge after_clk or negedge rst_n) begin
+      if (!rst_n)
+        after <= '0;
+      else if (record_load[slot])
+        after <= committed_estimate.after;
+      else
+        after <= alt_after;
+    end
+
+    assign rec_after[slot] = after;
+  end
+
   assign stale = rec_valid & rec_stale;
 
-  // FINAL RESULT REGISTERS
-  logic [47:0] res_iv_middle;
+  // FINAL RESULT
+  logic result_new;
+  logic result_load;
+
+  assign result_new  = est_valid && !depends;
+  assign result_load = result_new || (|resolve_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      res_valid <= 1'b0;
+    else
+      res_valid <= result_load;
+  end
+
+  // FINAL RESULT FIELDS, GATED (power table u_seq_unit)
+  logic [47:0] res_iv_middle;
+  logic        result_clk;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (result_load),
+    .test_en (test_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid     <= 1'b0;
       res_slot      <= 1'b0;
       res_verdict   <= '0;
       res_index     <= '0;
       res_changed   <= 1'b0;
       res_iv_middle <= '0;
+    end else if (result_new) begin
+      res_slot      <= est_slot;
+      res_verdict   <= chosen.verdict;
+      res_index     <= chosen.index;
+      res_changed   <= 1'b0;
+      res_iv_middle <= chosen_iv[63:16];
     end else begin
-      res_valid <= 1'b0;
-      if (est_valid && !depends) begin
-        res_valid     <= 1'b1;
-        res_slot      <= est_slot;
-        res_verdict   <= chosen.verdict;
-        res_index     <= chosen.index;
-        res_changed   <= 1'b0;
-        res_iv_middle <= chosen_iv[63:16];
-      end else if (|resolve_now) begin
-        res_valid     <= 1'b1;
-        res_slot      <= resolve_slot;
-        res_verdict   <= resolve_use_tentative ? lk_verdict : alt_verdict;
-        res_index     <= resolve_index;
-        res_changed   <= resolve_index != lk_index;
-        res_iv_middle <= lk_iv[63:16] ^ lk_index ^ resolve_index;
-      end
+      res_slot      <= resolve_slot;
+      res_verdict   <= resolve_use_tentative ? lk_verdict : alt_verdict;
+      res_index     <= resolve_index;
+      res_changed   <= resolve_index != lk_index;
+      res_iv_middle <= lk_iv[63:16] ^ lk_index ^ resolve_index;
     end
   end
 

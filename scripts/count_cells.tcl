@@ -62,7 +62,7 @@ set register_groups {
   {"HMAC word packing and outer state hold"   {u_hmac_ctrl.*}}
   {"Context bus registers near AES and HMAC"  {u_ctx_lookup.bus u_ctx_lookup.lk_inner u_ctx_lookup.lk_outer u_ctx_lookup.lk_key_out}}
   {"Lookup pipeline"                          {u_ctx_lookup.*}}
-  {"Tentative records and commit entries"     {u_seq_unit.rec_* u_seq_unit.alt_* u_seq_unit.entry_*}}
+  {"Tentative records and commit entries"     {u_seq_unit.rec_* u_seq_unit.alt_* u_seq_unit.entry_* u_seq_unit.g_record.* u_seq_unit.g_tentative.* u_seq_unit.g_entry.*}}
   {"Committed state, index and IV"            {u_seq_unit.*}}
   {"SRAM read registers"                      {u_ctx_key?.rdata u_ctx_salt?.rdata u_ctx_hash?.rdata u_ctx_seq?.rdata u_ctx_tag.rdata u_pkt_buf?.rdata}}
   {"BIST compare in the SRAM wrappers"        {u_ctx_key?.* u_ctx_salt?.* u_ctx_hash?.* u_ctx_seq?.* u_ctx_tag.* u_pkt_buf?.*}}

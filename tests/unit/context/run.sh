@@ -7,9 +7,12 @@ work=${WORK_DIR:-$root/build/context/unit}
 rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$work"
 
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+gates="$rtl/clock_gate.sv $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+
 declare -A sources=(
-  [tb_seq_unit]="$rtl/seq_unit.sv"
-  [tb_ctx_lookup]="$rtl/ctx_lookup.sv $rtl/seq_unit.sv $here/sram_model.sv"
+  [tb_seq_unit]="$rtl/seq_unit.sv $gates"
+  [tb_ctx_lookup]="$rtl/ctx_lookup.sv $rtl/seq_unit.sv $gates $here/sram_model.sv"
   [tb_ctx_loader]="$rtl/ctx_loader.sv $rtl/sync_cell.sv"
 )
 
