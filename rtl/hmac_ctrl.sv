@@ -191,6 +191,36 @@ module hmac_ctrl (
     end
   end
 
+  // BYTE PACKING REGISTERS, GATED (power table u_hmac_ctrl)
+
+  logic partial_load;
+  logic partial_clk;
+
+  assign partial_load = mac_start || (!last_block_done && (take || (source == SOURCE_PAD && load_word)));
+
+  clock_gate u_partial_gate (
+    .clk     (clk),
+    .en      (partial_load),
+    .test_en (test_en),
+    .gclk    (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= '0;
+      partial_bytes <= '0;
+    end else if (mac_start || source != SOURCE_MESSAGE) begin
+      partial <= '0;
+      partial_bytes <= '0;
+    end else if (joined_bytes[2]) begin
+      partial <= joined[31:0];
+      partial_bytes <= joined_bytes[1:0];
+    end else begin
+      partial <= joined[63:32];
+      partial_bytes <= joined_bytes[1:0];
+    end
+  end
+
   // SEQUENCE
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,8 +229,6 @@ module hmac_ctrl (
       outer <= 1'b0;
       bytes_left <= '0;
       hashed_bytes <= '0;
-      partial <= '0;
-      partial_bytes <= '0;
       word_index <= '0;
       extra_block <= 1'b0;
       length_sent <= 1'b0;
@@ -209,8 +237,6 @@ module hmac_ctrl (
       outer <= 1'b0;
       bytes_left <= mac_len;
       hashed_bytes <= 12'd64 + {1'b0, mac_len};
-      partial <= '0;
-      partial_bytes <= '0;
       word_index <= '0;
       extra_block <= 1'b0;
       length_sent <= 1'b0;
@@ -233,12 +259,6 @@ module hmac_ctrl (
         SOURCE_MESSAGE: begin
           if (take) begin
             bytes_left <= bytes_left - {8'h00, mac_bytes};
-            if (joined_bytes[2]) begin
-              partial <= joined[31:0];
-            end else begin
-              partial <= joined[63:32];
-            end
-            partial_bytes <= joined_bytes[1:0];
             if (bytes_left <= {8'h00, mac_bytes}) begin
               source <= SOURCE_PAD;
             end
@@ -251,8 +271,6 @@ module hmac_ctrl (
         end
         SOURCE_PAD: begin
           if (load_word) begin
-            partial <= '0;
-            partial_bytes <= '0;
             extra_block <= (word_index == 4'd14);
             source <= SOURCE_ZERO;
           end
