@@ -277,6 +277,11 @@ module tb_seq_unit;
     check("pair pass res index", last_res_index, 48'h0004_0064);
     check("pair pass res verdict", last_res_verdict, 0);
     check("pair pass res changed", last_res_changed, 0);
+    repeat (2) @(negedge clk);
+    check("pair pass held lk index", lk_index, 48'h0004_0064);
+    check("pair pass held lk pending", lk_pending, 1);
+    check("pair pass held res roc", res_roc, 32'd4);
+    check("pair pass held res iv", res_iv, make_iv(32'h0001_0014, 48'h0004_0064));
     expect_commit("pair pass P1 commit", write_mark, 9'd20, {32'd3, 16'd52000, 16'h0014}, 64'd1);
     pulse_retire(1'b0);
     mark = write_count;
@@ -319,6 +324,30 @@ module tb_seq_unit;
     mark = write_count;
     pulse_pass(1'b0);
     expect_commit("pair drop P2 commit", mark, 9'd23, {32'd9, 16'd501, 16'h0017}, 64'h1);
+    pulse_retire(1'b0);
+
+    // PAIR IN FLIGHT ON TWO CONTEXTS
+    // Each slot keeps its own row and SSRC while the other slot is looked up, in both orders.
+    lookup(1'b0, 9'd24, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0001_0018);
+    lookup(1'b1, 9'd25, 1'b0, 16'd20, 32'd2, 16'd19, 64'd1, 32'h0001_0019);
+    check("two rows second pending", lk_pending, 0);
+    mark = write_count;
+    pulse_pass(1'b0);
+    expect_commit("two rows slot 0 commit", mark, 9'd24, {32'd1, 16'd10, 16'h0018}, 64'h3);
+    pulse_retire(1'b0);
+    mark = write_count;
+    pulse_pass(1'b1);
+    expect_commit("two rows slot 1 commit", mark, 9'd25, {32'd2, 16'd20, 16'h0019}, 64'h3);
+    pulse_retire(1'b1);
+    lookup(1'b1, 9'd26, 1'b0, 16'd30, 32'd3, 16'd29, 64'd1, 32'h0001_001A);
+    lookup(1'b0, 9'd27, 1'b0, 16'd40, 32'd4, 16'd39, 64'd1, 32'h0001_001B);
+    mark = write_count;
+    pulse_pass(1'b1);
+    expect_commit("two rows reversed slot 1 commit", mark, 9'd26, {32'd3, 16'd30, 16'h001A}, 64'h3);
+    pulse_retire(1'b1);
+    mark = write_count;
+    pulse_pass(1'b0);
+    expect_commit("two rows reversed slot 0 commit", mark, 9'd27, {32'd4, 16'd40, 16'h001B}, 64'h3);
     pulse_retire(1'b0);
 
     // COMMIT WAITING IN ITS ENTRY IS THE COMMITTED STATE
