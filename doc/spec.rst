@@ -662,6 +662,253 @@ TM2.bR), in the ring, the straps and the joins too. Static IR drop must stay
 under 2% per rail at 1.25 times the functional peak and in shift with all four
 groups at 50% flop toggle.
 
+Workload power
+~~~~~~~~~~~~~~
+
+The sign-off command's power check of r34 at 125 MHz (``make signoff`` of
+b1c7548) gives 82.0 mW. It reads the final netlist with extracted parasitics
+and the typical libraries, and the activity of the testbench's workload run on
+that netlist. The workload writes the contexts of eight streams over the
+register ring and then sends 24 packets of 1,200 bytes back to back, which at
+1,728 cycles a packet carry traffic for 332 us of its 805 us. We sort the
+check's power of each instance by cell class and by unit with
+``scripts/power_table.py``, whose output for r34 is ``runs/power_r34.txt``.
+The classes add up to the check's own split into clock, sequential,
+combinational, macro and pad power to within 1 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell class
+     - Cells
+     - Power (mW)
+     - Share
+   * - scan flops (``sg13g2_sdfrbpq``)
+     - 9,710
+     - 37.27
+     - 45.4%
+   * - other flops and latches
+     - 11
+     - 0.03
+     - 0.0%
+   * - integrated clock gates (``sg13g2_slgcp``)
+     - 15
+     - 0.03
+     - 0.0%
+   * - clock tree buffers, inverters and muxes
+     - 3,398
+     - 18.71
+     - 22.8%
+   * - pads
+     - 72
+     - 21.63
+     - 26.4%
+   * - SRAMs
+     - 14
+     - 1.91
+     - 2.3%
+   * - logic
+     - 50,535
+     - 2.45
+     - 3.0%
+   * - fill and antenna
+     - 136,072
+     - 0.00
+     - 0.0%
+   * - total
+     - 199,827
+     - 82.03
+     - 100%
+
+Clock tree cells are those that the clock tree builder names ``clkbuf_*``,
+the flow's own root, divider and shift-clock buffers, and the six clock muxes
+of ``u_test_clocks``. No other buffer, inverter or mux toggles at a clock's full
+rate in the workload. Flops and the clock tree draw 56.0 mW, two thirds of the
+total, and the logic only 2.5 mW. Of the pads' 21.6 mW, 12.4 mW is the
+``tx_clk`` output, which drives its 10 pF board load at 100 MHz.
+
+A unit is the first level of hierarchy below ``u_core``. The netlist is flat,
+and the synthesized logic and the repair buffers carry no unit in their names,
+so they are counted at the top level and a unit's power is that of its flops,
+SRAMs and named cells. A flop is ungated when its clock pin toggles at the
+full rate of its clock. We call it idle-clocked when it is ungated and its Q
+changes in under 10% of its rising clock edges. The last column gives the
+share of the rising edges at a unit's flops that change no Q. A flop that
+loads its own value again counts as idle there, so the share is an upper
+bound for what a gate on the load enable can save.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Power (mW)
+     - Flops
+     - Flop power (mW)
+     - Ungated flops
+     - Idle-clocked flops
+     - Edges that change no Q
+   * - ``u_ctx_lookup``
+     - 7.10
+     - 1,552
+     - 7.10
+     - 1,552
+     - 1,552
+     - 100.0%
+   * - ``u_pkt_ctrl``
+     - 6.57
+     - 1,427
+     - 6.57
+     - 1,427
+     - 1,421
+     - 99.2%
+   * - ``u_seq_unit``
+     - 5.47
+     - 1,109
+     - 5.47
+     - 1,109
+     - 1,109
+     - 100.0%
+   * - the twelve 512x64 SRAM wrappers (``u_ctx_key*``, ``u_ctx_salt*``,
+       ``u_ctx_hash*``, ``u_ctx_seq*``, ``u_ctx_tag``)
+     - 4.31
+     - 804
+     - 3.67
+     - 804
+     - 804
+     - 100.0%
+   * - ``u_hmac_ctrl``
+     - 3.21
+     - 1,111
+     - 3.20
+     - 82
+     - 80
+     - 62.0%
+   * - ``u_aes_ctr``
+     - 2.63
+     - 1,564
+     - 2.61
+     - 284
+     - 196
+     - 89.3%
+   * - ``u_ctx_loader``
+     - 2.42
+     - 476
+     - 2.42
+     - 476
+     - 476
+     - 100.0%
+   * - ``u_rx_fifo``
+     - 2.34
+     - 642
+     - 2.34
+     - 642
+     - 640
+     - 99.4%
+   * - ``u_pkt_buf0`` and ``u_pkt_buf1``
+     - 1.65
+     - 70
+     - 0.37
+     - 70
+     - 70
+     - 96.7%
+   * - ``u_tx_fifo``
+     - 1.46
+     - 328
+     - 1.46
+     - 328
+     - 326
+     - 99.1%
+   * - ``u_pkt_buf``
+     - 0.83
+     - 167
+     - 0.83
+     - 167
+     - 158
+     - 96.5%
+   * - ``u_hdr_parse``
+     - 0.38
+     - 81
+     - 0.38
+     - 81
+     - 81
+     - 100.0%
+   * - ``u_mbist``
+     - 0.32
+     - 59
+     - 0.32
+     - 59
+     - 59
+     - 100.0%
+   * - ``u_ring_if``
+     - 0.27
+     - 258
+     - 0.27
+     - 258
+     - 254
+     - 95.0%
+   * - ``u_link_rx``
+     - 0.09
+     - 21
+     - 0.09
+     - 21
+     - 21
+     - 93.2%
+   * - ``u_link_tx``
+     - 0.09
+     - 21
+     - 0.09
+     - 21
+     - 21
+     - 92.9%
+   * - ``u_test_clocks`` and the synchronizers
+     - 0.10
+     - 29
+     - 0.10
+     - 24
+     - 24
+     - 100.0%
+   * - clock tree
+     - 18.71
+     -
+     -
+     -
+     -
+     -
+   * - top level, pads
+     - 21.63
+     -
+     -
+     -
+     -
+     -
+   * - top level, logic
+     - 2.45
+     -
+     -
+     -
+     -
+     -
+   * - top level, lockup latches
+     - 0.01
+     - 2
+     - 0.01
+     -
+     -
+     -
+   * - total
+     - 82.03
+     - 9,721
+     - 37.30
+     - 7,405
+     - 7,292
+     - 97.4%
+
+Of the 9,719 flops, 7,292 are idle-clocked, and they draw 32.9 mW, 40% of the
+total. The 2,309 scan flops behind the 15 clock gates of ``u_aes_ctr`` and
+``u_hmac_ctrl`` draw 1.6 uW each on average, against 4.5 uW for an ungated
+scan flop. Note that the workload carries packets for about 40% of its time,
+so the shares are those of that load, not of back-to-back traffic.
+
 Grid sizes
 ~~~~~~~~~~
 
