@@ -226,6 +226,52 @@ The script writes a map of each rail and case (``CASE_NET.png``) and the
 solver's pin voltages to ``build/checks/ir_drop``. ``make ir-maps`` copies the
 maps into ``runs/ir_CASE_NET.png``, cut to 16 colours.
 
+Scan simulation
+---------------
+
+``make scan-sim`` runs the layout's netlist in four states with the kit's cell
+models and no delays. It flushes random bits through every chain, then loads
+every chain, captures once in each group and unloads. The chain check
+(``scripts/check_chains.tcl``) writes the bench's tables from the layout
+database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Table
+     - Rows
+   * - ``chains.tsv``
+     - every chain, with its group, length and lockup latches
+   * - ``chain_order.tsv``
+     - every scan flop in shift order, with the clock gate that it sits behind
+       (-1 for none)
+   * - ``clock_gates.tsv``
+     - every clock gate, with its group, the gate above it, its flops and the
+       nets at its ``GATE`` and ``SCE`` pins
+
+The flops behind a gate are found by following its ``GCLK`` net through
+buffers and inverters. The chain check fails on a gate that reaches any other
+pin in this way, reaches a flop through an odd number of inverters or reaches
+no flop at all, because the bench could not judge it. The simulation script
+fails when the netlist holds another number of gating cells than the table.
+
+The bench reads the ``D``, ``Q`` and ``CLK`` pins of every scan flop and the
+enables of every clock gate 1 ns before each group's capture edge, and the
+clock pins again 1 ns after it. In capture every flop must meet these rules:
+
+* A flop behind no gate is clocked.
+* A flop behind a gate is clocked exactly when ``GATE`` or ``SCE`` was high at
+  its gate and at every gate above it.
+* A clocked flop unloads the bit at its ``D`` pin, and any other flop the bit
+  that it held.
+
+The enables are read on the nets that the layout connects to ``GATE`` and
+``SCE``, not at the pins. The cell model follows its own pins, so a pin tied
+off in the simulated netlist would still agree with its flops. An unknown
+enable fails the run. One load gives one capture edge in each group, so each
+gate is seen only in the state that the random load leaves it in.
+
 What the scripts leave out
 --------------------------
 

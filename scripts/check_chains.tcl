@@ -170,6 +170,111 @@ proc first_stage { flop } {
   return [expr { $inputs > 0 && $pads == $inputs }]
 }
 
+# CLOCK GATES
+# Every clock gate's loads are followed through buffers and inverters from
+# GCLK. The scan simulation holds each gate's flops to its enable in capture,
+# so a load that is no scan flop, lockup latch or further gate, or a flop
+# clocked on the falling edge, leaves its gate unchecked and fails here.
+proc is_clock_repeater { inst } {
+  return [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc clock_loads { net { parity 0 } { depth 0 } } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_clock_repeater $inst] && $depth < 64 } {
+      set next [expr { [regexp {inv} [[$inst getMaster] getName]] ? 1 - $parity : $parity }]
+      foreach output [$inst getITerms] {
+        if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
+          lappend loads {*}[clock_loads [$output getNet] $next [expr { $depth + 1 }]]
+        }
+      }
+    } else {
+      lappend loads [list $iterm $parity]
+    }
+  }
+  return $loads
+}
+
+array set gate_named {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+    set gate_named([$inst getName]) $inst
+  }
+}
+set clock_gates {}
+foreach name [lsort [array names gate_named]] {
+  lappend clock_gates $gate_named($name)
+}
+
+array set gate_index {}
+set index 0
+foreach gate $clock_gates {
+  set gate_index($gate) $index
+  incr index
+}
+
+array set flop_gate {}
+array set parent_gate {}
+array set gate_flops {}
+foreach gate $clock_gates {
+  set name [$gate getName]
+  set gate_flops($gate) 0
+  set enable_net [[$gate findITerm GATE] getNet]
+  set output [[$gate findITerm GCLK] getNet]
+  if { $enable_net eq "NULL" || $output eq "NULL" } {
+    fail "clock gate $name has no GATE or GCLK net"
+    continue
+  }
+
+  set children 0
+  foreach load [clock_loads $output] {
+    lassign $load iterm parity
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if { $pin eq "CLK" && [string match sg13g2_sdf* $master] && !$parity } {
+      set flop_gate($inst) $gate_index($gate)
+      incr gate_flops($gate)
+    } elseif { $pin eq "CLK" && [info exists gate_index($inst)] && !$parity } {
+      set parent_gate($inst) $gate_index($gate)
+      incr children
+    } elseif { $pin eq "GATE_N" && [string match sg13g2_dll* $master] } {
+      continue
+    } else {
+      fail "clock gate $name drives [$inst getName] ($master) pin $pin[expr { $parity ? ", inverted" : "" }]"
+    }
+  }
+  if { $gate_flops($gate) == 0 && $children == 0 } {
+    fail "clock gate $name drives no scan flop"
+  }
+}
+
+set gate_rows {}
+foreach gate $clock_gates {
+  set group -1
+  set mux [clock_mux [$gate findITerm CLK]]
+  if { $mux eq "" } {
+    fail "clock gate [$gate getName] has no clock root"
+  } else {
+    set group $mux_group($mux)
+  }
+  set parent [expr { [info exists parent_gate($gate)] ? $parent_gate($gate) : -1 }]
+  set enable_net [[$gate findITerm GATE] getNet]
+  set test_name -
+  if { [$gate findITerm SCE] ne "NULL" && [[$gate findITerm SCE] getNet] ne "NULL" } {
+    set test_name [[[$gate findITerm SCE] getNet] getName]
+  }
+  set enable_name [expr { $enable_net eq "NULL" ? "-" : [$enable_net getName] }]
+  lappend gate_rows [list $gate_index($gate) $group $parent $gate_flops($gate) [$gate getName] \
+    $enable_name $test_name]
+}
+puts [format "clock gates %d  flops behind them %d" [llength $clock_gates] [array size flop_gate]]
+
 # CHAINS
 set test_mode [pad_net $block test_mode p2c]
 array set on_chain {}
@@ -250,7 +355,8 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
       break
     }
     set on_chain($inst) $chain
-    lappend order [list $chain $length [$inst getName]]
+    set gate [expr { [info exists flop_gate($inst)] ? $flop_gate($inst) : -1 }]
+    lappend order [list $chain $length [$inst getName] $gate]
     set mux [clock_mux [$inst findITerm CLK]]
     if { $mux eq "" } {
       fail "chain $chain: [$inst getName] has no clock root"
@@ -324,8 +430,19 @@ if { [info exists ::env(CHAIN_TABLE)] } {
 # Position 0 is the flop next to the scan input.
 if { [info exists ::env(CHAIN_ORDER)] } {
   set stream [open $::env(CHAIN_ORDER) w]
-  puts $stream "chain\tposition\tinstance"
+  puts $stream "chain\tposition\tinstance\tgate"
   foreach row $order {
+    puts $stream [join $row \t]
+  }
+  close $stream
+}
+
+# The gate column of the order table indexes this table, and parent is the
+# gate above a gate's clock pin, or -1.
+if { [info exists ::env(CLOCK_GATES)] } {
+  set stream [open $::env(CLOCK_GATES) w]
+  puts $stream "gate\tgroup\tparent\tflops\tinstance\tenable_net\ttest_net"
+  foreach row $gate_rows {
     puts $stream [join $row \t]
   }
   close $stream

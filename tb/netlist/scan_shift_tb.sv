@@ -5,6 +5,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int MAX_BITS = 4096;
   localparam int MARGIN = 64;
+  localparam int MAX_GATES = 512;
 
   // CHIP PINS
   logic        core_clk = 1'b0;
@@ -63,6 +64,19 @@ module scan_shift_tb;
   int  errors = 0;
   bit  counting = 1'b0;
 
+  // CLOCK GATES
+  // The simulation script fills in each gate's group, the gate above its
+  // clock pin (-1 for none) and the gate of every flop (-1 for none).
+  int    gates;
+  int    gate_group [MAX_GATES];
+  int    gate_parent [MAX_GATES];
+  string gate_name [MAX_GATES];
+  int    flop_gate [CHAINS][MAX_BITS];
+  logic  edge_enable [MAX_GATES];
+  logic  edge_test [MAX_GATES];
+  logic  captured_enable [MAX_GATES];
+  logic  captured_test [MAX_GATES];
+
   // Test clock edge e (from 1 after test_mode rises) belongs to group (e - 1) % 4.
   int  test_edge = 0;
 
@@ -84,6 +98,10 @@ module scan_shift_tb;
       clk_after[chain] = 'x;
       rx_data[chain] = data_in[chain][0];
     end
+    for (int gate = 0; gate < MAX_GATES; gate++) begin
+      captured_enable[gate] = 1'bx;
+      captured_test[gate] = 1'bx;
+    end
   endtask
 
   // FLOP PINS AROUND THE CAPTURE EDGE
@@ -94,8 +112,12 @@ module scan_shift_tb;
   wire [CHAINS-1:0][MAX_BITS-1:0] flop_d;
   wire [CHAINS-1:0][MAX_BITS-1:0] flop_q;
   wire [CHAINS-1:0][MAX_BITS-1:0] flop_clk;
+  wire [MAX_GATES-1:0] gate_enable;
+  wire [MAX_GATES-1:0] gate_test;
 
-  scan_netlist_taps #(.BITS(MAX_BITS)) u_taps (.d(flop_d), .q(flop_q), .clk(flop_clk));
+  scan_netlist_taps #(.BITS(MAX_BITS), .GATES(MAX_GATES)) u_taps (
+    .d(flop_d), .q(flop_q), .clk(flop_clk), .gate_enable(gate_enable), .gate_test(gate_test)
+  );
 
   // The pins of the group whose edge comes next are read 1 ns before that
   // edge. The cell models have no delay, so reading them at the edge itself
@@ -109,6 +131,12 @@ module scan_shift_tb;
         edge_d[chain] = flop_d[chain];
         edge_q[chain] = flop_q[chain];
         edge_clk[chain] = flop_clk[chain];
+      end
+      for (int gate = 0; gate < gates; gate++) begin
+        if (gate_group[gate] == next) begin
+          edge_enable[gate] = gate_enable[gate];
+          edge_test[gate] = gate_test[gate];
+        end
       end
     end
   end
@@ -147,6 +175,12 @@ module scan_shift_tb;
               captured_d[chain] = edge_d[chain];
               captured_q[chain] = edge_q[chain];
               clk_before[chain] = edge_clk[chain];
+            end
+            for (int gate = 0; gate < gates; gate++) begin
+              if (gate_group[gate] == group) begin
+                captured_enable[gate] = edge_enable[gate];
+                captured_test[gate] = edge_test[gate];
+              end
             end
           end
         end
@@ -219,6 +253,12 @@ module scan_shift_tb;
     end
     if (longest + 2 * MARGIN > MAX_BITS) begin
       $fatal(1, "chains longer than the bench's buffers");
+    end
+    if (!$value$plusargs("gates=%d", gates)) begin
+      $fatal(1, "no +gates");
+    end
+    if (gates > MAX_GATES) begin
+      $fatal(1, "%0d clock gates, more than the bench's %0d", gates, MAX_GATES);
     end
 
     // ENTER SHIFT
@@ -347,6 +387,97 @@ module scan_shift_tb;
                  chain, shifted);
       end
       errors += bad;
+    end
+
+    // GATED CLOCKS
+    // A flop behind a clock gate must be clocked at the capture edge exactly
+    // when GATE or SCE was high before that edge, at its own gate and at every
+    // gate above it. A flop behind no gate must be clocked. Flops whose clock
+    // pin already failed above are left out.
+    begin
+      automatic logic gate_open [MAX_GATES];
+      automatic int gate_flops [MAX_GATES];
+      automatic int gate_clocked [MAX_GATES];
+      automatic int gate_wrong [MAX_GATES];
+      automatic int gate_children [MAX_GATES];
+      automatic int ungated = 0;
+      automatic int ungated_wrong = 0;
+      automatic int gated = 0;
+      automatic int opened = 0;
+      automatic int wrong = 0;
+
+      for (int gate = 0; gate < gates; gate++) begin
+        gate_open[gate] = captured_enable[gate] | captured_test[gate];
+        gate_flops[gate] = 0;
+        gate_clocked[gate] = 0;
+        gate_wrong[gate] = 0;
+        gate_children[gate] = 0;
+      end
+      for (int gate = 0; gate < gates; gate++) begin
+        automatic int above = gate_parent[gate];
+        if (above >= 0) begin
+          gate_children[above]++;
+        end
+        for (int depth = 0; above >= 0 && depth < gates; depth++) begin
+          gate_open[gate] &= captured_enable[above] | captured_test[above];
+          above = gate_parent[above];
+        end
+      end
+
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        automatic int group = chain / 2;
+        for (int position = 0; position < length[chain]; position++) begin
+          automatic int gate = flop_gate[chain][position];
+          automatic logic clock_before = clk_before[chain][position];
+          automatic logic clock_after = clk_after[chain][position];
+          if (clock_before !== 1'b0 || (clock_after !== 1'b0 && clock_after !== 1'b1)) begin
+            continue;
+          end
+          if (gate < 0) begin
+            ungated++;
+            if (clock_after !== 1'b1) begin
+              if (ungated_wrong < 4) begin
+                $display("gates: chain %0d flop %0d is behind no clock gate and was not clocked", chain,
+                         position);
+              end
+              ungated_wrong++;
+            end
+          end else if (gate >= gates || gate_group[gate] != group) begin
+            $display("gates: chain %0d flop %0d is listed behind gate %0d, not a gate of group %0d", chain,
+                     position, gate, group);
+            wrong++;
+          end else begin
+            gate_flops[gate]++;
+            gate_clocked[gate] += clock_after;
+            gate_wrong[gate] += (clock_after !== gate_open[gate]);
+          end
+        end
+      end
+
+      for (int gate = 0; gate < gates; gate++) begin
+        gated += gate_flops[gate];
+        opened += (gate_open[gate] === 1'b1);
+        $display("gate %0d %s (group %0d) GATE %b SCE %b, %s: %0d flops, %0d clocked, %0d wrong", gate,
+                 gate_name[gate], gate_group[gate], captured_enable[gate], captured_test[gate],
+                 (gate_open[gate] === 1'b1) ? "open" : (gate_open[gate] === 1'b0) ? "closed" : "unknown",
+                 gate_flops[gate], gate_clocked[gate], gate_wrong[gate]);
+        if (gate_open[gate] !== 1'b0 && gate_open[gate] !== 1'b1) begin
+          $display("gates: gate %0d had an unknown enable before the capture edge of group %0d", gate,
+                   gate_group[gate]);
+          wrong++;
+        end else if (gate_wrong[gate] > 0) begin
+          $display("gates: gate %0d %s, %0d of its %0d flops clocked at the capture edge", gate,
+                   gate_open[gate] ? "open" : "closed", gate_clocked[gate], gate_flops[gate]);
+          wrong += gate_wrong[gate];
+        end
+        if (gate_flops[gate] == 0 && gate_children[gate] == 0) begin
+          $display("gates: gate %0d has no flop on any chain behind it", gate);
+          wrong++;
+        end
+      end
+      $display("gates: %0d clock gates (%0d open in capture), %0d flops behind them, %0d flops behind none, %0d wrong",
+               gates, opened, gated, ungated, wrong + ungated_wrong);
+      errors += wrong + ungated_wrong;
     end
 
     if (errors == 0) begin
