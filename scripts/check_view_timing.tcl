@@ -12,9 +12,15 @@ set model_table $check_dir/ports_model_$corner.tsv
 # tables, by the boundary slew of the driving cell, which it leaves out, and
 # on set_max_delay bounds by the clock slew of its ideal-clock arcs. 50 ps is
 # the hold uncertainty, the smallest margin that the constraints keep, so an
-# error of the model stays within what the top budgets anyway. A model that
-# gives less setup slack than the netlist hides nothing, and the top budgets
-# the setup uncertainty of 250 ps for it.
+# error of the model stays within what the top budgets anyway.
+# The model writer times the layout with its own delay calculator, which can
+# read a slower edge than the sign-off timer into an output pad and so a longer
+# pad delay. At ring_out[0] in the slow corner that gave 52 ps more delay, and
+# the writer cannot be set to the sign-off timer's calculation. Its load index
+# is the pad's own, without the 10 pF board load, but that costs only 7 ps
+# there. A model that gives less setup slack than the netlist hides nothing,
+# so on that side the check allows the setup uncertainty of 250 ps, which the
+# top budgets for it.
 set tolerance 0.050
 set setup_pessimism 0.250
 
