@@ -420,18 +420,70 @@ module pkt_ctrl (
                                  || (tx_done[s] && decided[s] && retired[s]));
   end
 
-  // SLOT REGISTERS
+  // SLOT DESCRIPTOR, GATED (power table u_pkt_ctrl)
+
+  logic [1:0] descriptor_load;
+  logic [1:0] descriptor_clk;
+
+  for (genvar s = 0; s < 2; s++) begin : g_descriptor
+    assign descriptor_load[s] = rx_begin && (rx_slot == 1'(s));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (descriptor_load[s]),
+      .test_en (test_en),
+      .gclk    (descriptor_clk[s])
+    );
+
+    always_ff @(posedge descriptor_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_dir[s] <= 1'b0;
+        slot_leg[s] <= '0;
+        slot_len[s] <= '0;
+      end else begin
+        slot_dir[s] <= rx_dir;
+        slot_leg[s] <= rx_leg;
+        slot_len[s] <= rx_len;
+      end
+    end
+  end
+
+  // SLOT GEOMETRY, GATED (power table u_pkt_ctrl)
 
   logic [6:0]  done_blocks;
   logic [10:0] done_end;
+  logic [1:0]  geometry_load;
+  logic [1:0]  geometry_clk;
 
   assign done_end = slot_dir[rx_slot] ? slot_len[rx_slot] : (slot_len[rx_slot] - TAG_BYTES);
   assign done_blocks = 7'((done_end - rx_hdr_len + 11'd15) >> 4);
 
+  for (genvar s = 0; s < 2; s++) begin : g_geometry
+    assign geometry_load[s] = rx_done && (rx_slot == 1'(s));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (geometry_load[s]),
+      .test_en (test_en),
+      .gclk    (geometry_clk[s])
+    );
+
+    always_ff @(posedge geometry_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_hdr_len[s] <= '0;
+        slot_blocks[s] <= '0;
+      end else begin
+        slot_hdr_len[s] <= rx_hdr_len;
+        slot_blocks[s] <= done_blocks;
+      end
+    end
+  end
+
+  // SLOT REGISTERS
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= '0;
-      slot_dir <= '0;
       received <= '0;
       lk_started <= '0;
       lk_seen <= '0;
@@ -449,10 +501,6 @@ module pkt_ctrl (
       tx_done <= '0;
       older <= 1'b0;
       for (int s = 0; s < 2; s++) begin
-        slot_leg[s] <= '0;
-        slot_len[s] <= '0;
-        slot_hdr_len[s] <= '0;
-        slot_blocks[s] <= '0;
         verdict[s] <= '0;
       end
     end else begin
@@ -466,9 +514,6 @@ module pkt_ctrl (
       // receive
       if (rx_begin) begin
         busy[rx_slot] <= 1'b1;
-        slot_dir[rx_slot] <= rx_dir;
-        slot_leg[rx_slot] <= rx_leg;
-        slot_len[rx_slot] <= rx_len;
         received[rx_slot] <= 1'b0;
         lk_started[rx_slot] <= 1'b0;
         lk_seen[rx_slot] <= 1'b0;
@@ -492,8 +537,6 @@ module pkt_ctrl (
       end
       if (rx_done) begin
         received[rx_slot] <= 1'b1;
-        slot_hdr_len[rx_slot] <= rx_hdr_len;
-        slot_blocks[rx_slot] <= done_blocks;
       end
       if (rx_drop) begin
         dropped[rx_slot] <= 1'b1;

@@ -29,18 +29,18 @@ build_bench() {
       ;;
     tb_datapath_real_mac)
       build tb_datapath_real_mac tb_datapath -DREAL_MAC $datapath_sources \
-        "$root/rtl/clock_gate.sv" "$pdk_cells/sg13g2_stdcell.v" "$pdk_cells/sg13g2_udp.v" \
         "$root/rtl/hmac_ctrl.sv" "$root/rtl/sha1_core.sv" "$here/tb_datapath.sv"
       ;;
   esac
 }
 
 datapath_sources="$here/dp_model_pkg.sv
-  $root/rtl/sync_cell.sv $root/rtl/reset_sync.sv $root/rtl/cdc_fifo.sv
+  $root/rtl/sync_cell.sv $root/rtl/reset_sync.sv $root/rtl/clock_gate.sv $root/rtl/cdc_fifo.sv
   $root/rtl/link_rx.sv $root/rtl/link_tx.sv $root/rtl/hdr_parse.sv $root/rtl/pkt_buf.sv
   $root/rtl/pkt_rx.sv $root/rtl/pkt_crypt.sv $root/rtl/pkt_tx.sv $root/rtl/pkt_ctrl.sv
   $root/rtl/sram_512x32.sv $pdk_sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
   $pdk_sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $pdk_cells/sg13g2_stdcell.v $pdk_cells/sg13g2_udp.v
   $here/aes_standin.sv $here/lookup_standin.sv"
 
 tests=${*:-"fifo:fast_write fifo:fast_read mixed drops throughput_protect throughput_unprotect throughput_mixed throughput_restart throughput_same_stream link_reset core_reset mbist mac:mixed mac:drops mac:throughput_protect mac:throughput_unprotect mac:throughput_mixed mac:throughput_restart mac:throughput_same_stream"}
