@@ -66,7 +66,7 @@ module ctx_loader (
     .q     (request_seen)
   );
 
-  // REQUEST CAPTURE
+  // REQUEST CAPTURE, GATED (power table u_ctx_loader)
   // The ring fields are taken once, when the synchronized request is first seen. Only the core reset
   // clears them: a ring reset can come after ctx_lookup has issued the access, which then still lands
   // and must be reported as a ring write with its own select and row.
@@ -75,38 +75,55 @@ module ctx_loader (
   logic [1:0]  op;
   logic [15:0] address;
   logic [63:0] write_data;
+  logic        capture_clk;
 
-  always_ff @(posedge clk or negedge counter_rst_n) begin
+  clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (state == IDLE && request_seen),
+    .test_en (test_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge counter_rst_n) begin
     if (!counter_rst_n) begin
       op         <= '0;
       address    <= '0;
       write_data <= '0;
-    end else if (state == IDLE && request_seen) begin
+    end else begin
       op         <= rq_op;
       address    <= rq_addr;
       write_data <= rq_wdata;
     end
   end
 
-  // STATISTICS COUNTERS
+  // STATISTICS COUNTERS, GATED (power table u_ctx_loader)
+  // One gate per counter, open for a clear or a count below saturation.
   logic [COUNTERS-1:0] events;
   logic [31:0]         counter [COUNTERS];
   logic                counter_clear;
+  logic [COUNTERS-1:0] counter_load;
+  logic [COUNTERS-1:0] counter_clk;
 
   assign events = {ev_drop_abort, ev_drop_stale, ev_drop_auth, ev_drop_old, ev_drop_replay,
                    ev_drop_miss, ev_drop_header, ev_drop_frame, ev_unprotected, ev_protected};
 
-  always_ff @(posedge clk or negedge counter_rst_n) begin
-    if (!counter_rst_n) begin
-      for (int i = 0; i < COUNTERS; i++)
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    assign counter_load[i] = counter_clear || (events[i] && !(&counter[i]));
+
+    clock_gate u_counter_gate (
+      .clk     (clk),
+      .en      (counter_load[i]),
+      .test_en (test_en),
+      .gclk    (counter_clk[i])
+    );
+
+    always_ff @(posedge counter_clk[i] or negedge counter_rst_n) begin
+      if (!counter_rst_n)
         counter[i] <= '0;
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (counter_clear)
-          counter[i] <= '0;
-        else if (events[i] && !(&counter[i]))
-          counter[i] <= counter[i] + 32'd1;
-      end
+      else if (counter_clear)
+        counter[i] <= '0;
+      else
+        counter[i] <= counter[i] + 32'd1;
     end
   end
 
@@ -160,13 +177,20 @@ module ctx_loader (
   assign ring_ctx_write = mem_ack && mem_we && (mem_sel <= 4'd10);
   assign ring_ctx_row   = mem_row;
 
+  // REQUEST DECODE
+  logic bist_accepted;
+  logic control_accepted;
+  logic memory_accepted;
+
+  assign bist_accepted    = (op == OP_REG_WRITE) && register_space && (register == 8'h02) && bist_allowed;
+  assign control_accepted = (op == OP_REG_WRITE) && register_space && (register == 8'h03);
+  assign memory_accepted  = op[1] && memory_known && !memory_blocked;
+
   // REQUEST SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       rq_ack        <= 1'b0;
-      rq_status     <= STATUS_OK;
-      rq_rdata      <= '0;
       mem_req       <= 1'b0;
       bist_start    <= 1'b0;
       counter_clear <= 1'b0;
@@ -179,23 +203,13 @@ module ctx_loader (
             state <= DECODE;
 
         DECODE: begin
-          rq_rdata  <= write_data;
-          rq_status <= STATUS_ERROR;
-          state     <= RESPOND;
-          rq_ack    <= 1'b1;
-          if (op == OP_REG_READ) begin
-            rq_rdata <= read_known ? read_value : 64'd0;
-            if (read_known)
-              rq_status <= STATUS_OK;
-          end else if (op == OP_REG_WRITE) begin
-            if (register_space && register == 8'h02 && bist_allowed) begin
-              bist_start <= 1'b1;
-              rq_status  <= STATUS_OK;
-            end else if (register_space && register == 8'h03) begin
-              counter_clear <= write_data[0];
-              rq_status     <= STATUS_OK;
-            end
-          end else if (memory_known && !memory_blocked) begin
+          state  <= RESPOND;
+          rq_ack <= 1'b1;
+          if (bist_accepted)
+            bist_start <= 1'b1;
+          if (control_accepted)
+            counter_clear <= write_data[0];
+          if (memory_accepted) begin
             mem_req <= 1'b1;
             state   <= MEMORY;
             rq_ack  <= 1'b0;
@@ -204,11 +218,9 @@ module ctx_loader (
 
         MEMORY:
           if (mem_ack) begin
-            mem_req   <= 1'b0;
-            rq_status <= STATUS_OK;
-            rq_rdata  <= mem_we ? write_data : mem_rdata;
-            rq_ack    <= 1'b1;
-            state     <= RESPOND;
+            mem_req <= 1'b0;
+            rq_ack  <= 1'b1;
+            state   <= RESPOND;
           end
 
         RESPOND:
@@ -220,6 +232,38 @@ module ctx_loader (
         default:
           state <= IDLE;
       endcase
+    end
+  end
+
+  // RESPONSE WORD, GATED (power table u_ctx_loader)
+  // rq_status and rq_rdata cross to the ring clock, qualified by rq_ack. They load only in DECODE
+  // and at mem_ack, before rq_ack rises, so they stay stable while the ring side samples them.
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk     (clk),
+    .en      (state == DECODE || (state == MEMORY && mem_ack)),
+    .test_en (test_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rq_status <= STATUS_OK;
+      rq_rdata  <= '0;
+    end else if (state == DECODE) begin
+      rq_status <= STATUS_ERROR;
+      rq_rdata  <= write_data;
+      if (op == OP_REG_READ) begin
+        rq_rdata <= read_known ? read_value : 64'd0;
+        if (read_known)
+          rq_status <= STATUS_OK;
+      end
+      if (bist_accepted || control_accepted)
+        rq_status <= STATUS_OK;
+    end else begin
+      rq_status <= STATUS_OK;
+      rq_rdata  <= mem_we ? write_data : mem_rdata;
     end
   end
 

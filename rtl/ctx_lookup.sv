@@ -103,17 +103,25 @@ module ctx_lookup (
   assign start_leg  = lk_key[36:33];
   assign row_a      = start_ssrc[8:0] ^ start_ssrc[17:9] ^ {start_dir, start_leg, 4'b0000};
 
-  // FRONT REGISTERS (cycles 1 to 3)
+  // FRONT REGISTERS (cycles 1 to 3), GATED (power table u_ctx_lookup)
   logic [36:0] front_key;
   logic [15:0] front_seq;
   logic        front_slot;
+  logic        front_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_front_gate (
+    .clk     (clk),
+    .en      (lk_start),
+    .test_en (test_en),
+    .gclk    (front_clk)
+  );
+
+  always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_key  <= '0;
       front_seq  <= '0;
       front_slot <= 1'b0;
-    end else if (lk_start) begin
+    end else begin
       front_key  <= lk_key;
       front_seq  <= lk_seq;
       front_slot <= lk_slot;
@@ -148,17 +156,25 @@ module ctx_lookup (
     end
   end
 
-  // CYCLE 2: ROW A RESULT
+  // CYCLE 2: ROW A RESULT, GATED (power table u_ctx_lookup)
   logic [1:0] row_a_match;
   logic [8:0] row_a_ctx0;
   logic [8:0] row_a_ctx1;
+  logic       row_a_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_row_a_gate (
+    .clk     (clk),
+    .en      (stage[2]),
+    .test_en (test_en),
+    .gclk    (row_a_clk)
+  );
+
+  always_ff @(posedge row_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_a_match <= '0;
       row_a_ctx0  <= '0;
       row_a_ctx1  <= '0;
-    end else if (stage[2]) begin
+    end else begin
       row_a_match <= slot_match;
       row_a_ctx0  <= tag_rdata[25:17];
       row_a_ctx1  <= tag_rdata[57:49];
@@ -197,7 +213,7 @@ module ctx_lookup (
     end
   end
 
-  // BACK REGISTERS (cycles 4 to 8)
+  // BACK REGISTERS (cycles 4 to 8), GATED (power table u_ctx_lookup)
   logic        back_dir;
   logic [31:0] back_ssrc;
   logic [15:0] back_seq;
@@ -206,8 +222,16 @@ module ctx_lookup (
   logic        back_second_found;
   logic [8:0]  back_first_ctx;
   logic [8:0]  back_second_ctx;
+  logic        back_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_back_gate (
+    .clk     (clk),
+    .en      (stage[3]),
+    .test_en (test_en),
+    .gclk    (back_clk)
+  );
+
+  always_ff @(posedge back_clk or negedge rst_n) begin
     if (!rst_n) begin
       back_dir          <= 1'b0;
       back_ssrc         <= '0;
@@ -217,7 +241,7 @@ module ctx_lookup (
       back_second_found <= 1'b0;
       back_first_ctx    <= '0;
       back_second_ctx   <= '0;
-    end else if (stage[3]) begin
+    end else begin
       back_dir          <= front_dir;
       back_ssrc         <= front_ssrc;
       back_seq          <= front_seq;
@@ -253,12 +277,15 @@ module ctx_lookup (
     end
   end
 
-  // BUS REGISTER
+  // BUS REGISTER, GATED (power table u_ctx_lookup)
   // Loaded with the first context at e6, then with the second at e7 when the first fails
   // its full SSRC check. The sequence words are not reloaded, seq_unit keeps its own copy.
   logic [10:0][63:0] bus;
   logic              first_check;
   logic              second_check;
+  logic              bus_load;
+  logic              bus_clk;
+  logic              bus_sequence_clk;
 
   assign first_check  = back_first_found
                       & (bus[SALT1][15:0] == back_ssrc[31:16])
@@ -267,13 +294,35 @@ module ctx_lookup (
                       & (ctx_rdata[SALT1][15:0] == back_ssrc[31:16])
                       & (ctx_rdata[SEQ0][15:0] == back_ssrc[15:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The reload enable takes first_check from the bus and back registers, never from SRAM data.
+  assign bus_load = stage[6] | (stage[7] & !first_check);
+
+  clock_gate u_bus_gate (
+    .clk     (clk),
+    .en      (bus_load),
+    .test_en (test_en),
+    .gclk    (bus_clk)
+  );
+
+  clock_gate u_bus_sequence_gate (
+    .clk     (clk),
+    .en      (stage[6]),
+    .test_en (test_en),
+    .gclk    (bus_sequence_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n)
-      bus <= '0;
-    else if (stage[6])
-      bus <= ctx_rdata;
-    else if (stage[7] && !first_check)
+      bus[HASH0+4:KEY0] <= '0;
+    else
       bus[HASH0+4:KEY0] <= ctx_rdata[HASH0+4:KEY0];
+  end
+
+  always_ff @(posedge bus_sequence_clk or negedge rst_n) begin
+    if (!rst_n)
+      bus[SEQ1:SEQ0] <= '0;
+    else
+      bus[SEQ1:SEQ0] <= ctx_rdata[SEQ1:SEQ0];
   end
 
   // CYCLE 7: SEQUENCE WORDS TO SEQ_UNIT
@@ -282,10 +331,25 @@ module ctx_lookup (
   assign base_seq0 = first_check ? bus[SEQ0] : ctx_rdata[SEQ0];
   assign base_seq1 = first_check ? bus[SEQ1] : ctx_rdata[SEQ1];
 
-  // CYCLE 7: SELECTION
+  // CYCLE 7: SELECTION, GATED (power table u_ctx_lookup)
+  logic estimate_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       est_valid <= 1'b0;
+    else
+      est_valid <= stage[7];
+  end
+
+  clock_gate u_estimate_gate (
+    .clk     (clk),
+    .en      (stage[7]),
+    .test_en (test_en),
+    .gclk    (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       est_slot  <= 1'b0;
       est_hit   <= 1'b0;
       est_ctx   <= '0;
@@ -294,27 +358,40 @@ module ctx_lookup (
       est_ssrc  <= '0;
       est_stale <= 1'b0;
     end else begin
-      est_valid <= stage[7];
-      if (stage[7]) begin
-        est_slot  <= back_slot;
-        est_hit   <= first_check | second_check;
-        est_ctx   <= base_ctx;
-        est_dir   <= back_dir;
-        est_seq   <= back_seq;
-        est_ssrc  <= back_ssrc;
-        est_stale <= first_check
-                   ? first_stale | (ring_notice & (mem_row == back_first_ctx))
-                   : second_stale | (ring_notice & (mem_row == back_second_ctx));
-      end
+      est_slot  <= back_slot;
+      est_hit   <= first_check | second_check;
+      est_ctx   <= base_ctx;
+      est_dir   <= back_dir;
+      est_seq   <= back_seq;
+      est_ssrc  <= back_ssrc;
+      est_stale <= first_check
+                 ? first_stale | (ring_notice & (mem_row == back_first_ctx))
+                 : second_stale | (ring_notice & (mem_row == back_second_ctx));
     end
   end
 
   assign est_salt = {bus[SALT0], bus[SALT1][63:16]};
 
-  // CYCLE 8: RESULT REGISTERS
+  // CYCLE 8: RESULT REGISTERS, GATED (power table u_ctx_lookup)
+  // lk_max_cycles is read by the register ring through ctx_loader and still changes only here.
+  logic result_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lk_done <= 1'b0;
+    else
+      lk_done <= stage[8];
+  end
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (stage[8]),
+    .test_en (test_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lk_done       <= 1'b0;
       lk_slot_out   <= 1'b0;
       lk_hit        <= 1'b0;
       lk_ctx        <= '0;
@@ -324,18 +401,15 @@ module ctx_lookup (
       lk_outer      <= '0;
       lk_max_cycles <= '0;
     end else begin
-      lk_done <= stage[8];
-      if (stage[8]) begin
-        lk_slot_out   <= est_slot;
-        lk_hit        <= est_hit;
-        lk_ctx        <= est_ctx;
-        lk_key_out    <= {bus[KEY0], bus[KEY1]};
-        lk_salt       <= est_salt;
-        lk_inner      <= {bus[HASH0], bus[HASH0+1], bus[HASH0+2][63:32]};
-        lk_outer      <= {bus[HASH0+2][31:0], bus[HASH0+3], bus[HASH0+4]};
-        // The pipeline never stalls, so every lookup takes exactly 9 cycles.
-        lk_max_cycles <= 4'd9;
-      end
+      lk_slot_out   <= est_slot;
+      lk_hit        <= est_hit;
+      lk_ctx        <= est_ctx;
+      lk_key_out    <= {bus[KEY0], bus[KEY1]};
+      lk_salt       <= est_salt;
+      lk_inner      <= {bus[HASH0], bus[HASH0+1], bus[HASH0+2][63:32]};
+      lk_outer      <= {bus[HASH0+2][31:0], bus[HASH0+3], bus[HASH0+4]};
+      // The pipeline never stalls, so every lookup takes exactly 9 cycles.
+      lk_max_cycles <= 4'd9;
     end
   end
 
@@ -464,7 +538,6 @@ module ctx_lookup (
       ring_ctx_read_pipe <= '0;
       ring_tag_read_pipe <= '0;
       mem_ack            <= 1'b0;
-      mem_rdata          <= '0;
     end else begin
       ring_ctx_read_pipe <= {ring_ctx_read_pipe[0], ring_ctx_issued & !ring_cancel & !mem_we};
       ring_tag_read_pipe <= {ring_tag_read_pipe[0], ring_tag_go & !mem_we};
@@ -488,7 +561,6 @@ module ctx_lookup (
           if (ring_ctx_read_pipe[1] || ring_tag_read_pipe[1]) begin
             ring_state <= RING_DONE;
             mem_ack    <= 1'b1;
-            mem_rdata  <= ring_tag_read_pipe[1] ? tag_rdata : ctx_rdata[mem_sel];
           end
         RING_DONE:
           if (!mem_req)
@@ -497,6 +569,26 @@ module ctx_lookup (
           ring_state <= RING_IDLE;
       endcase
     end
+  end
+
+  // RING READ DATA, GATED (power table u_ctx_lookup)
+  logic ring_data_load;
+  logic ring_data_clk;
+
+  assign ring_data_load = (ring_state == RING_BUSY) && (ring_ctx_read_pipe[1] || ring_tag_read_pipe[1]);
+
+  clock_gate u_ring_data_gate (
+    .clk     (clk),
+    .en      (ring_data_load),
+    .test_en (test_en),
+    .gclk    (ring_data_clk)
+  );
+
+  always_ff @(posedge ring_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      mem_rdata <= '0;
+    else
+      mem_rdata <= ring_tag_read_pipe[1] ? tag_rdata : ctx_rdata[mem_sel];
   end
 
 endmodule

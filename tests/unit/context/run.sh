@@ -5,12 +5,15 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${WORK_DIR:-$root/build/context/unit}
 rtl=${RTL_DIR:-$root/rtl}
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$work"
+
+gate="$rtl/clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
 declare -A sources=(
   [tb_seq_unit]="$rtl/seq_unit.sv"
-  [tb_ctx_lookup]="$rtl/ctx_lookup.sv $rtl/seq_unit.sv $here/sram_model.sv"
-  [tb_ctx_loader]="$rtl/ctx_loader.sv $rtl/sync_cell.sv"
+  [tb_ctx_lookup]="$rtl/ctx_lookup.sv $rtl/seq_unit.sv $gate $here/sram_model.sv"
+  [tb_ctx_loader]="$rtl/ctx_loader.sv $rtl/sync_cell.sv $gate"
 )
 
 # Mutant mode: every line of mutants.txt breaks one rule in a copy of the RTL, and the

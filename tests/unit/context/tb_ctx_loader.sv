@@ -69,7 +69,8 @@ module tb_ctx_loader;
   endtask
 
   // MEMORY RESPONDER
-  // Answers three cycles after mem_req rises, as ctx_lookup can when a slot is free.
+  // Answers three cycles after mem_req rises, as ctx_lookup can when a slot is free. mem_ack
+  // changes at the falling edge, because a change at the rising edge races the clock gates.
   int          mem_requests = 0;
   int          ring_writes = 0;
   logic [8:0]  last_ring_row;
@@ -90,12 +91,13 @@ module tb_ctx_loader;
       @(posedge clk);
       if (mem_req && !mem_ack) begin
         mem_requests++;
+        @(posedge clk);
+        @(negedge clk);
+        mem_ack   = 1'b1;
+        mem_rdata = {4'd0, mem_sel, 23'd0, mem_row, 24'hABCDEF};
+        @(negedge clk);
+        mem_ack = 1'b0;
         repeat (2) @(posedge clk);
-        mem_ack   <= 1'b1;
-        mem_rdata <= {4'd0, mem_sel, 23'd0, mem_row, 24'hABCDEF};
-        @(posedge clk);
-        mem_ack <= 1'b0;
-        @(posedge clk);
       end
     end
   end
