@@ -163,6 +163,7 @@ module tb_ctx_loader;
     logic [1:0]  status;
     logic [63:0] data;
     int          count;
+    int          requests;
 
     repeat (4) @(negedge clk);
     rst_n         = 1'b1;
@@ -300,6 +301,29 @@ module tb_ctx_loader;
     request(2'b10, 16'h0200, 64'd0, status, data);
     check("mem row above 511", status, 2'b01);
     check("bad addresses reach no SRAM", mem_requests - count, 0);
+
+    // RING RESET DURING A MEMORY WRITE
+    // The ring side drops and clears its request in the reset. The write still lands and must be
+    // reported with its own row.
+    count = ring_writes;
+    requests = mem_requests;
+    @(posedge ring_clk);
+    rq_op    <= 2'b11;
+    rq_addr  <= 16'h5077;
+    rq_wdata <= 64'h0BAD_F00D;
+    rq_req   <= 1'b1;
+    while (mem_requests == requests)
+      @(negedge clk);
+    rst_n    = 1'b0;
+    rq_req   = 1'b0;
+    rq_op    = 2'b00;
+    rq_addr  = '0;
+    rq_wdata = '0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    check("write across ring reset marks context row", ring_writes - count, 1);
+    check("write across ring reset row", last_ring_row, 9'h077);
 
     check("acknowledge only with a request", ack_before_request, 0);
 

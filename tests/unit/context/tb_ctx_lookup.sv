@@ -350,6 +350,62 @@ module tb_ctx_lookup;
     expect_lookup("two rows first", decoy, 16'd3, 1'b1, 9, 32'd90);
     pulse_retire(1'b1);
 
+    // RESULT HELD UNTIL THE NEXT LK_DONE
+    // Two lookups six cycles apart. The first result must stay on the outputs while the second runs.
+    key   = make_key(4'd10, 1'b0, 32'hC0DE_0001);
+    decoy = make_key(4'd11, 1'b1, 32'hC0DE_0002);
+    load_context(9'd20, key[31:0], 32'd20, 16'd0, 64'd0);
+    load_context(9'd21, decoy[31:0], 32'd21, 16'd0, 64'd0);
+    place(hash_a(key), 1'b0, make_slot(key, 9'd20));
+    place(hash_a(decoy), 1'b1, make_slot(decoy, 9'd21));
+    start_lookup(key, 16'd1, 1'b0);
+    repeat (4) @(negedge clk);
+    start_lookup(decoy, 16'd1, 1'b1);
+    while (!lk_done)
+      @(negedge clk);
+    @(negedge clk);
+    while (!lk_done) begin
+      check("held slot", lk_slot_out, 0);
+      check("held hit", lk_hit, 1);
+      check("held key", lk_key_out, key_of(9'd20));
+      check("held inner", lk_inner, hash_of(9'd20) >> 160);
+      check("held outer", lk_outer, hash_of(9'd20) & {160{1'b1}});
+      @(negedge clk);
+    end
+    check("second after held slot", lk_slot_out, 1);
+    check("second after held key", lk_key_out, key_of(9'd21));
+    pulse_retire(1'b0);
+    pulse_retire(1'b1);
+
+    // RING TAG READ DURING A LOOKUP
+    // The read takes the tag port after row B, and its data must not reach the match results.
+    for (int k = 1; k < 5; k++) begin
+      logic [8:0]  lookup_ctx;
+      logic [8:0]  ring_row;
+      logic [63:0] ring_result;
+
+      lookup_ctx = 9'(460 + k);
+      key        = make_key(4'd12, 1'b0, 32'hD000_0000 + 32'(k * 40503));
+      load_context(lookup_ctx, key[31:0], 32'd5, 16'd0, 64'd0);
+      u_tag.memory[hash_a(key)] = '0;
+      place(hash_b(key), 1'b0, make_slot(key, lookup_ctx));
+      ring_row = hash_b(key) ^ 9'h001;
+      if (ring_row != hash_a(key))
+        u_tag.memory[ring_row] = 64'h0123_4567_89AB_CDEF;
+      start_lookup(key, 16'd1, 1'b0);
+      repeat (k - 1) @(negedge clk);
+      fork
+        ring_access(1'b0, 4'd11, ring_row, 64'd0, ring_result);
+        wait_done();
+      join
+      check($sformatf("tag read k=%0d latency", k), done_cycle - start_cycle, 9);
+      check($sformatf("tag read k=%0d hit", k), lk_hit, 1);
+      check($sformatf("tag read k=%0d ctx", k), lk_ctx, lookup_ctx);
+      check($sformatf("tag read k=%0d key", k), lk_key_out, key_of(lookup_ctx));
+      check($sformatf("tag read k=%0d data", k), ring_result, u_tag.memory[ring_row]);
+      pulse_retire(1'b0);
+    end
+
     // MISSES
     key = make_key(4'd2, 1'b1, 32'h0F0F_7777 ^ 32'h402);
     expect_lookup("two partial matches only", key, 16'd4, 1'b1, -1, 32'd0);
