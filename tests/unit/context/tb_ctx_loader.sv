@@ -222,17 +222,19 @@ module tb_ctx_loader;
     expect_register("DROP_MISS saturates", 8'h0C, 2'b00, 64'hFFFF_FFFF);
 
     // HANDSHAKE RESET ALONE KEEPS THE COUNTERS
+    // Packets go on during a ring reset, so an event in it still counts.
     @(negedge clk);
     rst_n = 1'b0;
-    repeat (4) @(negedge clk);
+    pulse_events(10'b00_0000_0001, 1);
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
-    expect_register("PROTECTED after handshake reset", 8'h08, 2'b00, 64'd4);
+    expect_register("PROTECTED after handshake reset", 8'h08, 2'b00, 64'd5);
 
     // CLEAR
     request(2'b01, 16'h0003, 64'd0, status, data);
     check("CONTROL 0 status", status, 2'b00);
-    expect_register("PROTECTED kept", 8'h08, 2'b00, 64'd4);
+    expect_register("PROTECTED kept", 8'h08, 2'b00, 64'd5);
     request(2'b01, 16'h0003, 64'd1, status, data);
     check("CONTROL 1 status", status, 2'b00);
     expect_register("PROTECTED cleared", 8'h08, 2'b00, 64'd0);
