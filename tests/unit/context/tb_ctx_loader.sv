@@ -69,7 +69,8 @@ module tb_ctx_loader;
   endtask
 
   // MEMORY RESPONDER
-  // Answers three cycles after mem_req rises, as ctx_lookup can when a slot is free.
+  // Answers three cycles after mem_req rises, as ctx_lookup can when a slot is free. mem_ack
+  // changes at the falling edge, because a change at the rising edge races the clock gates.
   int          mem_requests = 0;
   int          ring_writes = 0;
   logic [8:0]  last_ring_row;
@@ -90,12 +91,13 @@ module tb_ctx_loader;
       @(posedge clk);
       if (mem_req && !mem_ack) begin
         mem_requests++;
+        @(posedge clk);
+        @(negedge clk);
+        mem_ack   = 1'b1;
+        mem_rdata = {4'd0, mem_sel, 23'd0, mem_row, 24'hABCDEF};
+        @(negedge clk);
+        mem_ack = 1'b0;
         repeat (2) @(posedge clk);
-        mem_ack   <= 1'b1;
-        mem_rdata <= {4'd0, mem_sel, 23'd0, mem_row, 24'hABCDEF};
-        @(posedge clk);
-        mem_ack <= 1'b0;
-        @(posedge clk);
       end
     end
   end
@@ -161,6 +163,7 @@ module tb_ctx_loader;
     logic [1:0]  status;
     logic [63:0] data;
     int          count;
+    int          requests;
 
     repeat (4) @(negedge clk);
     rst_n         = 1'b1;
@@ -219,17 +222,19 @@ module tb_ctx_loader;
     expect_register("DROP_MISS saturates", 8'h0C, 2'b00, 64'hFFFF_FFFF);
 
     // HANDSHAKE RESET ALONE KEEPS THE COUNTERS
+    // Packets go on during a ring reset, so an event in it still counts.
     @(negedge clk);
     rst_n = 1'b0;
-    repeat (4) @(negedge clk);
+    pulse_events(10'b00_0000_0001, 1);
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
-    expect_register("PROTECTED after handshake reset", 8'h08, 2'b00, 64'd4);
+    expect_register("PROTECTED after handshake reset", 8'h08, 2'b00, 64'd5);
 
     // CLEAR
     request(2'b01, 16'h0003, 64'd0, status, data);
     check("CONTROL 0 status", status, 2'b00);
-    expect_register("PROTECTED kept", 8'h08, 2'b00, 64'd4);
+    expect_register("PROTECTED kept", 8'h08, 2'b00, 64'd5);
     request(2'b01, 16'h0003, 64'd1, status, data);
     check("CONTROL 1 status", status, 2'b00);
     expect_register("PROTECTED cleared", 8'h08, 2'b00, 64'd0);
@@ -298,6 +303,29 @@ module tb_ctx_loader;
     request(2'b10, 16'h0200, 64'd0, status, data);
     check("mem row above 511", status, 2'b01);
     check("bad addresses reach no SRAM", mem_requests - count, 0);
+
+    // RING RESET DURING A MEMORY WRITE
+    // The ring side drops and clears its request in the reset. The write still lands and must be
+    // reported with its own row.
+    count = ring_writes;
+    requests = mem_requests;
+    @(posedge ring_clk);
+    rq_op    <= 2'b11;
+    rq_addr  <= 16'h5077;
+    rq_wdata <= 64'h0BAD_F00D;
+    rq_req   <= 1'b1;
+    while (mem_requests == requests)
+      @(negedge clk);
+    rst_n    = 1'b0;
+    rq_req   = 1'b0;
+    rq_op    = 2'b00;
+    rq_addr  = '0;
+    rq_wdata = '0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    check("write across ring reset marks context row", ring_writes - count, 1);
+    check("write across ring reset row", last_ring_row, 9'h077);
 
     check("acknowledge only with a request", ack_before_request, 0);
 
