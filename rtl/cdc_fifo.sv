@@ -138,11 +138,26 @@ module cdc_fifo #(
     end
   end
 
+  // STORAGE, GATED (power table u_rx_fifo, u_tx_fifo)
   // The entries have no reset. A reset of the write side must not change an entry that the read
   // side may still take before it sees the reset, and no output takes an entry before it is written.
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  // Each entry's gate opens only for a push to that entry, so the entry is written at the same edge
+  // as the pointer step that later lets the read side take it.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = wr_push && (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(i));
+
+    clock_gate u_entry_gate (
+      .clk     (wr_clk),
+      .en      (entry_load),
+      .test_en (wr_test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      memory[i] <= wr_data;
     end
   end
 

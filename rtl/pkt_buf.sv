@@ -53,40 +53,66 @@ module pkt_buf (
   logic        rx_pending_buf;
   logic [8:0]  rx_pending_addr;
   logic [31:0] rx_pending_data;
+  logic        rx_start;                   // word opens a new buffer word
+  logic        rx_fill;                    // buffer word complete
+
+  assign rx_start = rx_first || !rx_half;
+  assign rx_fill = rx_valid && (rx_last || !rx_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_high <= '0;
       rx_half <= 1'b0;
-      rx_addr <= '0;
       rx_pending <= 1'b0;
       rx_pending_buf <= 1'b0;
-      rx_pending_addr <= '0;
-      rx_pending_data <= '0;
     end else begin
-      rx_pending <= 1'b0;
+      rx_pending <= rx_fill;
       if (rx_valid) begin
-        if (rx_first || !rx_half) begin
-          rx_high <= rx_word;
-          rx_half <= !rx_last;
-          if (rx_last) begin
-            rx_pending <= 1'b1;
-            rx_pending_data <= {rx_word, 16'h0000};
-          end
-        end else begin
-          rx_half <= 1'b0;
-          rx_pending <= 1'b1;
-          rx_pending_data <= {rx_high, rx_word};
-        end
-        if (rx_first) begin
-          rx_pending_addr <= '0;
-          rx_addr <= 9'd1;
-        end else if (!rx_half) begin
-          rx_pending_addr <= rx_addr;
-          rx_addr <= rx_addr + 9'd1;
-        end
+        rx_half <= rx_start && !rx_last;
         rx_pending_buf <= rx_buf;
       end
+    end
+  end
+
+  // RECEIVE HIGH HALF AND ADDRESS, GATED (power table u_pkt_buf)
+  logic rx_start_load;
+  logic rx_start_clk;
+
+  assign rx_start_load = rx_valid && rx_start;
+
+  clock_gate u_rx_start_gate (
+    .clk     (clk),
+    .en      (rx_start_load),
+    .test_en (test_en),
+    .gclk    (rx_start_clk)
+  );
+
+  always_ff @(posedge rx_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_high <= '0;
+      rx_addr <= '0;
+      rx_pending_addr <= '0;
+    end else begin
+      rx_high <= rx_word;
+      rx_addr <= rx_first ? 9'd1 : rx_addr + 9'd1;
+      rx_pending_addr <= rx_first ? 9'd0 : rx_addr;
+    end
+  end
+
+  // RECEIVE DATA, GATED (power table u_pkt_buf)
+  logic rx_fill_clk;
+
+  clock_gate u_rx_fill_gate (
+    .clk     (clk),
+    .en      (rx_fill),
+    .test_en (test_en),
+    .gclk    (rx_fill_clk)
+  );
+
+  always_ff @(posedge rx_fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_pending_data <= '0;
+    end else begin
+      rx_pending_data <= rx_start ? {rx_word, 16'h0000} : {rx_high, rx_word};
     end
   end
 
@@ -125,17 +151,14 @@ module pkt_buf (
       buf0_en <= 1'b0;
       buf0_we <= 1'b0;
       buf0_addr <= '0;
-      buf0_wdata <= '0;
     end else begin
       buf0_en <= rx_to_0 || cr_gnt_0 || tx_gnt_0;
       if (rx_to_0) begin
         buf0_we <= 1'b1;
         buf0_addr <= rx_pending_addr;
-        buf0_wdata <= rx_pending_data;
       end else if (cr_gnt_0) begin
         buf0_we <= cr_we;
         buf0_addr <= cr_addr;
-        buf0_wdata <= cr_wdata;
       end else if (tx_gnt_0) begin
         buf0_we <= 1'b0;
         buf0_addr <= tx_addr;
@@ -148,21 +171,58 @@ module pkt_buf (
       buf1_en <= 1'b0;
       buf1_we <= 1'b0;
       buf1_addr <= '0;
-      buf1_wdata <= '0;
     end else begin
       buf1_en <= rx_to_1 || cr_gnt_1 || tx_gnt_1;
       if (rx_to_1) begin
         buf1_we <= 1'b1;
         buf1_addr <= rx_pending_addr;
-        buf1_wdata <= rx_pending_data;
       end else if (cr_gnt_1) begin
         buf1_we <= cr_we;
         buf1_addr <= cr_addr;
-        buf1_wdata <= cr_wdata;
       end else if (tx_gnt_1) begin
         buf1_we <= 1'b0;
         buf1_addr <= tx_addr;
       end
+    end
+  end
+
+  // WRITE DATA, GATED (power table u_pkt_buf)
+  // A transmit read leaves the write data as it was, so only receive and crypto grants open these gates.
+  logic buf0_data_load;
+  logic buf1_data_load;
+  logic buf0_data_clk;
+  logic buf1_data_clk;
+
+  assign buf0_data_load = rx_to_0 || cr_to_0;
+  assign buf1_data_load = rx_to_1 || cr_to_1;
+
+  clock_gate u_buf0_data_gate (
+    .clk     (clk),
+    .en      (buf0_data_load),
+    .test_en (test_en),
+    .gclk    (buf0_data_clk)
+  );
+
+  clock_gate u_buf1_data_gate (
+    .clk     (clk),
+    .en      (buf1_data_load),
+    .test_en (test_en),
+    .gclk    (buf1_data_clk)
+  );
+
+  always_ff @(posedge buf0_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf0_wdata <= '0;
+    end else begin
+      buf0_wdata <= rx_to_0 ? rx_pending_data : cr_wdata;
+    end
+  end
+
+  always_ff @(posedge buf1_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf1_wdata <= '0;
+    end else begin
+      buf1_wdata <= rx_to_1 ? rx_pending_data : cr_wdata;
     end
   end
 

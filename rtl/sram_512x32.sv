@@ -55,9 +55,32 @@ module sram_512x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // READ REGISTER
-  // Loads every cycle with no enable in front, because the macro leaves little of the cycle after its clock-to-output.
+  // READ REQUEST
+  // The macro output changes only at a read edge, functional or BIST (a functional write leaves it,
+  // because A_REN is ~we), so the read register need only load in the cycle after one.
+  logic read_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= (en && !we) || (bist_men && bist_ren);
+    end
+  end
+
+  // READ REGISTER, GATED (power table u_ctx_key0..u_pkt_buf1)
+  // The gate opens from a flop because it samples its enable ahead of the flops' clock. No enable
+  // sits in the data path either, because the macro leaves little of the cycle after its clock-to-output.
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_pending),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else begin

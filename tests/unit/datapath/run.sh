@@ -22,18 +22,19 @@ build_bench() {
   case $1 in
     tb_cdc_fifo)
       build tb_cdc_fifo tb_cdc_fifo \
-        "$here/sync_cell_random.sv" "$root/rtl/reset_sync.sv" "$root/rtl/cdc_fifo.sv" "$here/tb_cdc_fifo.sv"
+        "$here/sync_cell_random.sv" "$root/rtl/reset_sync.sv" "$root/rtl/cdc_fifo.sv" $gate_sources "$here/tb_cdc_fifo.sv"
       ;;
     tb_datapath)
       build tb_datapath tb_datapath $datapath_sources "$here/hmac_standin.sv" "$here/tb_datapath.sv"
       ;;
     tb_datapath_real_mac)
       build tb_datapath_real_mac tb_datapath -DREAL_MAC $datapath_sources \
-        "$root/rtl/clock_gate.sv" "$pdk_cells/sg13g2_stdcell.v" "$pdk_cells/sg13g2_udp.v" \
         "$root/rtl/hmac_ctrl.sv" "$root/rtl/sha1_core.sv" "$here/tb_datapath.sv"
       ;;
   esac
 }
+
+gate_sources="$root/rtl/clock_gate.sv $pdk_cells/sg13g2_stdcell.v $pdk_cells/sg13g2_udp.v"
 
 datapath_sources="$here/dp_model_pkg.sv
   $root/rtl/sync_cell.sv $root/rtl/reset_sync.sv $root/rtl/cdc_fifo.sv
@@ -41,7 +42,7 @@ datapath_sources="$here/dp_model_pkg.sv
   $root/rtl/pkt_rx.sv $root/rtl/pkt_crypt.sv $root/rtl/pkt_tx.sv $root/rtl/pkt_ctrl.sv
   $root/rtl/sram_512x32.sv $pdk_sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
   $pdk_sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  $here/aes_standin.sv $here/lookup_standin.sv"
+  $here/aes_standin.sv $here/lookup_standin.sv $gate_sources"
 
 tests=${*:-"fifo:fast_write fifo:fast_read mixed drops throughput_protect throughput_unprotect throughput_mixed throughput_restart throughput_same_stream link_reset core_reset mbist mac:mixed mac:drops mac:throughput_protect mac:throughput_unprotect mac:throughput_mixed mac:throughput_restart mac:throughput_same_stream"}
 status=0

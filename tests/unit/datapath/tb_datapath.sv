@@ -942,6 +942,37 @@ module tb_datapath;
     end
   end
 
+  // BUFFER WRITE DATA HOLDS
+  // Write data may change only with a receive or crypto access to its buffer, and the packed receive
+  // word only after a word is completed. Sampled on the falling edge, so that each edge's update is settled.
+  logic [31:0] buf0_wdata_before;
+  logic [31:0] buf1_wdata_before;
+  logic [31:0] rx_pending_before;
+  logic        tx_to_0_before;
+  logic        tx_to_1_before;
+  logic        rx_fill_before;
+
+  always @(negedge core_clk) begin
+    if (core_rst_sync_n && buf0_wdata !== buf0_wdata_before && (!buf0_en || tx_to_0_before)) begin
+      $error("buffer 0 write data changed without a receive or crypto access");
+      failures++;
+    end
+    if (core_rst_sync_n && buf1_wdata !== buf1_wdata_before && (!buf1_en || tx_to_1_before)) begin
+      $error("buffer 1 write data changed without a receive or crypto access");
+      failures++;
+    end
+    if (core_rst_sync_n && u_buf.rx_pending_data !== rx_pending_before && !rx_fill_before) begin
+      $error("packed receive word changed without a completed word");
+      failures++;
+    end
+    buf0_wdata_before = buf0_wdata;
+    buf1_wdata_before = buf1_wdata;
+    rx_pending_before = u_buf.rx_pending_data;
+    tx_to_0_before = pb_tx_gnt && !pb_tx_buf;
+    tx_to_1_before = pb_tx_gnt && pb_tx_buf;
+    rx_fill_before = pb_rx_valid && (pb_rx_last || !(pb_rx_first || !u_buf.rx_half));
+  end
+
   always @(posedge rx_clk) begin
     if (link_rst_sync_n && $isunknown({rx_ready, tx_valid, tx_last, rxw_en, txr_en})) begin
       $error("link output unknown");

@@ -51,10 +51,10 @@ done
 # BENCHES
 declare -A files
 files[cell_tb]="$rtl/clock_gate.sv $rtl/clock_mux.sv $cells"
-files[sram_tb]="$rtl/sram_512x64.sv $rtl/sram_512x32.sv $srams"
+files[sram_tb]="$rtl/sram_512x64.sv $rtl/sram_512x32.sv $rtl/clock_gate.sv $cells $srams"
 files[reset_sync_tb]="$rtl/reset_sync.sv $rtl/sync_cell.sv"
 files[test_clocks_tb]="$rtl/test_clocks.sv $rtl/clock_mux.sv $cells"
-files[mbist_tb]="$rtl/mbist.sv $rtl/sram_512x64.sv $rtl/sram_512x32.sv $models"
+files[mbist_tb]="$rtl/mbist.sv $rtl/sram_512x64.sv $rtl/sram_512x32.sv $rtl/clock_gate.sv $cells $models"
 files[sram_model_tb]="$models $renamed"
 files[ring_if_tb]="$rtl/ring_if.sv $rtl/sync_cell.sv"
 design="$(sed -n 's|^ *"rtl/\(.*\.sv\)",\?$|'"$rtl"'/\1|p' "$root/design.json")"

@@ -194,7 +194,14 @@ module sram_tb;
     @(negedge clk);
     if (rdata_wide !== '0 || mismatch_wide !== 1'b0) fail("reset");
     rst_n = 1'b1;
+
+    // the read register loads only after a read, so it keeps its reset value through a write
+    repeat (3) @(negedge clk);
+    write_word(9'd300, {$urandom(), $urandom()});
+    repeat (2) @(negedge clk);
+    if (rdata_wide !== '0 || rdata_narrow !== '0) fail("read register changed after reset without a read");
     read_word(9'd511);
+    read_word(9'd300);
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
