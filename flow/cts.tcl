@@ -352,8 +352,8 @@ set_propagated_clock [all_clocks]
 # to 0.33 ns after the read registers beside them (u_ctx_key0 in release
 # 2.0), and the read into those registers is the closest path of the chip.
 # Each SRAM's clock pins move up the tree that clocks its read registers, to
-# the lowest net above every clock gate whose arrival is not later than the
-# earliest of those registers. Arrivals here are estimates from placement.
+# a net above every clock gate that leads the earliest of those registers.
+# Arrivals here are estimates from placement.
 estimate_parasitics -placement
 
 proc clock_arrival { pin_name } {
@@ -484,37 +484,48 @@ foreach macro $macros {
   }
   set macro_arrival [clock_arrival [iterm_name [lindex $clock_pins 0]]]
   set earliest ""
-  set earliest_register ""
   foreach register $registers {
     set arrival [clock_arrival "[$register getName]/CLK"]
     if { $earliest eq "" || $arrival < $earliest } {
       set earliest $arrival
-      set earliest_register $register
     }
   }
-  if { $macro_arrival <= $earliest } {
+
+  # The routed layout came out up to 50 ps later than these estimates, so the
+  # SRAM is kept that much ahead.
+  set margin 0.060
+  if { $macro_arrival + $margin <= $earliest } {
     utl::info FLW 205 [format "%s clocked at %.3f ns, read registers from %.3f ns: left as built." \
       [$macro getName] $macro_arrival $earliest]
     continue
   }
 
-  # Wire from the net's driver to the macro pin is allowed 50 ps.
+  # Of the nets above any of the read registers, the latest that still leads
+  # them by the margin, so that the SRAM comes no earlier than it must.
   set target ""
-  set register_net [[$earliest_register findITerm CLK] getNet]
-  foreach entry [nets_above $register_net] {
-    lassign $entry net eligible
-    set driver_pin ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] eq "OUTPUT" } {
-        set driver_pin $iterm
+  set target_arrival ""
+  set seen {}
+  foreach register $registers {
+    foreach entry [nets_above [[$register findITerm CLK] getNet]] {
+      lassign $entry net eligible
+      if { !$eligible || [dict exists $seen [$net getName]] } {
+        continue
       }
-    }
-    if { !$eligible || $driver_pin eq "" || [llength [$net getITerms]] + 2 > 9 } {
-      continue
-    }
-    if { [clock_arrival [iterm_name $driver_pin]] + 0.050 <= $earliest } {
-      set target $net
-      break
+      dict set seen [$net getName] 1
+      set driver_pin ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] eq "OUTPUT" } {
+          set driver_pin $iterm
+        }
+      }
+      if { $driver_pin eq "" || [llength [$net getITerms]] + 2 > 9 } {
+        continue
+      }
+      set arrival [clock_arrival [iterm_name $driver_pin]]
+      if { $arrival + $margin <= $earliest && ($target eq "" || $arrival > $target_arrival) } {
+        set target $net
+        set target_arrival $arrival
+      }
     }
   }
   if { $target eq "" } {
@@ -527,8 +538,8 @@ foreach macro $macros {
     remove_idle_branch $old_net
   }
   incr sram_moves
-  utl::info FLW 207 [format "%s moved from %.3f ns to net %s, read registers from %.3f ns." \
-    [$macro getName] $macro_arrival [$target getName] $earliest]
+  utl::info FLW 207 [format "%s moved from %.3f ns to net %s (driven at %.3f ns), read registers from %.3f ns." \
+    [$macro getName] $macro_arrival [$target getName] $target_arrival $earliest]
 }
 utl::info FLW 208 "$sram_moves SRAMs moved up their read registers' tree."
 
