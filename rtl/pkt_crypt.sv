@@ -1,6 +1,7 @@
 // Crypto pass of the packet sequencer: keystream XOR, write back, MAC feed and tag check.
 module pkt_crypt (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         rst_n,
 
   // CONTROL
@@ -45,7 +46,7 @@ module pkt_crypt (
 
   localparam logic [10:0] TAG_BYTES = 11'd10;
 
-  // PACKET GEOMETRY
+  // PACKET GEOMETRY, GATED (power table u_pkt_ctrl)
 
   logic        dir;
   logic [9:0]  read_words;                  // words read, tag words included
@@ -66,7 +67,16 @@ module pkt_crypt (
   assign start_payload_first = 10'(start_hdr_len >> 2);
   assign start_payload_words = start_mac_words - start_payload_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic geometry_clk;
+
+  clock_gate u_geometry_gate (
+    .clk     (clk),
+    .en      (start),
+    .test_en (test_en),
+    .gclk    (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge rst_n) begin
     if (!rst_n) begin
       dir <= 1'b0;
       slot <= 1'b0;
@@ -77,7 +87,7 @@ module pkt_crypt (
       tag_offset <= '0;
       ks_words <= '0;
       roc <= '0;
-    end else if (start) begin
+    end else begin
       dir <= start_dir;
       slot <= start_slot;
       read_words <= 10'((12'(start_len) + 12'd3) >> 2);
@@ -114,13 +124,35 @@ module pkt_crypt (
   logic [31:0]  write_data;
   logic [103:0] window;                     // last words read, enough for the tag
 
-  // READ QUEUE
+  // READ QUEUE, GATED (power table u_pkt_ctrl)
   // SHA-1 takes a block's sixteen words in sixteen cycles, while a payload word costs a read and
   // a write of the single-port buffer. The queue holds a whole block read ahead during the other
   // 64 rounds, so the step can run at one word a cycle with a write back behind it.
 
   logic [31:0] queue [16];
   logic [31:0] step_word;
+
+  for (genvar e = 0; e < 16; e++) begin : g_queue
+    logic        entry_clk;
+    logic [31:0] entry;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (cr_rvalid && (filled[3:0] == 4'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= cr_rdata;
+      end
+    end
+
+    assign queue[e] = entry;
+  end
 
   assign step_word = queue[word_idx[3:0]];
 
@@ -220,6 +252,49 @@ module pkt_crypt (
   assign cr_addr = write_valid ? write_addr : read_addr[8:0];
   assign cr_wdata = write_data;
 
+  // TAG WINDOW, GATED (power table u_pkt_ctrl)
+
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk     (clk),
+    .en      (step),
+    .test_en (test_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else begin
+      window <= {window[71:0], step_word};
+    end
+  end
+
+  // WRITE BACK WORD, GATED (power table u_pkt_ctrl)
+
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = step && is_payload;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
+      write_addr <= word_idx[8:0];
+      write_data <= xored;
+    end
+  end
+
   // REGISTERS
 
   logic pass_complete;
@@ -236,9 +311,6 @@ module pkt_crypt (
       roc_wait <= 1'b0;
       mac_seen <= 1'b0;
       write_valid <= 1'b0;
-      write_addr <= '0;
-      write_data <= '0;
-      window <= '0;
       tag_match <= 1'b0;
     end else begin
       // reads and write backs
@@ -251,16 +323,13 @@ module pkt_crypt (
       if (write_now) begin
         write_valid <= 1'b0;
       end
-      if (step && is_payload) begin
+      if (write_load) begin
         write_valid <= 1'b1;
-        write_addr <= word_idx[8:0];
-        write_data <= xored;
       end
 
       // process step
       if (step) begin
         word_idx <= word_idx + 10'd1;
-        window <= {window[71:0], step_word};
         if (is_last_mac) begin
           roc_wait <= 1'b1;
         end
@@ -306,16 +375,6 @@ module pkt_crypt (
           state <= IDLE;
         end
       endcase
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 16; i++) begin
-        queue[i] <= '0;
-      end
-    end else if (cr_rvalid) begin
-      queue[filled[3:0]] <= cr_rdata;
     end
   end
 

@@ -186,6 +186,7 @@ module pkt_ctrl (
 
   pkt_rx u_rx (
     .clk           (clk),
+    .test_en       (test_en),
     .rst_n         (rst_n),
     .fifo_rst_n    (fifo_rst_n),
     .rxf_rd_en     (rxf_rd_en),
@@ -242,6 +243,7 @@ module pkt_ctrl (
 
   pkt_crypt u_crypt (
     .clk           (clk),
+    .test_en       (test_en),
     .rst_n         (rst_n),
     .start         (cr_go),
     .start_slot    (cr_go_slot),
@@ -294,6 +296,7 @@ module pkt_ctrl (
 
   pkt_tx u_tx (
     .clk           (clk),
+    .test_en       (test_en),
     .rst_n         (rst_n),
     .fifo_rst_n    (fifo_rst_n),
     .start         (tx_go),

@@ -1,6 +1,7 @@
 // Receive stage of the packet sequencer: framing checks, header feed and lookup start.
 module pkt_rx (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst_n,
   input  logic        fifo_rst_n,           // core side of the link FIFOs
 
@@ -133,16 +134,43 @@ module pkt_rx (
   assign head_merged = rxf_rd_data[17] && (!rxf_rd_data[16] || rxf_rd_data[0]);
   assign rxf_rd_en = pop && !(head_merged && (state != IDLE));
 
-  // WORD STAGE
+  // WORD STAGE, GATED (power table u_pkt_ctrl)
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (pop),
+    .test_en (test_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
       word_abort <= 1'b0;
       word_last <= 1'b0;
       word_data <= '0;
       word_idx <= '0;
       word_final <= 1'b0;
+    end else begin
+      word_abort <= rxf_rd_data[17] && !(head_merged && (state == IDLE));
+      word_last <= rxf_rd_data[16];
+      word_data <= rxf_rd_data[15:0];
+      if (state == IDLE) begin
+        word_idx <= '0;
+        word_final <= 1'b0;
+      end else begin
+        word_idx <= next_idx;
+        word_final <= (state == DATA) && (next_idx == last_idx);
+      end
+    end
+  end
+
+  // WORD VALID AND INDEX
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
       next_idx <= '0;
     end else if (!fifo_rst_n) begin
       word_valid <= 1'b0;
@@ -150,19 +178,42 @@ module pkt_rx (
     end else begin
       word_valid <= pop;
       if (pop) begin
-        word_abort <= rxf_rd_data[17] && !(head_merged && (state == IDLE));
-        word_last <= rxf_rd_data[16];
-        word_data <= rxf_rd_data[15:0];
         if (state == IDLE) begin
-          word_idx <= '0;
-          word_final <= 1'b0;
           next_idx <= 11'd1;
         end else begin
-          word_idx <= next_idx;
-          word_final <= (state == DATA) && (next_idx == last_idx);
           next_idx <= next_idx + 11'd1;
         end
       end
+    end
+  end
+
+  // DESCRIPTOR, GATED (power table u_pkt_ctrl)
+
+  logic descriptor_take;
+  logic descriptor_clk;
+
+  assign descriptor_take = fifo_rst_n && in_idle_desc && !word_last;
+
+  clock_gate u_descriptor_gate (
+    .clk     (clk),
+    .en      (descriptor_take),
+    .test_en (test_en),
+    .gclk    (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 1'b0;
+      dir <= 1'b0;
+      leg <= '0;
+      len <= '0;
+      last_idx <= '0;
+    end else begin
+      slot <= start_slot;
+      dir <= desc_dir;
+      leg <= word_data[14:11];
+      len <= desc_len;
+      last_idx <= (desc_len + 11'd1) >> 1;
     end
   end
 
@@ -171,22 +222,12 @@ module pkt_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      slot <= 1'b0;
-      dir <= 1'b0;
-      leg <= '0;
-      len <= '0;
-      last_idx <= '0;
     end else if (!fifo_rst_n) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
           if (in_idle_desc && !word_last) begin
-            dir <= desc_dir;
-            leg <= word_data[14:11];
-            len <= desc_len;
-            last_idx <= (desc_len + 11'd1) >> 1;
-            slot <= start_slot;
             state <= desc_legal ? DATA : DISCARD;
           end
         end

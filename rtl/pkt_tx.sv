@@ -1,6 +1,7 @@
 // Transmit stage of the packet sequencer: descriptor, buffer bytes and appended tag.
 module pkt_tx (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         rst_n,
   input  logic         fifo_rst_n,          // core side of the link FIFOs
 
@@ -57,25 +58,60 @@ module pkt_tx (
   logic        tag_loaded;
   logic [79:0] slot_tag [2];
 
-  // SLOT TAGS
+  // SLOT TAGS, GATED (power table u_pkt_ctrl)
   // Each slot keeps its tag, because a transmit held back by the link can fall a packet behind the crypto pass.
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_tag[0] <= '0;
-      slot_tag[1] <= '0;
-    end else if (tag_load) begin
-      slot_tag[tag_load_slot] <= tag_value;
+  for (genvar s = 0; s < 2; s++) begin : g_slot_tag
+    logic        tag_clk;
+    logic [79:0] tag_entry;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (tag_load && (tag_load_slot == 1'(s))),
+      .test_en (test_en),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_entry <= '0;
+      end else begin
+        tag_entry <= tag_value;
+      end
     end
+
+    assign slot_tag[s] = tag_entry;
   end
 
-  // READ QUEUE
+  // READ QUEUE, GATED (power table u_pkt_ctrl)
 
   logic [31:0] queue [4];
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
   logic [31:0] head_word;
+
+  for (genvar e = 0; e < 4; e++) begin : g_queue
+    logic        entry_clk;
+    logic [31:0] entry;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (tx_rvalid && (queue_tail == 2'(e))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= tx_rdata;
+      end
+    end
+
+    assign queue[e] = entry;
+  end
 
   assign head_word = queue[queue_head];
 
@@ -146,34 +182,84 @@ module pkt_tx (
   assign tx_buf = slot;
   assign tx_addr = read_addr[8:0];
 
-  // REGISTERS
+  // DESCRIPTOR, GATED (power table u_pkt_ctrl)
 
-  logic        pop;
+  logic        start_taken;
   logic [10:0] start_out;
+  logic        descriptor_clk;
 
-  assign pop = fifo_rst_n && emit && release_word;
+  assign start_taken = (state == IDLE) && start;
   assign start_out = start_dir ? (start_len + TAG_BYTES) : (start_len - TAG_BYTES);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_descriptor_gate (
+    .clk     (clk),
+    .en      (start_taken),
+    .test_en (test_en),
+    .gclk    (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       slot <= 1'b0;
       dir <= 1'b0;
       leg <= '0;
       buf_bytes <= '0;
       out_bytes <= '0;
       buf_words <= '0;
+    end else begin
+      slot <= start_slot;
+      dir <= start_dir;
+      leg <= start_leg;
+      buf_bytes <= start_dir ? start_len : start_out;
+      out_bytes <= start_out;
+      buf_words <= 10'(((start_dir ? start_len : start_out) + 11'd3) >> 2);
+    end
+  end
+
+  // TAG SHIFT, GATED (power table u_pkt_ctrl)
+
+  logic tag_take;                           // slot tag into the shift register
+  logic tag_step;
+  logic shift_clk;
+
+  assign tag_take = !tag_loaded && tag_ready && (state != IDLE);
+  assign tag_step = fifo_rst_n && emit && need_tag;
+
+  clock_gate u_shift_gate (
+    .clk     (clk),
+    .en      (tag_take || tag_step),
+    .test_en (test_en),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_shift <= '0;
+    end else if (tag_take) begin
+      tag_shift <= slot_tag[slot];
+    end else if (high_from_tag && low_from_tag) begin
+      tag_shift <= {tag_shift[63:0], 16'h0000};
+    end else begin
+      tag_shift <= {tag_shift[71:0], 8'h00};
+    end
+  end
+
+  // REGISTERS
+
+  logic pop;
+
+  assign pop = fifo_rst_n && emit && release_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       byte_pos <= '0;
       read_addr <= '0;
       reads_held <= '0;
-      tag_shift <= '0;
       tag_loaded <= 1'b0;
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      for (int i = 0; i < 4; i++) begin
-        queue[i] <= '0;
-      end
     end else begin
       // queue
       if (tx_gnt) begin
@@ -181,7 +267,6 @@ module pkt_tx (
       end
       reads_held <= reads_held + 3'(tx_gnt ? 1 : 0) - 3'(pop ? 1 : 0);
       if (tx_rvalid) begin
-        queue[queue_tail] <= tx_rdata;
         queue_tail <= queue_tail + 2'd1;
       end
       if (pop) begin
@@ -190,27 +275,14 @@ module pkt_tx (
       queue_count <= queue_count + 3'(tx_rvalid ? 1 : 0) - 3'(pop ? 1 : 0);
 
       // tag
-      if (!tag_loaded && tag_ready && (state != IDLE)) begin
-        tag_shift <= slot_tag[slot];
+      if (tag_take) begin
         tag_loaded <= 1'b1;
-      end else if (fifo_rst_n && emit) begin
-        if (high_from_tag && low_from_tag) begin
-          tag_shift <= {tag_shift[63:0], 16'h0000};
-        end else if (high_from_tag || low_from_tag) begin
-          tag_shift <= {tag_shift[71:0], 8'h00};
-        end
       end
 
       case (state)
         IDLE: begin
           if (start) begin
             state <= DESC;
-            slot <= start_slot;
-            dir <= start_dir;
-            leg <= start_leg;
-            buf_bytes <= start_dir ? start_len : start_out;
-            out_bytes <= start_out;
-            buf_words <= 10'(((start_dir ? start_len : start_out) + 11'd3) >> 2);
             byte_pos <= '0;
             read_addr <= '0;
             reads_held <= '0;
