@@ -74,6 +74,87 @@ foreach { branch pattern masters } $branches {
   lappend fixed {*}[insert_chain $block $shift_net(3) $mux_input $masters shift_clk3_$branch $location]
 }
 
+# CLOCK GATE COPIES
+# A gate that drives a whole bank gets a subtree of its own below its cell,
+# and the tree builder delays every other branch of the clock to match it. On
+# layout b, with single gates over banks of up to 576 flops, that took
+# shift_clk2's insertion to 3.65 ns. Each gate is copied so that every copy
+# clocks at most 16 flops, which it reaches through one leaf level at most.
+# The copies take the gate's clock, enable and test enable, and each sits at
+# the middle of its flops.
+set copy_limit 16
+
+proc center_of { iterms } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set count [llength $iterms]
+  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+}
+
+# Halves a set of clock pins across its longer side until each part is
+# small enough.
+proc split_sinks { iterms limit } {
+  if { [llength $iterms] <= $limit } {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [$box xMin] [$box yMin]]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $points]
+  set half [expr { [llength $sorted] / 2 }]
+  set first [lmap point [lrange $sorted 0 [expr { $half - 1 }]] { lindex $point 0 }]
+  set second [lmap point [lrange $sorted $half end] { lindex $point 0 }]
+  return [concat [split_sinks $first $limit] [split_sinks $second $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output getITerms] { expr { [$iterm getIoType] eq "INPUT" ? $iterm : [continue] } }]
+  if { [llength $sinks] == 0 } {
+    utl::error FLW 212 "Clock gate [$gate getName] drives nothing."
+  }
+  set parts [split_sinks $sinks $copy_limit]
+  $gate setLocation {*}[center_of [lindex $parts 0]]
+  $gate setPlacementStatus PLACED
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[center_of $part]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+utl::info FLW 213 "[llength $gates] clock gates, $copies copies added so that each clocks at most $copy_limit flops."
+
 global_connect
 detailed_placement
 
