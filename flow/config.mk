@@ -22,14 +22,16 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # FLOORPLAN
-# The core is sized for 52% utilization from the measured cell area. The
-# first synthesis of the full RTL placed 1.07 mm2 of cells with scan flops
-# and placement repair; the clock tree and hold buffers add about 6%, so
-# 1.13 mm2. With 1.96 mm2 of SRAM (12 x 784.48 x 191.34 um plus 2 x 416.64 x
-# 191.34 um) that is 3.09 mm2, which needs a core of 5.95 mm2, 2,440 um a
-# side. The pad ring takes 360 um a side: bond pad 70, seal-ring offset 70,
-# I/O cell 180 and 40 for the core ring. The die is then 3,160 um square.
-CORE_SIDE = 2420
+# The core is sized for 52% utilization, the floor for die cost, from the
+# measured cell area. Release 2.1's clock gates took the hold muxes of about
+# 6,000 flops away: layout c of the gated RTL holds 1.057 mm2 of cells after
+# the tree and repair, 51.6% of the 2,420 um core of release 2.0. With
+# 1.961 mm2 of SRAM (12 x 784.48 x 191.34 um plus 2 x 416.64 x 191.34 um) that
+# is 3.018 mm2, which at 52% allows a core of 5.80 mm2, at most 2,409 um a
+# side, so the core is 2,400 um. The pad ring takes 360 um a side: bond pad
+# 70, seal-ring offset 70, I/O cell 180 and 40 for the core ring. The die is
+# then 3,120 um square.
+CORE_SIDE = 2400
 PAD_RING_DEPTH = 360
 DIE_SIDE = $(shell echo $$(($(CORE_SIDE) + 2 * $(PAD_RING_DEPTH))))
 CORE_END = $(shell echo $$(($(PAD_RING_DEPTH) + $(CORE_SIDE))))
