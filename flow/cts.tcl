@@ -501,7 +501,12 @@ foreach macro $macros {
   }
 
   # Of the nets above any of the read registers, the latest that still leads
-  # them by the margin, so that the SRAM comes no earlier than it must.
+  # them by the margin and is driven from within 300 um of them. On layout d a
+  # net from farther away left one SRAM's clock with 1.1 ns of slew.
+  set register_box [[lindex $registers 0] getBBox]
+  set near_x [expr { ([$register_box xMin] + [$register_box xMax]) / 2 }]
+  set near_y [expr { ([$register_box yMin] + [$register_box yMax]) / 2 }]
+  set reach [expr { 300 * [$block getDbUnitsPerMicron] }]
   set target ""
   set target_arrival ""
   set seen {}
@@ -518,7 +523,11 @@ foreach macro $macros {
           set driver_pin $iterm
         }
       }
-      if { $driver_pin eq "" || [llength [$net getITerms]] + 2 > 9 } {
+      if { $driver_pin eq "" || [llength [$net getITerms]] + 1 > 9 } {
+        continue
+      }
+      set driver_box [[$driver_pin getInst] getBBox]
+      if { abs([$driver_box xMin] - $near_x) + abs([$driver_box yMin] - $near_y) > $reach } {
         continue
       }
       set arrival [clock_arrival [iterm_name $driver_pin]]
@@ -537,9 +546,49 @@ foreach macro $macros {
     $pin connect $target
     remove_idle_branch $old_net
   }
+
+  # A net above the gates leads the read registers by the gate and a leaf,
+  # up to 0.4 ns, which the skew of the whole clock cannot spare. Buffers
+  # beside the registers delay the SRAM's clock, one at a time, until it leads
+  # them by at most 0.2 ns, and a buffer that would bring it within the
+  # margin is taken back.
+  estimate_parasitics -placement
+  set pin_name [iterm_name [lindex $clock_pins 0]]
+  set arrival [clock_arrival $pin_name]
+  set net $target
+  set added 0
+  while { $arrival + 0.200 < $earliest && $added < 6 } {
+    incr added
+    set name "[$macro getName]_clock_delay$added"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $near_x $near_y
+    $buffer setPlacementStatus PLACED
+    foreach pin $clock_pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    estimate_parasitics -placement
+    set delayed [clock_arrival $pin_name]
+    if { $delayed + $margin > $earliest } {
+      foreach pin $clock_pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr added -1
+      break
+    }
+    set net $output
+    set arrival $delayed
+  }
   incr sram_moves
-  utl::info FLW 207 [format "%s moved from %.3f ns to net %s (driven at %.3f ns), read registers from %.3f ns." \
-    [$macro getName] $macro_arrival [$target getName] $target_arrival $earliest]
+  utl::info FLW 207 [format "%s moved from %.3f ns to net %s (driven at %.3f ns) with %d delay buffers, now %.3f ns; read registers from %.3f ns." \
+    [$macro getName] $macro_arrival [$target getName] $target_arrival $added $arrival $earliest]
 }
 utl::info FLW 208 "$sram_moves SRAMs moved up their read registers' tree."
 
