@@ -501,12 +501,13 @@ foreach macro $macros {
   }
 
   # Of the nets above any of the read registers, the latest that still leads
-  # them by the margin and is driven from within 300 um of them. On layout d a
-  # net from farther away left one SRAM's clock with 1.1 ns of slew.
-  set register_box [[lindex $registers 0] getBBox]
-  set near_x [expr { ([$register_box xMin] + [$register_box xMax]) / 2 }]
-  set near_y [expr { ([$register_box yMin] + [$register_box yMax]) / 2 }]
-  set reach [expr { 300 * [$block getDbUnitsPerMicron] }]
+  # them by the margin and is driven from within 400 um of the SRAM's clock
+  # pin. On layout d a net from farther away left one SRAM's clock with
+  # 1.1 ns of slew.
+  set pin_box [[lindex $clock_pins 0] getBBox]
+  set near_x [$pin_box xMin]
+  set near_y [$pin_box yMin]
+  set reach [expr { 400 * [$block getDbUnitsPerMicron] }]
   set target ""
   set target_arrival ""
   set seen {}
@@ -549,7 +550,7 @@ foreach macro $macros {
 
   # A net above the gates leads the read registers by the gate and a leaf,
   # up to 0.4 ns, which the skew of the whole clock cannot spare. Buffers
-  # beside the registers delay the SRAM's clock, one at a time, until it leads
+  # beside the SRAM's clock pin delay its clock, one at a time, until it leads
   # them by at most 0.2 ns, and a buffer that would bring it within the
   # margin is taken back.
   estimate_parasitics -placement
