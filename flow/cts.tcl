@@ -492,24 +492,25 @@ foreach macro $macros {
   }
 
   # The routed layout came out up to 50 ps later than these estimates, so the
-  # SRAM is kept that much ahead.
-  set margin 0.060
-  if { $macro_arrival + $margin <= $earliest } {
+  # SRAM is kept 80 ps ahead of its read registers, and at most 0.22 ns, since
+  # the skew of the whole clock cannot spare more.
+  set margin 0.080
+  set lead_limit 0.220
+  set lead [expr { $earliest - $macro_arrival }]
+  if { $lead >= $margin && $lead <= $lead_limit } {
     utl::info FLW 205 [format "%s clocked at %.3f ns, read registers from %.3f ns: left as built." \
       [$macro getName] $macro_arrival $earliest]
     continue
   }
 
-  # Of the nets above any of the read registers, the latest that still leads
-  # them by the margin and is driven from within 400 um of the SRAM's clock
-  # pin. On layout d a net from farther away left one SRAM's clock with
-  # 1.1 ns of slew.
+  # Candidates are the nets above every gate of the read registers, driven
+  # from within 400 um of the SRAM's clock pin, latest first. On layout d a
+  # net from farther away left one SRAM's clock with 1.1 ns of slew.
   set pin_box [[lindex $clock_pins 0] getBBox]
-  set near_x [$pin_box xMin]
-  set near_y [$pin_box yMin]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
   set reach [expr { 400 * [$block getDbUnitsPerMicron] }]
-  set target ""
-  set target_arrival ""
+  set candidates {}
   set seen {}
   foreach register $registers {
     foreach entry [nets_above [[$register findITerm CLK] getNet]] {
@@ -528,37 +529,58 @@ foreach macro $macros {
         continue
       }
       set driver_box [[$driver_pin getInst] getBBox]
-      if { abs([$driver_box xMin] - $near_x) + abs([$driver_box yMin] - $near_y) > $reach } {
+      if { abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y) > $reach } {
         continue
       }
-      set arrival [clock_arrival [iterm_name $driver_pin]]
-      if { $arrival + $margin <= $earliest && ($target eq "" || $arrival > $target_arrival) } {
-        set target $net
-        set target_arrival $arrival
-      }
+      lappend candidates [list [clock_arrival [iterm_name $driver_pin]] $net [$driver_box xMin] [$driver_box yMin]]
     }
+  }
+
+  # The SRAM hangs on a new buffer beside the candidate's driver, so that
+  # the wire to its pins loads no net that also clocks the read registers'
+  # gates. On layout e that wire, straight on such a net, made u_ctx_salt1's
+  # read registers the latest sinks of core_clk.
+  set pin_name [iterm_name [lindex $clock_pins 0]]
+  set old_net [[lindex $clock_pins 0] getNet]
+  set target ""
+  set added 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate target_arrival net x y
+    set name "[$macro getName]_clock_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach pin $clock_pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    estimate_parasitics -placement
+    set arrival [clock_arrival $pin_name]
+    if { $arrival + $margin <= $earliest } {
+      set target $net
+      set net $output
+      break
+    }
+    foreach pin $clock_pins {
+      $pin disconnect
+      $pin connect $old_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
   }
   if { $target eq "" } {
     utl::error FLW 206 "No net above the read registers of [$macro getName] clocks it in time."
   }
-  foreach pin $clock_pins {
-    set old_net [$pin getNet]
-    $pin disconnect
-    $pin connect $target
-    remove_idle_branch $old_net
-  }
+  remove_idle_branch $old_net
 
-  # A net above the gates leads the read registers by the gate and a leaf,
-  # up to 0.4 ns, which the skew of the whole clock cannot spare. Buffers
-  # beside the SRAM's clock pin delay its clock, one at a time, until it leads
-  # them by at most 0.2 ns, and a buffer that would bring it within the
-  # margin is taken back.
-  estimate_parasitics -placement
-  set pin_name [iterm_name [lindex $clock_pins 0]]
-  set arrival [clock_arrival $pin_name]
-  set net $target
-  set added 0
-  while { $arrival + 0.200 < $earliest && $added < 6 } {
+  # Buffers beside the SRAM's clock pin then delay its clock, one at a time,
+  # until it leads the read registers by at most the limit, and a buffer that
+  # would bring it within the margin is taken back.
+  while { $arrival + $lead_limit < $earliest && $added < 6 } {
     incr added
     set name "[$macro getName]_clock_delay$added"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
@@ -566,7 +588,7 @@ foreach macro $macros {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    $buffer setLocation $near_x $near_y
+    $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     foreach pin $clock_pins {
       $pin disconnect
@@ -588,7 +610,7 @@ foreach macro $macros {
     set arrival $delayed
   }
   incr sram_moves
-  utl::info FLW 207 [format "%s moved from %.3f ns to net %s (driven at %.3f ns) with %d delay buffers, now %.3f ns; read registers from %.3f ns." \
+  utl::info FLW 207 [format "%s moved from %.3f ns to a buffer on net %s (driven at %.3f ns) and %d delay buffers, now %.3f ns; read registers from %.3f ns." \
     [$macro getName] $macro_arrival [$target getName] $target_arrival $added $arrival $earliest]
 }
 utl::info FLW 208 "$sram_moves SRAMs moved up their read registers' tree."
