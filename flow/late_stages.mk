@@ -20,12 +20,6 @@ export POST_CTS_TCL = $(FLOW_DIR)cts.tcl
 # Hold repair keeps 0.1 ns in hand, which the SRAM inputs need at sign-off.
 export HOLD_SLACK_MARGIN = 0.1
 
-# Setup repair after the tree and after global routing keeps 0.2 ns in hand.
-# With the gate copies the AES round met the tree step's estimate by 0.08 ns
-# and missed sign-off by 0.136 ns (layout e), from 0.32 ns of skew between
-# its step register and the state registers.
-export SETUP_SLACK_MARGIN = 0.2
-
 # GLOBAL ROUTE
 # Layer adjustments and routing layers are set again before global routing,
 # since the floorplan's settings do not stay with the database.
