@@ -435,6 +435,77 @@ drop.
        ring reset stage or with the link reset taken from one pad only
      - closed
 
+Fifth round, on the clock gates of release 2.1
+-----------------------------------------------
+
+Release 2.1 gates the clocks of the register banks that hold their value
+(specification, `Clock gating`). The gating plan was reviewed across the whole
+design before the RTL changed: enable timing at 8.0 ns at each gate's own
+clock pin, the gates in shift and capture, resets, the registers that the
+crossings and the register ring read, the SRAM read registers, the clock
+trees, the mutant bars, equivalence and IR drop in shift. The review found
+four faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - GR-1
+     - The scan stitch balances the four scan groups by moving units onto
+       another group's clock mux. On release 2.0 it moved 16 read register
+       bits of ``u_ctx_salt0``, 13 of ``u_ctx_seq0`` and ``rdata[11]`` of
+       ``u_ctx_key0``, whose macro stayed on group 2's tree, 0.33 ns later
+       than that register. That was the release's closest path (+0.061 ns).
+       With gated read registers a whole 64-bit bank moves with its gate.
+     - serious
+     - The stitch keeps every unit that holds an SRAM's read registers in
+       the SRAM's group. The clock tree step then moves each SRAM's clock
+       pins up the tree of its own read registers, to a net that leads them.
+     - ``make clock-tree``: each SRAM against the earliest of its read
+       registers, every mode and corner; it fails on release 2.0's layout,
+       where all 14 SRAMs are 12 to 179 ps late
+     - closed
+   * - GR-2
+     - A gated read register whose enable is stuck at 1 loads every cycle,
+       which is release 2.0's RTL: the macro output changes only on a read,
+       so the two differ only between a reset and the first read, and no
+       chip port shows it. The mutant bars have one draw of margin.
+     - moderate
+     - The read registers are gated all the same (3.7 mW). The unit bench
+       ``sram_tb`` checks that the read register holds through a write after
+       reset, and the mutant draw was run on the 2.1 RTL.
+     - ``sram_tb`` (seen to fail on the mutant); sign-off mutants
+     - closed
+   * - GR-3
+     - The netlist scan simulation compares each flop's captured value but
+       takes its clock pin as given, so a gate stuck closed in capture passes
+       (its flops keep the value they held). With 2.1 most of the core's
+       flops sit behind gates.
+     - minor
+     - The bench reads each gate's enable and test enable before the capture
+       edge and requires that the flops behind it were clocked exactly when
+       either was high, and that every ungated flop was clocked.
+     - ``make scan-sim``; run record 26 (fails on netlists with one gate's
+       enable tied either way)
+     - closed
+   * - GR-4
+     - The sign-off configuration names the FIFO storage registers
+       (``u_rx_fifo.memory*``, ``u_tx_fifo.memory*``) and the loader's
+       request registers in its crossings list, and a name that matches
+       nothing fails the crossings check. Per-entry gates written in
+       generate blocks would rename them.
+     - minor
+     - The FIFO entries keep their ``memory[i][j]`` names; the loader's
+       registers keep theirs.
+     - sign-off crossings
+     - closed
+
 How the states were taken
 -------------------------
 
