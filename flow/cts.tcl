@@ -620,6 +620,73 @@ foreach macro $macros {
 }
 utl::info FLW 208 "$sram_moves SRAMs moved up their read registers' tree."
 
+# LATE LAUNCH REGISTERS
+# Next to the gate copies the tree builder pads some ungated branches. On r35
+# the AES round's step register came 0.43 ns after the keystream entries that
+# it loads, and the round missed setup at sign-off by 0.074 ns. A register
+# that launches one of the closest paths more than 0.25 ns after its capture
+# register moves up its own branch, above no gate, to the latest net that is
+# at least 0.15 ns earlier, and never earlier than 0.1 ns before the capture
+# register.
+estimate_parasitics -placement
+set late_moves 0
+set moved {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max 0.35 -sort_by_slack] {
+  set launch_cell [get_cells -of_objects [get_property $path_end startpoint]]
+  set capture_cell [get_cells -of_objects [get_property $path_end endpoint]]
+  if { [llength $launch_cell] != 1 || [llength $capture_cell] != 1 } {
+    continue
+  }
+  set launch [$block findInst [get_full_name $launch_cell]]
+  set capture [$block findInst [get_full_name $capture_cell]]
+  if { $launch eq "NULL" || $capture eq "NULL" || [$launch findITerm CLK] eq "NULL"
+       || [$capture findITerm CLK] eq "NULL" || [lsearch -exact $moved [$launch getName]] >= 0 } {
+    continue
+  }
+  set launch_arrival [clock_arrival "[$launch getName]/CLK"]
+  set capture_arrival [clock_arrival "[$capture getName]/CLK"]
+  if { $launch_arrival - $capture_arrival <= 0.25 } {
+    continue
+  }
+  set target ""
+  set target_arrival ""
+  foreach entry [nets_above [[$launch findITerm CLK] getNet]] {
+    lassign $entry net eligible
+    if { !$eligible || [llength [$net getITerms]] + 1 > 9 } {
+      continue
+    }
+    set driver_pin ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] eq "OUTPUT" } {
+        set driver_pin $iterm
+      }
+    }
+    if { $driver_pin eq "" } {
+      continue
+    }
+    set arrival [clock_arrival [iterm_name $driver_pin]]
+    if { $arrival <= $launch_arrival - 0.15 && $arrival >= $capture_arrival - 0.10
+         && ($target eq "" || $arrival > $target_arrival) } {
+      set target $net
+      set target_arrival $arrival
+    }
+  }
+  if { $target eq "" } {
+    continue
+  }
+  set pin [$launch findITerm CLK]
+  set old_net [$pin getNet]
+  $pin disconnect
+  $pin connect $target
+  remove_idle_branch $old_net
+  lappend moved [$launch getName]
+  incr late_moves
+  utl::info FLW 214 [format "%s launched at %.3f ns against %s at %.3f ns: moved to net %s (driven at %.3f ns)." \
+    [$launch getName] $launch_arrival [$capture getName] $capture_arrival [$target getName] $target_arrival]
+}
+utl::info FLW 215 "$late_moves late launch registers moved up their branch."
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing_helper
