@@ -623,16 +623,17 @@ utl::info FLW 208 "$sram_moves SRAMs moved up their read registers' tree."
 # LATE LAUNCH REGISTERS
 # Next to the gate copies the tree builder pads some ungated branches. On r35
 # the AES round's step register came 0.43 ns after the keystream entries that
-# it loads, and the round missed setup at sign-off by 0.074 ns. A register
-# that launches one of the closest paths more than 0.25 ns after its capture
-# register moves up its own branch, above no gate, to the latest net that is
-# at least 0.15 ns earlier, and never earlier than 0.1 ns before the capture
-# register.
+# it loads, and the round missed setup at sign-off by 0.074 ns, where these
+# placement estimates gave it 0.488 ns: its routed wires came 0.5 ns slower.
+# A register that launches a path with less than 0.6 ns of estimated slack
+# more than 0.25 ns after its capture register moves up its own branch, above
+# no gate, to the latest net that is at least 0.15 ns earlier, and never
+# earlier than 0.1 ns before the capture register.
 estimate_parasitics -placement
 set late_moves 0
 set moved {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                    -slack_max 0.35 -sort_by_slack] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max 0.6 -sort_by_slack] {
   set launch_cell [get_cells -of_objects [get_property $path_end startpoint]]
   set capture_cell [get_cells -of_objects [get_property $path_end endpoint]]
   if { [llength $launch_cell] != 1 || [llength $capture_cell] != 1 } {
