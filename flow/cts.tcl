@@ -356,7 +356,7 @@ set_propagated_clock [all_clocks]
 # Arrivals here are estimates from placement.
 estimate_parasitics -placement
 
-proc clock_arrival { pin_name } {
+proc core_clock_arrival { pin_name } {
   set pattern [string map {"\\" "" "\[" "\\\[" "\]" "\\\]"} $pin_name]
   set pins [get_pins $pattern]
   if { [llength $pins] != 1 } {
@@ -376,9 +376,17 @@ proc clock_arrival { pin_name } {
     }
   }
   if { [llength $arrivals] == 0 } {
-    utl::error FLW 203 "No clock arrives at $pin_name."
+    return ""
   }
   return [tcl::mathfunc::max {*}$arrivals]
+}
+
+proc clock_arrival { pin_name } {
+  set arrival [core_clock_arrival $pin_name]
+  if { $arrival eq "" } {
+    utl::error FLW 203 "No clock arrives at $pin_name."
+  }
+  return $arrival
 }
 
 proc iterm_name { iterm } {
@@ -625,35 +633,57 @@ utl::info FLW 208 "$sram_moves SRAMs moved up their read registers' tree."
 # the AES round's step register came 0.43 ns after the keystream entries that
 # it loads, and the round missed setup at sign-off by 0.074 ns, where these
 # placement estimates gave it 0.488 ns: its routed wires came 0.5 ns slower.
-# A register that launches a path with less than 0.6 ns of estimated slack
-# more than 0.25 ns after its capture register moves up its own branch, above
-# no gate, to the latest net that is at least 0.15 ns earlier, and never
-# earlier than 0.1 ns before the capture register.
+# Among the ungated registers clocked within 0.25 ns of the latest, each whose
+# worst path has less than 0.6 ns of estimated slack and is launched more
+# than 0.25 ns after its capture register moves up its own branch, above no
+# gate, to the latest net that is at least 0.15 ns earlier, and never earlier
+# than 0.1 ns before the capture register.
 estimate_parasitics -placement
 set late_moves 0
-set moved {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                    -slack_max 0.6 -sort_by_slack] {
-  set launch_cell [get_cells -of_objects [get_property $path_end startpoint]]
+set registers_by_arrival {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if { $driver eq "" || [string match sg13g2_slgcp_* [[$driver getMaster] getName]] } {
+    continue
+  }
+  # Registers of the link and ring clocks have no core_clk arrival.
+  set arrival [core_clock_arrival "[$inst getName]/CLK"]
+  if { $arrival eq "" } {
+    continue
+  }
+  lappend registers_by_arrival [list $arrival $inst]
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $registers_by_arrival { lindex $entry 0 }]]
+foreach entry [lsort -real -decreasing -index 0 $registers_by_arrival] {
+  lassign $entry launch_arrival launch
+  if { $launch_arrival < $latest - 0.25 } {
+    break
+  }
+  set pattern [string map {"\\" "" "\[" "\\\[" "\]" "\\\]"} "[$launch getName]/CLK"]
+  set path_end [lindex [find_timing_paths -path_delay max -from [get_pins $pattern] \
+                          -group_path_count 1 -endpoint_path_count 1 -slack_max 0.6] 0]
+  if { $path_end eq "" } {
+    continue
+  }
   set capture_cell [get_cells -of_objects [get_property $path_end endpoint]]
-  if { [llength $launch_cell] != 1 || [llength $capture_cell] != 1 } {
+  if { [llength $capture_cell] != 1 } {
     continue
   }
-  set launch [$block findInst [get_full_name $launch_cell]]
   set capture [$block findInst [get_full_name $capture_cell]]
-  if { $launch eq "NULL" || $capture eq "NULL" || [$launch findITerm CLK] eq "NULL"
-       || [$capture findITerm CLK] eq "NULL" || [lsearch -exact $moved [$launch getName]] >= 0 } {
+  if { $capture eq "NULL" || [$capture findITerm CLK] eq "NULL" } {
     continue
   }
-  set launch_arrival [clock_arrival "[$launch getName]/CLK"]
   set capture_arrival [clock_arrival "[$capture getName]/CLK"]
   if { $launch_arrival - $capture_arrival <= 0.25 } {
     continue
   }
   set target ""
   set target_arrival ""
-  foreach entry [nets_above [[$launch findITerm CLK] getNet]] {
-    lassign $entry net eligible
+  foreach net_entry [nets_above [[$launch findITerm CLK] getNet]] {
+    lassign $net_entry net eligible
     if { !$eligible || [llength [$net getITerms]] + 1 > 9 } {
       continue
     }
@@ -681,10 +711,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endp
   $pin disconnect
   $pin connect $target
   remove_idle_branch $old_net
-  lappend moved [$launch getName]
   incr late_moves
-  utl::info FLW 214 [format "%s launched at %.3f ns against %s at %.3f ns: moved to net %s (driven at %.3f ns)." \
-    [$launch getName] $launch_arrival [$capture getName] $capture_arrival [$target getName] $target_arrival]
+  utl::info FLW 214 [format "%s launched at %.3f ns against %s at %.3f ns (slack %.3f): moved to net %s (driven at %.3f ns)." \
+    [$launch getName] $launch_arrival [$capture getName] $capture_arrival [get_property $path_end slack] \
+    [$target getName] $target_arrival]
 }
 utl::info FLW 215 "$late_moves late launch registers moved up their branch."
 
