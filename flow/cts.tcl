@@ -356,7 +356,7 @@ set_propagated_clock [all_clocks]
 # Arrivals here are estimates from placement.
 estimate_parasitics -placement
 
-proc core_clock_arrival { pin_name } {
+proc clock_arrival { pin_name } {
   set pattern [string map {"\\" "" "\[" "\\\[" "\]" "\\\]"} $pin_name]
   set pins [get_pins $pattern]
   if { [llength $pins] != 1 } {
@@ -376,17 +376,9 @@ proc core_clock_arrival { pin_name } {
     }
   }
   if { [llength $arrivals] == 0 } {
-    return ""
-  }
-  return [tcl::mathfunc::max {*}$arrivals]
-}
-
-proc clock_arrival { pin_name } {
-  set arrival [core_clock_arrival $pin_name]
-  if { $arrival eq "" } {
     utl::error FLW 203 "No clock arrives at $pin_name."
   }
-  return $arrival
+  return [tcl::mathfunc::max {*}$arrivals]
 }
 
 proc iterm_name { iterm } {
@@ -627,96 +619,6 @@ foreach macro $macros {
     [$macro getName] $macro_arrival [$target getName] $target_arrival $added $arrival $earliest]
 }
 utl::info FLW 208 "$sram_moves SRAMs moved up their read registers' tree."
-
-# LATE LAUNCH REGISTERS
-# Next to the gate copies the tree builder pads some ungated branches. On r35
-# the AES round's step register came 0.43 ns after the keystream entries that
-# it loads, and the round missed setup at sign-off by 0.074 ns, where these
-# placement estimates gave it 0.488 ns: its routed wires came 0.5 ns slower.
-# Among the ungated registers clocked within 0.25 ns of the latest, each whose
-# worst path has less than 0.6 ns of estimated slack and is launched more
-# than 0.25 ns after its capture register moves up its own branch, above no
-# gate, to the latest net that is at least 0.15 ns earlier, and never earlier
-# than 0.1 ns before the capture register.
-estimate_parasitics -placement
-set late_moves 0
-set registers_by_arrival {}
-foreach inst [$block getInsts] {
-  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set driver [net_driver [[$inst findITerm CLK] getNet]]
-  if { $driver eq "" || [string match sg13g2_slgcp_* [[$driver getMaster] getName]] } {
-    continue
-  }
-  # Registers of the link and ring clocks have no core_clk arrival.
-  set arrival [core_clock_arrival "[$inst getName]/CLK"]
-  if { $arrival eq "" } {
-    continue
-  }
-  lappend registers_by_arrival [list $arrival $inst]
-}
-set latest [tcl::mathfunc::max {*}[lmap entry $registers_by_arrival { lindex $entry 0 }]]
-foreach entry [lsort -real -decreasing -index 0 $registers_by_arrival] {
-  lassign $entry launch_arrival launch
-  if { $launch_arrival < $latest - 0.25 } {
-    break
-  }
-  set pattern [string map {"\\" "" "\[" "\\\[" "\]" "\\\]"} "[$launch getName]/CLK"]
-  set path_end [lindex [find_timing_paths -path_delay max -from [get_pins $pattern] \
-                          -group_path_count 1 -endpoint_path_count 1 -slack_max 0.6] 0]
-  if { $path_end eq "" } {
-    continue
-  }
-  set capture_cell [get_cells -of_objects [get_property $path_end endpoint]]
-  if { [llength $capture_cell] != 1 } {
-    continue
-  }
-  set capture [$block findInst [get_full_name $capture_cell]]
-  if { $capture eq "NULL" || [$capture findITerm CLK] eq "NULL" } {
-    continue
-  }
-  set capture_arrival [clock_arrival "[$capture getName]/CLK"]
-  if { $launch_arrival - $capture_arrival <= 0.25 } {
-    continue
-  }
-  set target ""
-  set target_arrival ""
-  foreach net_entry [nets_above [[$launch findITerm CLK] getNet]] {
-    lassign $net_entry net eligible
-    if { !$eligible || [llength [$net getITerms]] + 1 > 9 } {
-      continue
-    }
-    set driver_pin ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] eq "OUTPUT" } {
-        set driver_pin $iterm
-      }
-    }
-    if { $driver_pin eq "" } {
-      continue
-    }
-    set arrival [clock_arrival [iterm_name $driver_pin]]
-    if { $arrival <= $launch_arrival - 0.15 && $arrival >= $capture_arrival - 0.10
-         && ($target eq "" || $arrival > $target_arrival) } {
-      set target $net
-      set target_arrival $arrival
-    }
-  }
-  if { $target eq "" } {
-    continue
-  }
-  set pin [$launch findITerm CLK]
-  set old_net [$pin getNet]
-  $pin disconnect
-  $pin connect $target
-  remove_idle_branch $old_net
-  incr late_moves
-  utl::info FLW 214 [format "%s launched at %.3f ns against %s at %.3f ns (slack %.3f): moved to net %s (driven at %.3f ns)." \
-    [$launch getName] $launch_arrival [$capture getName] $capture_arrival [get_property $path_end slack] \
-    [$target getName] $target_arrival]
-}
-utl::info FLW 215 "$late_moves late launch registers moved up their branch."
 
 # TIMING REPAIR
 estimate_parasitics -placement
