@@ -143,9 +143,12 @@ module cdc_fifo #(
   // side may still take before it sees the reset, and no output takes an entry before it is written.
   // Each entry's gate opens only for a push to that entry, so the entry is written at the same edge
   // as the pointer step that later lets the read side take it.
+  // Each entry is a register of its own generate block, so that the entries, each on its own
+  // gated clock, are registers and not one memory with a write port for every clock.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_load;
-    logic entry_clk;
+    logic             entry_load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
 
     assign entry_load = wr_push && (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(i));
 
@@ -157,8 +160,10 @@ module cdc_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      memory[i] <= wr_data;
+      entry <= wr_data;
     end
+
+    assign memory[i] = entry;
   end
 
   // READ SIDE

@@ -150,7 +150,7 @@ reason = "each FIFO side tells the other that it has left reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_rx_fifo.memory*", "u_core.u_tx_fifo.memory*"]
+from = ["u_core.u_rx_fifo.g_entry*", "u_core.u_tx_fifo.g_entry*"]
 reason = "FIFO words are read only after the write pointer that covers them has crossed"
 
 [[crossing]]
