@@ -501,9 +501,12 @@ four faults.
        nothing fails the crossings check. Per-entry gates written in
        generate blocks would rename them.
      - minor
-     - The FIFO entries keep their ``memory[i][j]`` names; the loader's
-       registers keep theirs.
-     - sign-off crossings
+     - The FIFO entries are registers of their own generate blocks,
+       ``g_entry[i].entry``, since one array written on 32 gated clocks reads
+       as a memory that the sign-off rtl check cannot map. The crossings list
+       names them in the same commit; the loader's registers keep their
+       names.
+     - sign-off crossings and rtl (run record 28)
      - closed
 
 How the states were taken

@@ -46,3 +46,10 @@ e1,r32 with the receive abort ECO (13 cells added),2420,final GDS,0.224,0.000,0.
 r33,release 1.1 RTL at 8.0 ns (46445 cells),2420,route and ECO round,0.002,0.000,-0.054,2 tracks on 2 edges (all with free tracks),0,,,sign-off slack 76 of 78: shift hold at the fast corner from rx_data to the chains' first scan inputs; placed WNS +0.233 ns with ideal clocks
 r34,r33 with rx_data to the chains' first scan inputs held to one rx_clk period,2420,final GDS,0.061,0.000,0.137,2 tracks on 2 edges (all with free tracks),0,1.111,52.6,sign-off slack 78 of 78 and clocks 44 of 44; worst setup an SRAM read
 r34f,r34 rebuilt from clean clones of b387a6c and b1c7548,2420,final GDS,0.061,0.000,0.137,2 tracks on 2 edges (all with free tracks),0,1.111,52.6,make signoff: SIGNOFF PASS (29 passed) under tevel_chip_125 and every step passes (b1c7548); same final DEF as r34 in both; SIGNOFF PASS (29) under tevel_chip; release 2.0
+r35a,2.1 RTL with seq_unit and part of pkt_ctrl gated,2420,final GDS,0.026,0.000,0.137,,,1.099,52.3,power 74.01 mW; SRAMs moved up their read registers' tree; core_clk skew 0.764 ns (run record 27)
+r35b,and ctx_lookup and ctx_loader gated,2420,final GDS,0.213,0.000,0.134,,,,,shift_clk2 insertion 3.654 ns and skew 0.703 ns behind single gates over whole banks; the workload met the bench fault bench_tx_before_link_reset on its netlist
+r35c,every gate of the plan,2420,final GDS,0.203,0.000,0.126,,,1.057,51.6,power 43.97 mW; utilization under 52% on the 2.0 core; SRAMs up to 1 ns ahead of their read registers
+r35d,r35c with gate copies of at most 16 flops,2400,final GDS,-0.082,,0.131,,,1.059,52.5,power 47.69 mW; one SRAM clock from a net 1 mm away with 1.1 ns of slew; core_clk skew 1.373 ns
+r35e,r35d with SRAM clocks from nets within 400 um and delay buffers,2400,final GDS,-0.136,,0.108,,,1.070,52.7,power 47.95 mW; AES round short; core_clk skew 0.686 ns and shift_clk2 insertion 3.539 ns
+r35f,r35e with each SRAM on its own buffer (clean builds of a58aa01 and 3d7d600),2400,final GDS,,,,,,,,slack 78 of 78; core_clk skew 0.638 ns; power 47.89 mW (instance sum); sign-off rtl check could not map the FIFO storage
+r35g,r35f with the SRAMs aimed 0.13 ns ahead (clean builds of d4f6425 and 21f27a6),2400,final GDS,-0.074,,,,,,,slack 76 of 78 (AES round in func and mbist); clock trees within their limits
