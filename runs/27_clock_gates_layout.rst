@@ -114,8 +114,9 @@ estimates (``u_ctx_key0``: 0.118 ns estimated, 0.001 ns routed) and rarely
 larger (``u_ctx_salt0``: 0.216 ns, 0.225 ns). On r35f the SRAMs that led by
 0.2 ns were the earliest sinks of core_clk, at 2.287 ns against the latest
 flop at 2.925 ns, 0.638 ns of skew, where the flops alone spread by
-0.391 ns. The final layout aims each SRAM 0.13 ns ahead of its read
-registers, with at least 0.10 ns (run record 28).
+0.391 ns. Aiming each SRAM 0.13 ns ahead (r35g) brought the skew within the
+limit but left the AES round short of setup; the release keeps r35f's flow
+(run record 28).
 
 The clean build of ``a58aa01`` that made r35f met setup in every mode at
 sign-off. A setup margin of 0.2 ns for the repairs after the tree and after
