@@ -103,9 +103,9 @@ names = ["scan_chain*_lockup*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another; each is transparent while its launching clock is low, so the next tree's flop takes the old bit"
 
 [[inserted]]
-hold = { test_mode = 0, scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
+hold = { test_mode = 0, scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "sg13g2_slgcp_1/SCE" = 0 }
 stage = "layout"
-reason = "scan flops and chains are added after the floorplan, so the layout is compared with the RTL in functional mode; the scan flops' enables come from the scan enable registers of test_clocks, which test_mode = 0 holds cleared"
+reason = "scan flops and chains are added after the floorplan, so the layout is compared with the RTL in functional mode; the scan flops' enables and the clock gates' test enables come from the scan enable registers of test_clocks, which test_mode = 0 holds cleared, and the scan stitch may move a gate with its flops to another group's scan enable"
 
 # CROSSINGS
 
