@@ -1,6 +1,114 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of ``tevel_chip`` is the 125 MHz grade at lower power: release
+2.0's function, ports, pinout order, memories and clocks, with the clocks of
+the register banks that hold their value gated. It is layout r36, built by
+``make signoff`` from commit ``e2af2fb``. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit, with an empty build folder, ended its whole sign-off run under ``signoff/tevel_chip_125.toml`` with SIGNOFF FAIL: every check passed, the power goal among them at 48.1 mW, but ``gatesim``, whose runs on the synthesized netlist met the locked bench's transmit-link fault from the check's third random start. The project's clock tree step fails on one SRAM's lead at the fast corner. Release 2.1 is therefore not signed off; both items are in ``tb/pending`` (run record 28).
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL adds 129 clock gates (144 with release 2.0's 15) through the ``clock_gate`` wrapper
+  (specification, `Clock gating`), and each gated bank has lost its hold mux.
+  The SRAM wrappers' read registers load only after a read, from a new flop
+  ``read_pending``. The freeze commit is ``62ac7c6``; ``09ba927`` made each
+  FIFO entry a register of its own generate block, for the sign-off rtl
+  check.
+* ``scripts/power_table.py`` splits the sign-off power check's figure by cell
+  class and unit and counts the flops that are clocked without loading
+  (``runs/power_r34.txt``, ``runs/power_r36.txt``).
+* The clock tree step copies each gate so that every copy clocks at most 16
+  flops, and clocks each SRAM from its read registers' branch, 0.08 to
+  0.22 ns ahead of them (estimated at that step). The scan stitch keeps each SRAM's read registers in
+  the SRAM's group. ``make clock-tree`` reports every SRAM against its read
+  registers.
+* The die is 3,120 um with a 2,400 um core, derived from 52% of the gated
+  layout's area. The pad order is release 2.0's (``doc/pinout.csv``).
+* The netlist scan simulation checks every gate's enable in capture (run
+  record 26).
+* The 125 MHz configuration holds the power goal of 62.0 mW.
+* The view check keeps its reason for the 0.25 ns setup allowance, now
+  measured: the model writer's own delay calculation, not its load index
+  (run record 28).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.1
+     - Release 2.0
+   * - workload power at 125 MHz
+     - at most 62.0 mW
+     - 48.1 mW
+     - 82.0 mW
+   * - setup, slow corner, every mode
+     - 0 or more
+     - +0.212 ns worst (the rx_ready output; core paths from +0.293 ns, the AES round)
+     - +0.061 ns
+   * - hold, slow and fast corners, every mode
+     - 0 or more
+     - +0.133 ns worst (shift and capture, fast)
+     - +0.137 ns
+   * - clock insertion from the pad
+     - at most 3.5 ns
+     - 3.370 ns worst (shift_clk2, slow); core_clk 2.950 ns
+     - 3.226 ns
+   * - clock skew
+     - at most 0.6 ns
+     - 0.527 ns worst (core_clk, slow)
+     - 0.472 ns
+   * - IR drop, 1.25 times the workload
+     - under 2%
+     - VDD 0.231%, VSS 0.222%
+     - VDD 0.234%, VSS 0.231%
+   * - IR drop, shift at 50% toggle
+     - under 2%
+     - VDD 1.459%, VSS 1.431%
+     - VDD 1.453%, VSS 1.433%
+   * - shift power (IR drop script, slow corner)
+     -
+     - 191.0 mW
+     - 199.0 mW
+   * - core utilization
+     - 52% or more
+     - 52.65%
+     - 52.56%
+   * - die
+     - at most 3,148 um
+     - 3,120 um
+     - 3,140 um
+   * - cells after synthesis
+     - about 31,000 planned
+     - 36,051
+     - 46,568
+   * - hold buffers
+     - under 10% of cell area
+     - 3.14%
+     - 2.68%
+
+What is open
+~~~~~~~~~~~~
+
+* Clock skew and the AES round's setup margin depend on details of the
+  tree: from the same flow, r35f missed the skew limit by 0.038 ns and r35g
+  missed setup by 0.074 ns (run record 28).
+* The SRAM clocks are tuned from placement estimates in steps of one buffer;
+  routed leads came out up to 0.12 ns smaller than the estimates.
+* The AES round's setup margin depends on where the tree builder puts its
+  step register: on r35g, with the SRAMs moved differently, it missed by
+  0.074 ns.
+* The release run (``--release``) was not run for 2.1.
+* The power check's workload is lightly loaded (traffic in 332 us of
+  805 us), so the cut at full load is smaller than at this workload.
+
 Release 2.0
 -----------
 

@@ -378,6 +378,12 @@ pads by sign-off's count, 0.6% more than at 8.51 ns, and its layout r34 holds
 63,695 placed cells and 1.111 mm2 of standard cells, 52.56% of the core with
 the SRAMs (run record 25).
 
+Release 2.1's clock gates take the hold muxes of the gated banks away, and
+its RTL synthesizes at 8.0 ns to 36,051 cells with the signal pads by
+sign-off's count, 23% fewer than release 2.0's. Its layout r36 holds 55,751
+placed cells, among them 144 gates and their 536 copies, and 1.068 mm2 of
+standard cells (run record 28).
+
 The tables come from ``scripts/count_cells.tcl`` on r32's netlist (run record
 14 gives the script). Against r23's netlist, before the ``ctx_loader`` reset
 fix, the total rose by 73 cells and the registers stayed at 9,718.
@@ -607,6 +613,16 @@ at most 2,427 um and a die of 3,147 um, which the die area limit of the
 sign-off targets (9,910,000 um2) also holds. The outline is now a 2,420 um core
 and a 3,140 um die, about 52.3% with r23's cell area. The final layout r32
 holds 1.102 mm2 of cells on it and measures 52.41% (``make die-util``).
+
+Release 2.1 keeps the floorplan and derives a smaller die by the same
+arithmetic. Its gates took the hold muxes of about 6,000 flops away, and
+layout r35c of the gated RTL (run record 27) held 1.057 mm2 of cells after the
+tree and repair, 51.6% of the 2,420 um core. With the SRAMs that is 3.018 mm2,
+which at 52% allows a core of at most 2,409 um. The core is 2,400 um and the
+die 3,120 um. The pad order and sides are release 2.0's, the bond positions
+follow the smaller die (``doc/pinout.csv``), and the macro strips, the pad
+ring and the grid are placed again by the scripts' own queries. The final
+layout r36 measures 52.65% (``make die-util``).
 
 .. code-block:: text
 
@@ -909,6 +925,125 @@ total. The 2,309 scan flops behind the 15 clock gates of ``u_aes_ctr`` and
 scan flop. Note that the workload carries packets for about 40% of its time,
 so the shares are those of that load, not of back-to-back traffic.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.1 gates the clocks of the register banks that load once per
+packet, per word or per access and hold their value otherwise. Each gate is
+the ``clock_gate`` wrapper around the kit's latch-based gate
+``sg13g2_slgcp_1``. Its clock is the unit's own group clock, its enable is
+the bank's load condition and its test enable is the group's scan enable
+(``scan_en_grp``), which holds it open in shift. In capture the test enable
+is low, so the functional enable acts. A gated bank has lost its hold mux, so
+a fault on the enable changes what the bank holds. The flops keep their
+asynchronous resets, which act without a clock. Synchronous clears and the
+register ring's writes are part of the enables. Banks under about 16 flops
+stay ungated, since a gate draws about as much as a few clocked flops.
+
+The table names each unit's row of the power table above and the banks that
+are gated there. An enable opens the gate for the cycles given. The savings
+are the plan's estimates, at 4.1 uW for each flop that a closed gate keeps
+from its clock, and were made before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 9 27 8
+
+   * - Power table row
+     - Gated banks
+     - Flops gated
+     - Gate opens
+     - Saving (mW, plan)
+   * - ``u_ctx_lookup``
+     - front, row A and back registers of the lookup, the nine context
+       words on the bus, the two sequence words, the estimate, the result
+       and the ring read data (8 gates)
+     - 1,427 of 1,552
+     - in the one lookup cycle that loads each bank (``stage[n]``), on a
+       lookup start, or for a ring read
+     - 5.85
+   * - ``u_ctx_loader``
+     - request capture, each of the ten statistics counters, the response
+       word (12 gates)
+     - 468 of 476
+     - on a ring request, on a counted event or a clear, on a response
+     - 1.92
+   * - ``u_seq_unit``
+     - lookup result, committed base, result, the two commit entries, the
+       two record contexts, the two tentative states (9 gates)
+     - about 1,085 of 1,109
+     - once a packet each (estimate, commit, record, resolve)
+     - 4.45
+   * - ``u_pkt_ctrl``
+     - slot descriptors and geometry; crypto geometry, the 16 entries of the
+       crypto read queue, the tag window and the write-back word; the two
+       transmit slot tags, the four entries of the transmit read queue, the
+       transmit descriptor and the tag shift register; the receive word stage
+       and descriptor (33 gates)
+     - 1,267 of 1,427
+     - once a packet for the descriptors and tags, once a word for the
+       queue entries (1 to 4% of cycles each), 17% for the tag window
+     - 5.0
+   * - the 14 SRAM wrappers
+     - the read register, after a functional or BIST read (14 gates)
+     - 832 of 888
+     - in the cycle after a read, from a new flop ``read_pending``
+     - 3.3
+   * - ``u_rx_fifo``, ``u_tx_fifo``
+     - each storage entry, on its own write (32 and 16 gates, on the write
+       clock)
+     - 576 and 272
+     - when a word is written into that entry (1.4% and 2.2% of cycles)
+     - 2.9
+   * - ``u_pkt_buf``
+     - receive start and fill registers, each buffer's write data (4 gates)
+     - 130 of 167
+     - on receive words and buffer writes (18 to 26% of cycles)
+     - 0.4
+   * - ``u_hmac_ctrl``
+     - the byte packing register (1 gate)
+     - 34
+     - 18% of cycles
+     - 0.1
+
+About 750 of ``u_hmac_ctrl``'s flops are the SHA-1 core's schedule and state,
+behind its own three gates, which are open in almost every cycle of a packet
+since HMAC sets the packet rate. ``u_aes_ctr`` keeps its three gates.
+
+Notes on the plan:
+
+* The gate samples its enable at its own clock pin, which the tree reaches
+  ahead of the flops. Most enables come straight from a flop or through a
+  few gates. The deepest are the tag shift register's (18 levels, about
+  3.1 ns at the slow corner) and the tag window's (15 levels); the sign-off
+  timing checks every gate's enable in every mode.
+* Every unit sits on one group clock, so each gate and its flops are in one
+  scan group. The FIFOs' write-side gates take the write clock's group
+  enable (``scan_en_grp[3]`` for ``rx_clk``). The scan stitch keeps the
+  read registers of each SRAM in the SRAM's group.
+* An SRAM's read register now keeps its value between reads. The macro's
+  output changes only on a read, so the register differs from release 2.0's
+  only between a reset and the first read, where it holds 0. Every reader
+  takes it in a cycle after a read.
+* Each FIFO entry is a register of its own generate block
+  (``g_entry[i].entry``) on its own gated clock. Written as one array from
+  32 clocks, the storage would read as a memory with a write port for every
+  clock, which the sign-off rtl check cannot map. The crossings list of the
+  sign-off configuration names the entries.
+* Registers that another clock or the register ring reads (the FIFO
+  entries, ``lk_max_cycles``, the statistics counters, the loader's response)
+  still change in exactly the cycles they did before.
+* In the layout, each gate is copied so that every copy clocks at most 16
+  flops, and each copy is placed at the middle of its flops. A single gate
+  over a bank of up to 576 flops put a deep subtree below its cell, and the
+  tree builder delayed every other branch to match it (run record 27).
+* Each SRAM's clock pins move from the tree builder's SRAM branch to a new
+  buffer beside the driver of a net of its read registers' branch, above
+  their gates and within 400 um of its clock pin. Buffers beside the SRAM's
+  clock pin then bring its clock to between 0.08 and 0.22 ns ahead of the
+  earliest of them (estimated at the tree step). ``make clock-tree`` reports
+  the lead of every SRAM in every mode and corner.
+
 Grid sizes
 ~~~~~~~~~~
 
@@ -1185,6 +1320,14 @@ clocks.
 The worst shift pins, 15.7 mV on VDD and 15.5 mV on VSS, lie in the logic
 band near (1,310, 1,320) um, and the workload's worst pins are at the
 ``tx_clk`` pad (run record 25).
+
+Release 2.1's gates are open in shift, since their test enables force them,
+so shift power stays close to release 2.0's. On r36 the IR drop script reads
+191.0 mW in shift and 40.0 mW on the workload at the slow corner, with
+drops of VDD 1.459%, VSS 1.431% in shift and VDD 0.231%, VSS 0.222% at 1.25 times the workload
+(``make signoff`` of ``09ba927``, run record 28). The sign-off command's
+power check, at the typical corner, gives 48.1 mW for the workload
+against release 2.0's 82.0 mW.
 
 Model checking
 --------------

@@ -53,3 +53,4 @@ r35d,r35c with gate copies of at most 16 flops,2400,final GDS,-0.082,,0.131,,,1.
 r35e,r35d with SRAM clocks from nets within 400 um and delay buffers,2400,final GDS,-0.136,,0.108,,,1.070,52.7,power 47.95 mW; AES round short; core_clk skew 0.686 ns and shift_clk2 insertion 3.539 ns
 r35f,r35e with each SRAM on its own buffer (clean builds of a58aa01 and 3d7d600),2400,final GDS,,,,,,,,slack 78 of 78; core_clk skew 0.638 ns; power 47.89 mW (instance sum); sign-off rtl check could not map the FIFO storage
 r35g,r35f with the SRAMs aimed 0.13 ns ahead (clean builds of d4f6425 and 21f27a6),2400,final GDS,-0.074,,,,,,,slack 76 of 78 (AES round in func and mbist); clock trees within their limits
+r36,2.1 RTL with each FIFO entry a register of its generate block (clean build of e2af2fb),2400,final GDS,0.212,0.000,0.133,,0,1.068,52.65,SIGNOFF FAIL (28 passed; gatesim: synthesized-netlist runs meet the locked bench fault); power 48.06 mW; make clock-tree: u_ctx_hash2's SRAM 59 ps late at the fast corner

@@ -7,51 +7,71 @@ with AES-128 counter mode and HMAC-SHA1 (80-bit tag), a 64-packet replay window
 and rollover-counter estimation. A two-bit register ring loads stream contexts,
 reads statistics and runs the memory test. The chip is built in IHP SG13G2 as
 one flat level, `tevel_chip`: 72 pads, 14 single-port SRAMs and the core
-`srtp_core`. Release 2.0 runs the core at 125 MHz (8.0 ns). Its layout also
-meets the 117.5 MHz (8.51 ns) grade of releases 1.0 and 1.1, so one mask set
-serves both.
+`srtp_core`. Release 2.1 runs the core at 125 MHz (8.0 ns) and gates the
+clocks of the register banks that hold their value, which brings the workload
+power from 82.0 mW (release 2.0) to 48.1 mW. Its layout also meets the
+117.5 MHz (8.51 ns) grade, so one mask set serves both.
 
-![Routed tevel_chip, release 2.0](runs/routed.png)
+![Routed tevel_chip, release 2.1](runs/routed.png)
 
-Release 2.0 is **signed off** at 125 MHz. It is a new layout of release 1.1's
-function on the same die, pinout, memories and floorplan, built from release
-1.1's RTL with the core period set to 8.0 ns. No RTL change was needed: the
-trial placement met 8.0 ns with 0.233 ns to spare (run record 24). `make
-signoff` from a clean clone of commit `b1c7548`, with an empty build folder,
-ended its whole sign-off run under the 125 MHz limits with SIGNOFF PASS
-(29 checks passed, no sign-off item pending) and passed every step. The same
-layout under the 117.5 MHz limits also ended SIGNOFF PASS
-(29 passed), and the release run `signoff run
-signoff/tevel_chip_125.toml --release` on the same build also ended SIGNOFF PASS (30 passed, the record's 17 figures within 2%, 62 minutes; run record 25).
+Release 2.1 is **not signed off**. It is release 2.0's function, ports,
+pinout order, memories and clocks with 129 new clock gates, on a 3,120 um die,
+and it meets the power goal: 48.1 mW against at most 62.0 mW. `make signoff`
+from a clean clone of commit `e2af2fb`, with an empty build folder, ended its
+whole sign-off run under the 125 MHz limits with SIGNOFF FAIL. Every check
+passed but `gatesim`: its twelve runs on the synthesized netlist meet the
+locked bench's transmit-link fault from the check's third random start, and
+pass on the final netlist (`tb/pending`, `gatesim:synth`). Of the project's
+own steps, the clock tree check fails on one SRAM, clocked 59 ps after its
+read registers at the fast corner (`sram_clock_lead`); the steps after it were not waited for (run record 28). Timing is
+met in every mode and corner. The period-dependent checks under the
+117.5 MHz limits (slack, clocks, electrical, corners and the constraints'
+checks) also passed on the same layout. The release run with `--release` was
+not run for 2.1 (run record 28).
 
 ## Targets and results
 
-Release 2.0's figures come from the layout r34 and the `make signoff` run that
-built it from a clean clone of commit `b1c7548` (run record 25; sign-off
+Release 2.1's figures come from the layout r36 and the `make signoff` run that
+built it from a clean clone of commit `e2af2fb` (run record 28; sign-off
 figures in `runs/signoff.csv`, the timing of every mode and corner in
-`runs/timing_summary.rst`, the run table in `runs/runs.csv`). Release 1.1's
-come from its own release run (run record 22).
+`runs/timing_summary.rst`, the run table in `runs/runs.csv`). Release 2.0's
+come from its own `make signoff` run (run record 25).
 
-| Target | Limit | Release 2.0 (125 MHz) | Release 1.1 (117.5 MHz) | Source |
+| Target | Limit | Release 2.1 (r36) | Release 2.0 (r34) | Source |
 |---|---|---|---|---|
-| Core clock | 8.0 ns (2.0), 8.51 ns (1.1) | 8.0 ns | 8.51 ns | `design.json`, sign-off sdc |
-| Throughput, 1,200-byte packets back to back | at most 1,800 core cycles a packet | 1,728 (13.8 us) | 1,730 | bench `test=workload` |
+| Core clock | 8.0 ns | 8.0 ns | 8.0 ns | `design.json`, sign-off sdc |
+| Power, functional workload at 125 MHz | at most 62.0 mW (2.1) | 48.1 mW | 82.0 mW | sign-off power and goal |
+| Throughput, 1,200-byte packets back to back | at most 1,800 core cycles a packet | 1,728 (13.8 us) | 1,728 | bench `test=workload` |
 | Context lookup latency | at most 9 core cycles | 9 in every run | 9 | bench, `LOOKUP_MAX` register |
-| Setup at the slow corner, 5% OCV, 250 ps uncertainty | no negative slack, every mode | +0.061 ns worst (func, an SRAM read) | +0.224 ns | sign-off slack, 78 of 78 |
-| Hold at the fast and slow corners | no negative slack, every mode | +0.137 ns worst (fast) | +0.060 ns | sign-off slack |
-| Clock insertion from the pad | at most 3.5 ns, every mode and corner | 3.226 ns worst (shift_clk2, slow); core_clk 2.788 ns | 3.006 ns | `make clock-tree` |
-| Clock skew | at most 0.6 ns | 0.472 ns worst (shift_clk3, slow, from a lockup latch); core_clk 0.378 ns | 0.527 ns | `make clock-tree` |
-| Cells | about 31,000 planned | 46,568 after synthesis at 8.0 ns with 8 S-box columns, the 52 signal pads included | 46,287 | sign-off size |
-| SRAMs, pads | 14, 72 | 14, 72; pad order and positions equal to 1.1's | 14, 72 | floorplan check, `doc/pinout.csv` |
-| Square die, core utilization | 52% for die cost; die at most 3,148 um | 3,140 um die, 2,420 um core, 52.56% | 52.41% | `make die-util`, sign-off goals |
-| Scan chains | 8, two per shift clock, within 5% | 8 chains of 1,213 to 1,214 flops (0.08%), 2 lockup latches | 1,212 to 1,215 (0.25%) | `make chain-check`, `make scan-sim` |
-| Hold buffers | under 10% of cell area | 2.68% | 2.41% | `make hold-buffers` |
-| Static IR drop, 1.25 x workload | under 2% per rail | VDD 0.234%, VSS 0.231% | 0.233% / 0.230% | `make ir-drop`, maps `runs/ir_workload_*.png` |
-| Static IR drop, shift at 50% toggle | under 2% per rail | VDD 1.453%, VSS 1.433% | 1.475% / 1.560% | `make ir-drop`, maps `runs/ir_shift_*.png` |
-| Routing, DRC and LVS | clean | 0 router violations; main, wells and density decks clean; LVS 25 of 25 | same | sign-off routing, drc, lvs |
-| Power, functional workload | | 82.0 mW at 125 MHz | 78.5 mW | sign-off power |
-| Mutants | at least 26 of 30, and 14 of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | same | sign-off mutants |
-| Coverage | 90% lines and branches | 99.3% lines, 99.1% branches | 99.1% / 98.7% | sign-off coverage |
+| Setup at the slow corner, 5% OCV, 250 ps uncertainty | no negative slack, every mode | +0.212 ns worst (the rx_ready output; core paths from +0.293 ns, the AES round) | +0.061 ns | sign-off slack, 78 of 78 |
+| Hold at the fast and slow corners | no negative slack, every mode | +0.133 ns worst (shift and capture, fast) | +0.137 ns | sign-off slack |
+| Clock insertion from the pad | at most 3.5 ns, every mode and corner | 3.370 ns worst (shift_clk2, slow); core_clk 2.950 ns | 3.226 ns | `make clock-tree` |
+| Clock skew | at most 0.6 ns | 0.527 ns worst (core_clk, slow) | 0.472 ns | `make clock-tree` |
+| SRAM clock against its read registers | no later | 13 of 14 SRAMs 31 to 250 ps ahead in every mode and corner; `u_ctx_hash2` 14 ps ahead at the slow corner but 59 ps after at the fast corner (open) | 12 to 179 ps later | `make clock-tree` |
+| Cells | about 31,000 planned | 36,051 after synthesis, the 52 signal pads included | 46,568 | sign-off size |
+| SRAMs, pads | 14, 72 | 14, 72; pad order equal to 2.0's | 14, 72 | floorplan check, `doc/pinout.csv` |
+| Square die, core utilization | 52% for die cost; die at most 3,148 um | 3,120 um die, 2,400 um core, 52.65% | 3,140 um, 52.56% | `make die-util`, sign-off goals |
+| Scan chains | 8, two per shift clock, within 5% | 8 chains of 1,215 to 1,216 flops (0.08%), 2 lockup latches | 1,213 to 1,214 (0.08%) | `make chain-check`, `make scan-sim` |
+| Hold buffers | under 10% of cell area | 3.14% | 2.68% | `make hold-buffers` |
+| Static IR drop, 1.25 x workload | under 2% per rail | VDD 0.231%, VSS 0.222% | 0.234% / 0.231% | `make ir-drop` |
+| Static IR drop, shift at 50% toggle | under 2% per rail | VDD 1.459%, VSS 1.431% | 1.453% / 1.433% | `make ir-drop` |
+| Routing, DRC and LVS | clean | 0 router violations; DRC and density clean; LVS 25 of 25 | clean, LVS 25 of 25 | sign-off routing, drc, lvs |
+| Mutants | at least 26 of 30, and 14 of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | 27 of 30, 16 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 99.4% lines, 99.1% branches | 99.3% / 99.1% | sign-off coverage |
+
+Power by cell class on the sign-off power check's workload at 125 MHz
+(`scripts/power_table.py`, `runs/power_r36.txt` and `runs/power_r34.txt`):
+
+| Cell class | 2.1 cells | 2.1 mW | 2.0 cells | 2.0 mW |
+|---|---|---|---|---|
+| scan flops | 9,724 | 10.19 | 9,710 | 37.27 |
+| other flops and latches | 11 | 0.03 | 11 | 0.03 |
+| clock gates | 680 | 1.33 | 15 | 0.03 |
+| clock tree | 4,857 | 10.49 | 3,398 | 18.71 |
+| pads | 72 | 21.63 | 72 | 21.63 |
+| SRAMs | 14 | 1.91 | 14 | 1.91 |
+| logic | 40,455 | 2.48 | 50,535 | 2.45 |
+| total | | 48.06 | | 82.03 |
 
 ## Test
 
@@ -71,12 +91,14 @@ the floorplan check, and ends with a count of passed and failed steps.
 `make signoff` builds the layout from synthesis to the final GDS and runs the
 sign-off command whole on it under the 125 MHz limits (output in
 `build/flow/so_full`), then the project's own checks (die and utilization, hold
-buffers, TopMetal2 spacing, clock trees, IR drop), the chain check, the netlist
-simulations of scan shift and capture, memory BIST with its faulty memories and
+buffers, TopMetal2 spacing, clock trees with each SRAM's clock against its
+read registers, IR drop), the chain check, the netlist simulations of scan
+shift and capture with every clock gate's enable, memory BIST with its faulty
+memories and
 reset, the hand-off views with their check, and the timing reports of every
 mode and corner. It prints a PASS or FAIL line for each step, and fails unless
 the command's verdict is SIGNOFF PASS or OPEN and every step passes. From a
-clean checkout it took 75 minutes on this machine.
+clean checkout it took about 90 minutes on this machine.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_CONFIG=signoff/tevel_chip.toml` judges the layout under the 117.5 MHz
 limits.
@@ -87,12 +109,18 @@ it there (`doc/constraints.rst`).
 
 Earlier releases are built from their own commits:
 
+    git worktree add ../tevel-2.0 05ae27a
+    cd ../tevel-2.0 && make signoff
+
     git worktree add ../tevel-1.1 a5fb155
     cd ../tevel-1.1 && make eco-layout     # release 1.1's layout; make signoff judges it too
 
     git worktree add ../tevel-1.0 1d624b7
     cd ../tevel-1.0 && make signoff
 
+Release 2.0's `make gds`, run once from a clean clone of `05ae27a` in a folder
+with nothing beside it, rebuilt release 2.0's final DEF byte for byte
+(`f7f26c14...`; run record 28).
 Release 1.1's `make eco-layout`, run once from a clean clone of `a5fb155` in a
 folder with nothing beside it, rebuilt release 1.1's final DEF byte for byte
 (`2cff4394...`, with release 1.0's base `bf3825d8...` on the way; run record
@@ -142,8 +170,14 @@ Verilator builds the bench, and Python 3 runs the reference model.
 
 ## Open items
 
-`tb/pending` holds the locked row `*` and three rows of the project's own,
-none of them a sign-off item (run record 23):
+`tb/pending` holds the locked row `*` and four rows of the project's own,
+none of them an item of the sign-off command:
+
+- `sram_clock_lead`: on r36 the SRAM of `u_ctx_hash2` is clocked 59 ps after
+  its earliest read register at the fast corner, where it leads by 14 ps at
+  the slow corner, so `make clock-tree` fails. The tree step tunes each SRAM
+  at the slow corner from placement estimates; the other 13 lead by 31 to
+  250 ps everywhere. Timing is met in every mode and corner (run record 28).
 
 - `mutant_mbist_ramp_off`: the memory test's ramp-off timer stuck at 1 ends
   the test three core cycles early. It is reachable, but the specification
@@ -151,15 +185,47 @@ none of them a sign-off item (run record 23):
   mutant yet.
 - `bench_resets_cut_write_select` and `bench_tx_before_link_reset`: two faults
   of the locked bench that fail with correct RTL from some random start states
-  (not those of the sign-off runs). Each row gives the case that the next bench
-  must change.
+  (not those of the sign-off runs; the power check's workload met the second
+  on the netlist of one trial layout, run record 27). Each row gives the case
+  that the next bench must change.
 
 What is still weak or only partly covered:
 
-- The SRAM reads into their registers beside the macros are the closest
-  paths at 8.0 ns, +0.061 ns. Nothing in the flow clocks a macro ahead of its
-  read registers; the repair after the tree and the routed round hold them on
-  sign-off's extraction (design review CR-3).
+- The SRAM clocks are tuned at the clock tree step from placement estimates,
+  in steps of one buffer. Each SRAM is put 0.08 to 0.22 ns ahead of its
+  earliest read register there; routed, the leads came out up to 0.12 ns
+  smaller (run record 27), so one SRAM can end close to its read registers
+  (13 of 14 SRAMs 31 to 250 ps ahead in every mode and corner; `u_ctx_hash2` 14 ps ahead at the slow corner but 59 ps after at the fast corner (open) on r36). `make clock-tree` judges every SRAM on the final
+  layout in every mode and corner.
+- Clock skew counts the SRAM clock pins as sinks, and the SRAMs are among
+  the earliest sinks of core_clk and the shift clocks, up to 0.25 ns ahead of
+  their read registers. On r36 the skew stays within 0.6 ns (0.527 ns worst (core_clk, slow)), but the
+  trial layout r35f, built by the same flow from RTL that differed only in
+  the FIFO entries' names, missed it by 0.038 ns (run records 27 and 28).
+- The AES round's setup margin depends on where the tree builder puts its
+  step register: on r35g it missed by 0.074 ns (run record 28).
+- Stuck-at-1 faults on eleven of the new gate enables change no port and no
+  register that is read: the gate only opens in cycles in which the register
+  is not read. Each was tried on the chip bench and the unit benches and is
+  listed with its reason in run record 28. The SRAM read register's is
+  caught by `sram_tb`; the chip bench cannot see it.
+- The enables of the tag shift register and the tag window run through 15 to
+  18 logic levels. Sign-off times every gate's enable, and they pass, but they
+  are the deepest enables of the design.
+- The workload run, which gives the power check its activity, starts from
+  zeros: from its former random start the locked bench judged the transmit
+  link of r36's netlist before the link reset reached it
+  (`bench_tx_before_link_reset`). The other eleven runs keep their random
+  starts.
+- The power check runs the core clock at the constraints' 8.0 ns under
+  either grade's configuration. Scaled to 117.5 MHz, all but the pads'
+  21.6 mW, which the link clock drives, give about 46.5 mW (an estimate, not
+  a run).
+- The power check's workload is eight context loads and 24 back-to-back
+  packets; traffic fills 332 us of its 805 us. The idle part of the run weighs
+  in the figure, so the gates save more there than at full load. The
+  SHA-1 core's gates are open in almost every cycle of a packet, so HMAC's
+  flops keep most of their power under load.
 - The synchronizers of one reset can leave reset a cycle apart. The unit
   bench `reset_skew_tb` tries each one early and late and passes, but with
   the ring-side synchronizer late the host's four idle ring cycles after a
@@ -173,15 +239,17 @@ What is still weak or only partly covered:
   the ring clock. Each run has its own bench seed, and `crossings` and
   `ordering` run at 8.51 ns so that their sweeps drift; the netlist
   simulations of memory BIST and reset run at 8.0 ns only.
-- Mutant survivors: six of the seven are unreachable from the ports; two of
-  them are proved, and for three the verdict rests on reasoning, monitors and
-  directed runs (run record 23). The ring handshake reset synchronizer mutant
-  is caught by `memory_faults` from its all-ones start and by `contention`
-  from its random start.
+- Mutant survivors: the sign-off draw on the 2.1 RTL leaves seven, none in
+  the gating logic (run record 28). The draw was run at its default seed only.
 - The equivalence job starts both designs from the resets (run record 22).
 - The timing views cover mode func only. Their arcs on inputs under a
-  `set_max_delay` bound come from an ideal-clock model (run record 13).
-- Shift IR drop is the closest target to its limit: 1.45% on VDD.
+  `set_max_delay` bound come from an ideal-clock model (run record 13). The
+  view check allows a model up to 0.25 ns less setup slack than flat timing,
+  because the layout tool's model writer calculates the transmit pads'
+  delays with its own delay calculator, 52 ps slower at `ring_out[0]`, and
+  has no option for it or for the load index (run record 28); every other
+  difference is held to 50 ps.
+- Shift IR drop is the closest target to its limit: 1.459% on VDD in shift, where release 2.0 read 1.453%.
 
 The locked limits and the requirements, where they differ in form:
 
@@ -200,6 +268,15 @@ The locked limits and the requirements, where they differ in form:
   That bound is met with 5.478 ns to spare at the slow corner.
 
 ## RTL freeze and outline
+
+Release 2.1's RTL, with the clock gates, was frozen at commit `62ac7c6`,
+when its placement met 8.0 ns at the slow corner with ideal clocks, +0.230 ns
+(run record 27). One change followed (`09ba927`): each FIFO entry became a
+register of its own generate block, because the storage array written on 32
+gated clocks read as a memory that the sign-off rtl check cannot map (run
+record 28). Its layout has a 2,400 um core and a 3,120 um die: the gated RTL placed
+1.057 mm2 of cells on release 2.0's 2,420 um core, 51.6%, and 52% allows at
+most 2,409 um (`flow/config.mk`, specification `Floorplan`).
 
 The RTL of release 1.0 was frozen at commit `09cb918`. One change followed,
 with its failing run named in the commit (`89a83b8`): `ctx_loader` keeps a
