@@ -33,9 +33,10 @@ not run for 2.1 (run record 28).
 
 Release 2.1's figures come from the layout r36 and the `make signoff` run that
 built it from a clean clone of commit `e2af2fb` (run record 28; sign-off
-figures in `runs/signoff.csv`, the timing of every mode and corner in
-`runs/timing_summary.rst`, the run table in `runs/runs.csv`). Release 2.0's
-come from its own `make signoff` run (run record 25).
+figures in `runs/signoff.csv`, the run table in `runs/runs.csv`;
+`runs/timing_summary.rst` still holds release 2.0's timing, since the 2.1
+run's timing reports were not waited for). Release 2.0's come from its own
+`make signoff` run (run record 25).
 
 | Target | Limit | Release 2.1 (r36) | Release 2.0 (r34) | Source |
 |---|---|---|---|---|
