@@ -80,7 +80,7 @@ place: $(DEF_DIR)/placed.def $(FLOW_REPORTS)/place_timing.rpt
 timing: $(FLOW_REPORTS)/place_timing.rpt
 
 # CLOCK TREE
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/late_stages.mk flow/cts_prepare.tcl flow/cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/late_stages.mk flow/cts_prepare.tcl flow/cts.tcl flow/clock_procs.tcl
 	$(FLOW) do-cts
 
 cts: $(RESULTS)/4_cts.odb
@@ -119,7 +119,7 @@ $(ROUTE_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(DEF_DIR)/route.def
 	  > $(BUILD)/so_route.log 2>&1 || { tail -n 20 $(BUILD)/so_route.log; exit 1; }
 	test -s $@ && test -s $(ROUTE_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(ROUTE_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(ROUTE_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/eco.tcl flow/clock_procs.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # The I/O cell on a port's net, not its bond pad.
 proc pad_of_port { block port } {
@@ -9,15 +10,6 @@ proc pad_of_port { block port } {
     }
   }
   utl::error FLW 181 "Port $port has no pad."
-}
-
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] eq "OUTPUT" } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # The register behind a net, found back through buffers, inverters and both
@@ -356,61 +348,6 @@ set_propagated_clock [all_clocks]
 # Arrivals here are estimates from placement.
 estimate_parasitics -placement
 
-proc clock_arrival { pin_name } {
-  set pattern [string map {"\\" "" "\[" "\\\[" "\]" "\\\]"} $pin_name]
-  set pins [get_pins $pattern]
-  if { [llength $pins] != 1 } {
-    utl::error FLW 209 "$pin_name matches [llength $pins] pins."
-  }
-  sta::redirect_string_begin
-  report_arrival $pins -scene slow -digits 4
-  set text [sta::redirect_string_end]
-  set arrivals {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^\((\S+) \^\)\s+r\s+(\S+)\s+f} $line -> clock_name rise] && $clock_name eq "core_clk" } {
-      foreach value [split $rise :] {
-        if { [string is double -strict $value] } {
-          lappend arrivals $value
-        }
-      }
-    }
-  }
-  if { [llength $arrivals] == 0 } {
-    utl::error FLW 203 "No clock arrives at $pin_name."
-  }
-  return [tcl::mathfunc::max {*}$arrivals]
-}
-
-proc iterm_name { iterm } {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Registers whose data input a macro output drives, through buffers.
-proc read_registers { macro } {
-  set registers {}
-  foreach iterm [$macro getITerms] {
-    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
-      continue
-    }
-    set nets [list [$iterm getNet]]
-    while { [llength $nets] > 0 } {
-      set nets [lassign $nets net]
-      foreach load [$net getITerms] {
-        if { [$load getIoType] ne "INPUT" } {
-          continue
-        }
-        set inst [$load getInst]
-        if { [[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D" } {
-          lappend registers $inst
-        } elseif { [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
-          lappend nets [[$inst findITerm X] getNet]
-        }
-      }
-    }
-  }
-  return [lsort -unique $registers]
-}
-
 # Nets above a register's clock pin, lowest first, each with whether it lies
 # above every clock gate and behind an even number of inverters.
 proc nets_above { net } {
@@ -444,25 +381,6 @@ proc nets_above { net } {
   return $result
 }
 
-# The first cell above a net that is no buffer, inverter or clock gate.
-proc clock_source { net } {
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    set driver [net_driver $net]
-    if { $driver eq "" } {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if { [string match sg13g2_slgcp_* $master] } {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif { [regexp {^sg13g2_(buf|inv)_} $master] } {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return $driver
-    }
-  }
-  return ""
-}
-
 set macros {}
 foreach inst [$block getInsts] {
   if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
@@ -472,16 +390,7 @@ foreach inst [$block getInsts] {
 set sram_moves 0
 foreach macro $macros {
   set clock_pins [lmap name {A_CLK A_BIST_CLK} { $macro findITerm $name }]
-  set source [clock_source [[lindex $clock_pins 0] getNet]]
-  set registers {}
-  foreach register [read_registers $macro] {
-    if { [clock_source [[$register findITerm CLK] getNet]] eq $source } {
-      lappend registers $register
-    }
-  }
-  if { [llength $registers] == 0 } {
-    utl::error FLW 204 "No read register behind [$macro getName] shares its clock mux."
-  }
+  set registers [sram_read_registers $macro]
   set macro_arrival [clock_arrival [iterm_name [lindex $clock_pins 0]]]
   set earliest ""
   foreach register $registers {

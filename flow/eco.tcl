@@ -112,6 +112,187 @@ foreach entry $port_clocks {
 utl::info FLW 198 [format "Link port registers: mean clock arrival %.3f ns; %d clock cells resized to drive 4." \
   $mean [llength $resized]]
 
+# SRAM CLOCK LEADS
+# The tree step puts each SRAM's clock ahead of its read registers' from
+# placement estimates at the slow corner alone. Routed and extracted, r36's
+# u_ctx_hash2 led its read registers by 14 ps at the slow corner and came
+# 59 ps after them at the fast one. Its read registers hang on a clock gate
+# and four inverters, which took 0.38 ns from the gate's clock net at the
+# slow corner and 0.09 ns at the fast, while its own buffer took 0.17 and
+# 0.07 ns and its delay buffer 0.165 and 0.063 ns. Each SRAM's lead is
+# measured here in both functional scenes with the sign-off extraction.
+# Where it is under the margin in either, the delay buffers beside the
+# SRAM's clock pins go first, the nearest first. Then the gate whose branch
+# clocks the earliest read register gets a buffer on its output, a gate at a
+# time, which delays those read registers alike at both corners. A step is
+# taken back if it would bring the SRAM's clock within the skew limit (less
+# 50 ps) of the latest core_clk register at the slow corner, or make a read
+# register the latest. The read registers had 1.05 ns of setup slack onward
+# at the slow corner in r36. Arrivals carry the mode's late derate of 1.05,
+# and a net whose pins change keeps its extracted wire, so a figure here can
+# read a few ps off the routed result.
+source [file join [file dirname [info script]] clock_procs.tcl]
+set lead_margin 0.030
+set skew_limit 0.6
+set late_derate 1.05
+set latest_sink 0.0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin ne "NULL" && [[$inst getMaster] isSequential] && [$clock_pin getNet] ne "NULL" } {
+    foreach arrival [core_clock_arrivals [iterm_name $clock_pin] func_slow] {
+      set latest_sink [expr { max($latest_sink, $arrival) }]
+    }
+  }
+}
+set earliest_allowed [expr { $latest_sink - ($skew_limit - 0.050) * $late_derate }]
+utl::info FLW 210 [format "Latest register clock %.3f ns; SRAM clocks no earlier than %.3f ns at the slow corner." \
+  $latest_sink $earliest_allowed]
+
+# The SRAM's clock arrival, its read registers' earliest and latest, and the
+# earliest read register, in one scene.
+proc sram_timing { macro registers scene } {
+  set macro_arrival [clock_arrival [iterm_name [$macro findITerm A_CLK]] $scene]
+  set earliest ""
+  set latest ""
+  foreach register $registers {
+    set arrival [clock_arrival "[$register getName]/CLK" $scene]
+    if { $earliest eq "" || $arrival < $earliest } {
+      set earliest $arrival
+      set first $register
+    }
+    if { $latest eq "" || $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  return [list $macro_arrival [expr { $earliest - $macro_arrival }] $latest $first]
+}
+
+# The clock gate above a register.
+proc gate_above { register } {
+  set net [[$register findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_slgcp_* $master] } {
+      return $driver
+    }
+    if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Puts a buffer on a cell's output, ahead of all its loads.
+proc buffer_output { block inst pin_name master name } {
+  set net [[$inst findITerm $pin_name] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach load [$net getITerms] {
+    if { [$load getIoType] eq "INPUT" } {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Takes a buffer out and joins its loads to its input's net.
+proc unbuffer { buffer } {
+  set upper [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach load [$output getITerms] {
+    if { [$load getIoType] eq "INPUT" } {
+      $load disconnect
+      $load connect $upper
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    lappend macros $inst
+  }
+}
+set sram_steps 0
+foreach macro $macros {
+  set registers [sram_read_registers $macro]
+  lassign [sram_timing $macro $registers func_slow] slow_arrival slow_lead slow_latest slow_first
+  lassign [sram_timing $macro $registers func_fast] fast_arrival fast_lead fast_latest fast_first
+  set message [format "%s leads its read registers by %.3f ns (slow) and %.3f ns (fast)" \
+    [$macro getName] $slow_lead $fast_lead]
+  set clock_pin [$macro findITerm A_CLK]
+  set steps {}
+  set delays 0
+  while { min($slow_lead, $fast_lead) < $lead_margin && $delays < 3 } {
+    set driver [net_driver [$clock_pin getNet]]
+    if { $driver ne "" && [string match *_clock_delay* [$driver getName]] } {
+      set master [[$driver getMaster] getName]
+      set name [$driver getName]
+      set location [$driver getLocation]
+      set upper_driver [net_driver [[$driver findITerm A] getNet]]
+      unbuffer $driver
+      set undo [list restore $upper_driver $master $name $location]
+      set step "without $name"
+    } else {
+      set first [expr { $fast_lead < $slow_lead ? $fast_first : $slow_first }]
+      set gate [gate_above $first]
+      if { $gate eq "" } {
+        break
+      }
+      incr delays
+      set index 1
+      while { [$block findInst "[$gate getName]_read_delay$index"] ne "NULL" } {
+        incr index
+      }
+      set name "[$gate getName]_read_delay$index"
+      set buffer [buffer_output $block $gate GCLK sg13g2_buf_2 $name]
+      set undo [list unbuffer $buffer]
+      set step "[$gate getName] delayed"
+    }
+    lassign [sram_timing $macro $registers func_slow] new_slow_arrival new_slow_lead new_slow_latest new_slow_first
+    lassign [sram_timing $macro $registers func_fast] new_fast_arrival new_fast_lead new_fast_latest new_fast_first
+    if { $new_slow_arrival < $earliest_allowed || $new_slow_latest > $latest_sink } {
+      if { [lindex $undo 0] eq "unbuffer" } {
+        unbuffer [lindex $undo 1]
+      } else {
+        lassign $undo kind upper_driver master name location
+        buffer_output $block $upper_driver X $master $name
+        [$block findInst $name] setLocation {*}$location
+      }
+      lappend steps [format "not %s (slow: clock %.3f ns, read registers to %.3f ns)" \
+        $step $new_slow_arrival $new_slow_latest]
+      break
+    }
+    lassign [list $new_slow_arrival $new_slow_lead $new_slow_latest $new_slow_first] \
+      slow_arrival slow_lead slow_latest slow_first
+    lassign [list $new_fast_arrival $new_fast_lead $new_fast_latest $new_fast_first] \
+      fast_arrival fast_lead fast_latest fast_first
+    lappend steps $step
+    incr sram_steps
+  }
+  if { [llength $steps] > 0 } {
+    append message [format "; %s: now %.3f ns and %.3f ns" [join $steps ", "] $slow_lead $fast_lead]
+  }
+  utl::info FLW 211 $message
+  if { min($slow_lead, $fast_lead) < 0.0 } {
+    utl::warn FLW 212 "[$macro getName] is still clocked after its read registers."
+  }
+}
+utl::info FLW 213 "$sram_steps SRAM clock steps."
+
 # REPAIR
 # The cells that repair adds get estimated wires, which read up to 0.35 ns
 # short of sign-off's extraction on the memory test's compare paths, so setup
