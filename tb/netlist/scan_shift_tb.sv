@@ -5,7 +5,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int MAX_BITS = 4096;
   localparam int MARGIN = 64;
-  localparam int MAX_GATES = 512;
+  localparam int MAX_GATES = 1024;
 
   // CHIP PINS
   logic        core_clk = 1'b0;
