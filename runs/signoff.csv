@@ -24,8 +24,8 @@ tevel_chip_125,exceptions,27
 tevel_chip_125,hold_slack_ns,0.132988
 tevel_chip_125,max_delays_ns,38
 tevel_chip_125,period_ns,8
-tevel_chip_125,power_mw,48.0554
+tevel_chip_125,power_mw,48.0531
 tevel_chip_125,setup_slack_ns,0.21203
 tevel_chip_125,synth_cells,36051
 tevel_chip_125,timed_endpoints,134359
-tevel_chip_125,wire_length_um,5.71158e+06
+tevel_chip_125,wire_length_um,5.71159e+06
