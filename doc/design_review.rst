@@ -444,7 +444,7 @@ design before the RTL changed: enable timing at 8.0 ns at each gate's own
 clock pin, the gates in shift and capture, resets, the registers that the
 crossings and the register ring read, the SRAM read registers, the clock
 trees, the mutant bars, equivalence and IR drop in shift. The review found
-four faults.
+four faults; the routed layout showed a fifth (GR-5).
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +507,22 @@ four faults.
        names them in the same commit; the loader's registers keep their
        names.
      - sign-off crossings and rtl (run record 28)
+     - closed
+   * - GR-5
+     - Found on the routed layout r36, after the review: the clock tree
+       step set each SRAM's lead over its read registers at the slow corner
+       from placement estimates. The read registers of ``u_ctx_hash2`` hang
+       on a gate copy and four inverters, which take 4.3 times as long at the
+       slow corner as at the fast one, while the SRAM's own buffers take 2.5
+       times as long. Routed, that SRAM led by 14 ps at the slow corner and
+       came 59 ps after its read registers at the fast one.
+     - moderate
+     - The ECO stage measures every SRAM's lead in both functional scenes
+       with the sign-off extraction, takes out the SRAM's delay buffers and
+       then delays the gate branch of the earliest read registers, within
+       the skew limit (``flow/eco.tcl``, SRAM CLOCK LEADS).
+     - ``make clock-tree`` (fails on r36, passes on r37: all 14 SRAMs 31 to
+       250 ps ahead in every mode and corner; run record 29)
      - closed
 
 How the states were taken

@@ -6,8 +6,16 @@ Release 2.1
 
 Release 2.1 of ``tevel_chip`` is the 125 MHz grade at lower power: release
 2.0's function, ports, pinout order, memories and clocks, with the clocks of
-the register banks that hold their value gated. It is layout r36, built by
-``make signoff`` from commit ``e2af2fb``. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit, with an empty build folder, ended its whole sign-off run under ``signoff/tevel_chip_125.toml`` with SIGNOFF FAIL: every check passed, the power goal among them at 48.1 mW, but ``gatesim``, whose runs on the synthesized netlist met the locked bench's transmit-link fault from the check's third random start. The project's clock tree step fails on one SRAM's lead at the fast corner. Release 2.1 is therefore not signed off; both items are in ``tb/pending`` (run record 28).
+the register banks that hold their value gated. It is layout r37, built by
+``make signoff`` from commit ``f669d2f``. ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of that commit, with an empty build
+folder, passed every step, and its whole sign-off run under
+``signoff/tevel_chip_125.toml`` ended SIGNOFF OPEN: every check passed, the
+power goal among them at 48.1 mW, but ``gatesim``, whose runs on the
+synthesized netlist meet the locked bench's transmit-link fault from the
+check's third random start. That item is in ``tb/pending``; it needs a new
+bench, and the bench is locked for this release. Release 2.1 is therefore
+not signed off (run record 29).
 
 What changed
 ~~~~~~~~~~~~
@@ -20,16 +28,20 @@ What changed
   check.
 * ``scripts/power_table.py`` splits the sign-off power check's figure by cell
   class and unit and counts the flops that are clocked without loading
-  (``runs/power_r34.txt``, ``runs/power_r36.txt``).
+  (``runs/power_r34.txt``, ``runs/power_r36.txt``, ``runs/power_r37.txt``).
 * The clock tree step copies each gate so that every copy clocks at most 16
   flops, and clocks each SRAM from its read registers' branch, 0.08 to
   0.22 ns ahead of them (estimated at that step). The scan stitch keeps each SRAM's read registers in
   the SRAM's group. ``make clock-tree`` reports every SRAM against its read
   registers.
+* The ECO stage measures every SRAM's lead at both corners with the sign-off
+  extraction and corrects it where it is under 30 ps: on r37 it took out
+  ``u_ctx_hash2``'s delay buffer and delayed one gate copy of its read
+  registers (run record 29, design review GR-5).
 * The die is 3,120 um with a 2,400 um core, derived from 52% of the gated
   layout's area. The pad order is release 2.0's (``doc/pinout.csv``).
 * The netlist scan simulation checks every gate's enable in capture (run
-  record 26).
+  record 26), and its bench holds up to 1,024 clock gates (680 on r37).
 * The 125 MHz configuration holds the power goal of 62.0 mW.
 * The view check keeps its reason for the 0.25 ns setup allowance, now
   measured: the model writer's own delay calculation, not its load index
@@ -49,6 +61,14 @@ Figures
      - at most 62.0 mW
      - 48.1 mW
      - 82.0 mW
+   * - workload power at 117.5 MHz (power check alone, run record 29)
+     -
+     - 46.7 mW
+     -
+   * - SRAM clock against its read registers
+     - no later
+     - all 14 ahead by 31 to 250 ps, every mode and corner
+     - 12 to 179 ps later
    * - setup, slow corner, every mode
      - 0 or more
      - +0.212 ns worst (the rx_ready output; core paths from +0.293 ns, the AES round)
@@ -59,11 +79,11 @@ Figures
      - +0.137 ns
    * - clock insertion from the pad
      - at most 3.5 ns
-     - 3.370 ns worst (shift_clk2, slow); core_clk 2.950 ns
+     - 3.370 ns worst (shift_clk2, slow); core_clk 2.951 ns
      - 3.226 ns
    * - clock skew
      - at most 0.6 ns
-     - 0.527 ns worst (core_clk, slow)
+     - 0.528 ns worst (core_clk, slow)
      - 0.472 ns
    * - IR drop, 1.25 times the workload
      - under 2%
@@ -91,21 +111,25 @@ Figures
      - 46,568
    * - hold buffers
      - under 10% of cell area
-     - 3.14%
+     - 3.15%
      - 2.68%
 
 What is open
 ~~~~~~~~~~~~
 
+* ``gatesim`` on the synthesized netlist: the locked bench judges the
+  transmit link before the link reset has reached it
+  (``bench_tx_before_link_reset``). A new bench must leave the link unjudged
+  until then.
 * Clock skew and the AES round's setup margin depend on details of the
   tree: from the same flow, r35f missed the skew limit by 0.038 ns and r35g
   missed setup by 0.074 ns (run record 28).
-* The SRAM clocks are tuned from placement estimates in steps of one buffer;
-  routed leads came out up to 0.12 ns smaller than the estimates.
-* The AES round's setup margin depends on where the tree builder puts its
-  step register: on r35g, with the SRAMs moved differently, it missed by
-  0.074 ns.
-* The release run (``--release``) was not run for 2.1.
+* The release run (``--release``) on the release build ended SIGNOFF FAIL
+  with 29 checks passed, the record among them, and ``gatesim`` failed: the
+  release bars allow nothing open (run record 29).
+* Under the 117.5 MHz limits, the period-dependent checks were run on r37
+  and passed. The two limits files differ only in the core period, and the
+  other checks were not run again under ``signoff/tevel_chip.toml``.
 * The power check's workload is lightly loaded (traffic in 332 us of
   805 us), so the cut at full load is smaller than at this workload.
 

@@ -380,9 +380,9 @@ the SRAMs (run record 25).
 
 Release 2.1's clock gates take the hold muxes of the gated banks away, and
 its RTL synthesizes at 8.0 ns to 36,051 cells with the signal pads by
-sign-off's count, 23% fewer than release 2.0's. Its layout r36 holds 55,751
+sign-off's count, 23% fewer than release 2.0's. Its layout r37 holds 55,754
 placed cells, among them 144 gates and their 536 copies, and 1.068 mm2 of
-standard cells (run record 28).
+standard cells (run records 28 and 29).
 
 The tables come from ``scripts/count_cells.tcl`` on r32's netlist (run record
 14 gives the script). Against r23's netlist, before the ``ctx_loader`` reset
@@ -622,7 +622,7 @@ which at 52% allows a core of at most 2,409 um. The core is 2,400 um and the
 die 3,120 um. The pad order and sides are release 2.0's, the bond positions
 follow the smaller die (``doc/pinout.csv``), and the macro strips, the pad
 ring and the grid are placed again by the scripts' own queries. The final
-layout r36 measures 52.65% (``make die-util``).
+layout r37 measures 52.65% (``make die-util``).
 
 .. code-block:: text
 
@@ -1041,8 +1041,16 @@ Notes on the plan:
   buffer beside the driver of a net of its read registers' branch, above
   their gates and within 400 um of its clock pin. Buffers beside the SRAM's
   clock pin then bring its clock to between 0.08 and 0.22 ns ahead of the
-  earliest of them (estimated at the tree step). ``make clock-tree`` reports
-  the lead of every SRAM in every mode and corner.
+  earliest of them (estimated at the tree step, at the slow corner).
+* The ECO stage measures each SRAM's lead again at the slow and the fast
+  corner, with the sign-off extraction of the routed layout. The read
+  registers' gate branches slow down more at the slow corner than the
+  SRAM's buffers, so a lead shrinks at the fast corner. Where an SRAM leads
+  by less than 30 ps at either corner, the stage takes out its delay
+  buffers and then puts a buffer on the gate of its earliest read
+  registers, as long as the SRAM's clock stays within the skew limit of the
+  latest core_clk register. ``make clock-tree`` reports the lead of every
+  SRAM in every mode and corner (on r37, 31 to 250 ps).
 
 Grid sizes
 ~~~~~~~~~~
@@ -1322,10 +1330,10 @@ band near (1,310, 1,320) um, and the workload's worst pins are at the
 ``tx_clk`` pad (run record 25).
 
 Release 2.1's gates are open in shift, since their test enables force them,
-so shift power stays close to release 2.0's. On r36 the IR drop script reads
+so shift power stays close to release 2.0's. On r37 the IR drop script reads
 191.0 mW in shift and 40.0 mW on the workload at the slow corner, with
 drops of VDD 1.459%, VSS 1.431% in shift and VDD 0.231%, VSS 0.222% at 1.25 times the workload
-(``make signoff`` of ``09ba927``, run record 28). The sign-off command's
+(``make signoff`` of ``f669d2f``, run record 29; r36 read the same). The sign-off command's
 power check, at the typical corner, gives 48.1 mW for the workload
 against release 2.0's 82.0 mW.
 

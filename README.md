@@ -17,43 +17,46 @@ power from 82.0 mW (release 2.0) to 48.1 mW. Its layout also meets the
 Release 2.1 is **not signed off**. It is release 2.0's function, ports,
 pinout order, memories and clocks with 129 new clock gates, on a 3,120 um die,
 and it meets the power goal: 48.1 mW against at most 62.0 mW. `make signoff`
-from a clean clone of commit `e2af2fb`, with an empty build folder, ended its
-whole sign-off run under the 125 MHz limits with SIGNOFF FAIL. Every check
-passed but `gatesim`: its twelve runs on the synthesized netlist meet the
-locked bench's transmit-link fault from the check's third random start, and
-pass on the final netlist (`tb/pending`, `gatesim:synth`). Of the project's
-own steps, the clock tree check fails on one SRAM, clocked 59 ps after its
-read registers at the fast corner (`sram_clock_lead`); the steps after it were not waited for (run record 28). Timing is
-met in every mode and corner. The period-dependent checks under the
-117.5 MHz limits (slack, clocks, electrical, corners and the constraints'
-checks) also passed on the same layout. The release run with `--release` was
-not run for 2.1 (run record 28).
+from a clean clone of commit `f669d2f`, with an empty build folder, passed
+every step, and its whole sign-off run under the 125 MHz limits ended
+SIGNOFF OPEN: every check passed but `gatesim`, whose twelve runs on the
+synthesized netlist meet the locked bench's transmit-link fault from the
+check's third random start (they pass on the final netlist). That item stays
+in `tb/pending` (`tevel_chip*:gatesim:synth/*`): only a new bench, one that
+leaves the transmit link unjudged until its reset has arrived, can close it,
+and the bench is locked for this release (run record 29). Timing is met in
+every mode and corner, and every SRAM is clocked ahead of its read
+registers. Under the 117.5 MHz limits the period-dependent checks passed on
+the same layout, and the power check, run at 8.51 ns, gave 46.7 mW.
+`signoff run signoff/tevel_chip_125.toml --release` on the same build ended
+SIGNOFF FAIL: 29 checks passed, the record's 17 figures within 2% among
+them, and `gatesim` failed, since the release bars allow nothing open (run
+record 29).
 
 ## Targets and results
 
-Release 2.1's figures come from the layout r36 and the `make signoff` run that
-built it from a clean clone of commit `e2af2fb` (run record 28; sign-off
-figures in `runs/signoff.csv`, the run table in `runs/runs.csv`;
-`runs/timing_summary.rst` still holds release 2.0's timing, since the 2.1
-run's timing reports were not waited for). Release 2.0's come from its own
-`make signoff` run (run record 25).
+Release 2.1's figures come from the layout r37 and the `make signoff` run that
+built it from a clean clone of commit `f669d2f` (run record 29; sign-off
+figures in `runs/signoff.csv`, timing in `runs/timing_summary.rst`, the run
+table in `runs/runs.csv`). Release 2.0's come from its own `make signoff` run
+(run record 25).
 
-| Target | Limit | Release 2.1 (r36) | Release 2.0 (r34) | Source |
+| Target | Limit | Release 2.1 (r37) | Release 2.0 (r34) | Source |
 |---|---|---|---|---|
 | Core clock | 8.0 ns | 8.0 ns | 8.0 ns | `design.json`, sign-off sdc |
-| Power, functional workload at 125 MHz | at most 62.0 mW (2.1) | 48.1 mW | 82.0 mW | sign-off power and goal |
+| Power, functional workload at 125 MHz | at most 62.0 mW (2.1) | 48.1 mW (46.7 mW at 117.5 MHz) | 82.0 mW | sign-off power and goal |
 | Throughput, 1,200-byte packets back to back | at most 1,800 core cycles a packet | 1,728 (13.8 us) | 1,728 | bench `test=workload` |
 | Context lookup latency | at most 9 core cycles | 9 in every run | 9 | bench, `LOOKUP_MAX` register |
 | Setup at the slow corner, 5% OCV, 250 ps uncertainty | no negative slack, every mode | +0.212 ns worst (the rx_ready output; core paths from +0.293 ns, the AES round) | +0.061 ns | sign-off slack, 78 of 78 |
 | Hold at the fast and slow corners | no negative slack, every mode | +0.133 ns worst (shift and capture, fast) | +0.137 ns | sign-off slack |
-| Clock insertion from the pad | at most 3.5 ns, every mode and corner | 3.370 ns worst (shift_clk2, slow); core_clk 2.950 ns | 3.226 ns | `make clock-tree` |
-| Clock skew | at most 0.6 ns | 0.527 ns worst (core_clk, slow) | 0.472 ns | `make clock-tree` |
-| SRAM clock against its read registers | no later | 13 of 14 SRAMs 31 to 250 ps ahead in every mode and corner; `u_ctx_hash2` 14 ps ahead at the slow corner but 59 ps after at the fast corner (open) | 12 to 179 ps later | `make clock-tree` |
+| Clock insertion from the pad | at most 3.5 ns, every mode and corner | 3.370 ns worst (shift_clk2, slow); core_clk 2.951 ns | 3.226 ns | `make clock-tree` |
+| Clock skew | at most 0.6 ns | 0.528 ns worst (core_clk, slow) | 0.472 ns | `make clock-tree` |
+| SRAM clock against its read registers | no later | all 14 SRAMs 31 to 250 ps ahead in every mode and corner | 12 to 179 ps later | `make clock-tree` |
 | Cells | about 31,000 planned | 36,051 after synthesis, the 52 signal pads included | 46,568 | sign-off size |
 | SRAMs, pads | 14, 72 | 14, 72; pad order equal to 2.0's | 14, 72 | floorplan check, `doc/pinout.csv` |
 | Square die, core utilization | 52% for die cost; die at most 3,148 um | 3,120 um die, 2,400 um core, 52.65% | 3,140 um, 52.56% | `make die-util`, sign-off goals |
 | Scan chains | 8, two per shift clock, within 5% | 8 chains of 1,215 to 1,216 flops (0.08%), 2 lockup latches | 1,213 to 1,214 (0.08%) | `make chain-check`, `make scan-sim` |
-| Hold buffers | under 10% of cell area | 3.14% | 2.68% | `make hold-buffers` |
+| Hold buffers | under 10% of cell area | 3.15% | 2.68% | `make hold-buffers` |
 | Static IR drop, 1.25 x workload | under 2% per rail | VDD 0.231%, VSS 0.222% | 0.234% / 0.231% | `make ir-drop` |
 | Static IR drop, shift at 50% toggle | under 2% per rail | VDD 1.459%, VSS 1.431% | 1.453% / 1.433% | `make ir-drop` |
 | Routing, DRC and LVS | clean | 0 router violations; DRC and density clean; LVS 25 of 25 | clean, LVS 25 of 25 | sign-off routing, drc, lvs |
@@ -61,7 +64,7 @@ run's timing reports were not waited for). Release 2.0's come from its own
 | Coverage | 90% lines and branches | 99.4% lines, 99.1% branches | 99.3% / 99.1% | sign-off coverage |
 
 Power by cell class on the sign-off power check's workload at 125 MHz
-(`scripts/power_table.py`, `runs/power_r36.txt` and `runs/power_r34.txt`):
+(`scripts/power_table.py`, `runs/power_r37.txt` and `runs/power_r34.txt`):
 
 | Cell class | 2.1 cells | 2.1 mW | 2.0 cells | 2.0 mW |
 |---|---|---|---|---|
@@ -71,8 +74,8 @@ Power by cell class on the sign-off power check's workload at 125 MHz
 | clock tree | 4,857 | 10.49 | 3,398 | 18.71 |
 | pads | 72 | 21.63 | 72 | 21.63 |
 | SRAMs | 14 | 1.91 | 14 | 1.91 |
-| logic | 40,455 | 2.48 | 50,535 | 2.45 |
-| total | | 48.06 | | 82.03 |
+| logic | 40,458 | 2.47 | 50,535 | 2.45 |
+| total | | 48.05 | | 82.03 |
 
 ## Test
 
@@ -99,7 +102,7 @@ memories and
 reset, the hand-off views with their check, and the timing reports of every
 mode and corner. It prints a PASS or FAIL line for each step, and fails unless
 the command's verdict is SIGNOFF PASS or OPEN and every step passes. From a
-clean checkout it took about 90 minutes on this machine.
+clean checkout it took 109 minutes on this machine (run record 29).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_CONFIG=signoff/tevel_chip.toml` judges the layout under the 117.5 MHz
 limits.
@@ -171,36 +174,37 @@ Verilator builds the bench, and Python 3 runs the reference model.
 
 ## Open items
 
-`tb/pending` holds the locked row `*` and four rows of the project's own,
-none of them an item of the sign-off command:
+`tb/pending` holds the locked row `*`, one sign-off item and three rows of
+the project's own:
 
-- `sram_clock_lead`: on r36 the SRAM of `u_ctx_hash2` is clocked 59 ps after
-  its earliest read register at the fast corner, where it leads by 14 ps at
-  the slow corner, so `make clock-tree` fails. The tree step tunes each SRAM
-  at the slow corner from placement estimates; the other 13 lead by 31 to
-  250 ps everywhere. Timing is met in every mode and corner (run record 28).
-
+- `tevel_chip*:gatesim:synth/*`: the sign-off gatesim check's twelve runs on
+  the synthesized netlist fail from the check's third random start, at 21 to
+  24 ns, with `tx: last set on descriptor 4a4a`. The locked bench judges the
+  transmit link from the first falling rx_clk edge, before the link reset
+  has reached `link_tx` through its synchronizer; the same runs pass on the
+  final netlist and on the RTL. This is the only open sign-off item, and it
+  needs a new bench (run records 28 and 29).
 - `mutant_mbist_ramp_off`: the memory test's ramp-off timer stuck at 1 ends
   the test three core cycles early. It is reachable, but the specification
   gives no test length to the cycle, so no bench written from it can fail the
   mutant yet.
 - `bench_resets_cut_write_select` and `bench_tx_before_link_reset`: two faults
-  of the locked bench that fail with correct RTL from some random start states
-  (not those of the sign-off runs; the power check's workload met the second
-  on the netlist of one trial layout, run record 27). Each row gives the case
-  that the next bench must change.
+  of the locked bench that fail with correct RTL from some random start
+  states. The second is the cause of the gatesim item above; the power
+  check's workload met it on the netlists of two layouts, so the workload run
+  starts from zeros. Each row gives the case that the next bench must
+  change.
 
 What is still weak or only partly covered:
 
-- The SRAM clocks are tuned at the clock tree step from placement estimates,
-  in steps of one buffer. Each SRAM is put 0.08 to 0.22 ns ahead of its
-  earliest read register there; routed, the leads came out up to 0.12 ns
-  smaller (run record 27), so one SRAM can end close to its read registers
-  (13 of 14 SRAMs 31 to 250 ps ahead in every mode and corner; `u_ctx_hash2` 14 ps ahead at the slow corner but 59 ps after at the fast corner (open) on r36). `make clock-tree` judges every SRAM on the final
-  layout in every mode and corner.
+- The SRAM clocks are placed at the clock tree step from placement
+  estimates at the slow corner, and the ECO stage corrects them with the
+  sign-off extraction at both corners (run record 29). On r37 it changed one
+  SRAM: it took out `u_ctx_hash2`'s delay buffer and delayed one gate copy
+  of its read registers. The closest SRAMs lead by 31 ps at the fast corner.
 - Clock skew counts the SRAM clock pins as sinks, and the SRAMs are among
   the earliest sinks of core_clk and the shift clocks, up to 0.25 ns ahead of
-  their read registers. On r36 the skew stays within 0.6 ns (0.527 ns worst (core_clk, slow)), but the
+  their read registers. On r37 the skew stays within 0.6 ns (0.528 ns worst, core_clk, slow), but the
   trial layout r35f, built by the same flow from RTL that differed only in
   the FIFO entries' names, missed it by 0.038 ns (run records 27 and 28).
 - The AES round's setup margin depends on where the tree builder puts its
@@ -218,10 +222,10 @@ What is still weak or only partly covered:
   link of r36's netlist before the link reset reached it
   (`bench_tx_before_link_reset`). The other eleven runs keep their random
   starts.
-- The power check runs the core clock at the constraints' 8.0 ns under
-  either grade's configuration. Scaled to 117.5 MHz, all but the pads'
-  21.6 mW, which the link clock drives, give about 46.5 mW (an estimate, not
-  a run).
+- The power check runs the core clock at the SDC's period, 8.0 ns under
+  either grade's configuration. The 117.5 MHz figure, 46.7 mW, comes from the
+  power check alone, run in a scratch copy whose `design.json` sets 8.51 ns
+  (run record 29).
 - The power check's workload is eight context loads and 24 back-to-back
   packets; traffic fills 332 us of its 805 us. The idle part of the run weighs
   in the figure, so the gates save more there than at full load. The
@@ -251,12 +255,19 @@ What is still weak or only partly covered:
   has no option for it or for the load index (run record 28); every other
   difference is held to 50 ps.
 - Shift IR drop is the closest target to its limit: 1.459% on VDD in shift, where release 2.0 read 1.453%.
+- The ECO stage's timing session warns that 54,260 nets have no parasitics
+  (STA-3366). Besides the six scenes of its three modes, which read the
+  sign-off extraction, it holds the two corner scenes of the flow's own
+  setup, which read none; the cause of the warning was not traced. The
+  stage's own figures are therefore estimates, and its routed result is
+  judged by the sign-off run.
 
 The locked limits and the requirements, where they differ in form:
 
 - `cells = 62000` in the limits is a ceiling at twice the planned size of
   about 31,000 cells. Sign-off's size check measures the synthesized netlist
-  against it, and the design is under it with 46,568 cells.
+  against it, and release 2.1 is under it with 36,051 cells (release 2.0:
+  46,568).
 - The 3.5 ns clock insertion and 0.6 ns skew limits of the requirements are
   not in the limits file. `make clock-tree` measures both on the final layout
   in every mode and corner and fails on a miss, and is a step of `make
