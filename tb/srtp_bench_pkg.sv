@@ -530,13 +530,18 @@ package srtp_bench_pkg;
     bit        tx_abort_allowed = 1;
     bit        tx_abort_seen = 0;
     bit        link_reset_active = 1;
+    realtime   reset_pins_low_at = -1.0;  // set by the bench top at power-up
     bit [15:0] tx_words[$];
     int        tx_expected_words = 0;
     int        tx_stall = 0;
 
     function void watch_transmit_link();
       bit next_ready;
-      if (tx_valid === 1'b1) begin
+
+      // The power-up reset reaches the transmit port 40 ns after the pins fall, and until then its
+      // outputs hold their start state, which can look like a descriptor with last set.
+      if (reset_pins_low_at < 0.0 || $realtime < reset_pins_low_at + LINK_SETTLE) begin
+      end else if (tx_valid === 1'b1) begin
         last_tx_activity = $realtime;
         if ($isunknown({tx_data, tx_last}))
           fail($sformatf("tx: unknown data %h or last %b with tx_valid", tx_data, tx_last));
@@ -1007,6 +1012,8 @@ package srtp_bench_pkg;
       drive_controls(3'b100, 0, $realtime + RESET_LENGTH + rand_range(0, 40));
       drive_controls(3'b110, 0, $realtime + 60.0 + rand_range(0, 30));
       link_reset_active = 0;
+      if (reset_pins_low_at < 0.0)
+        fail("power-up: the bench top gave no time for the reset pins");
       drive_controls(3'b111, 0, $realtime + 60.0 + rand_range(0, 30));
       ring_reset_active = 0;
       ring_release_time = $realtime;
