@@ -1998,7 +1998,7 @@ package srtp_bench_pkg;
           begin
             while (!stop) begin
               int sel = rand_range(0, 8);
-              bit [63:0] previous = shadow[sel][300];
+              bit [63:0] previous;
               bit [63:0] value = rand64();
               bit [63:0] readback;
               bit answered;
@@ -2006,6 +2006,7 @@ package srtp_bench_pkg;
               int epoch = ring_reset_epoch + core_reset_epoch;
               if (sel == SEL_SALT1)
                 sel = SEL_KEY0;
+              previous = shadow[sel][300];
               ring_transfer(2'b11, mem_address(sel, 300), value, answered, status, readback);
               if (answered && status == 2'b00) begin
                 shadow[sel][300] = value;
