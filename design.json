@@ -45,7 +45,7 @@
     "files": ["tb/tevel_pins.sv", "tb/srtp_model_pkg.sv", "tb/models/sram_fault_pkg.sv", "tb/srtp_bench_pkg.sv", "tb/tevel_tb.sv"],
     "inc": [],
     "data": ["tests/cases/srtp_vectors.hex"],
-    "plusargs": ["+test=basic +seed=2 +verilator+rand+reset+2 +verilator+seed+11", "+test=drops +seed=3 +verilator+rand+reset+2 +verilator+seed+12", "+test=rollover +seed=4 +verilator+rand+reset+2 +verilator+seed+13", "+test=reload +seed=5 +verilator+rand+reset+2 +verilator+seed+14", "+test=workload +verilator+rand+reset+0", "+test=capacity +seed=6 +verilator+rand+reset+2 +verilator+seed+16", "+test=contention +seed=7 +verilator+rand+reset+2 +verilator+seed+17", "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+18", "+test=crossings +seed=9 +period_ns=8.51 +verilator+rand+reset+2 +verilator+seed+19", "+test=ordering +seed=10 +period_ns=8.51 +verilator+rand+reset+2 +verilator+seed+20", "+test=backpressure +seed=11 +verilator+rand+reset+2 +verilator+seed+21", "+test=memory_faults +seed=12"]
+    "plusargs": ["+test=basic +seed=2 +verilator+rand+reset+2 +verilator+seed+11", "+test=drops +seed=3 +verilator+rand+reset+2 +verilator+seed+12", "+test=rollover +seed=4 +verilator+rand+reset+2 +verilator+seed+13", "+test=reload +seed=5 +verilator+rand+reset+2 +verilator+seed+14", "+test=workload +verilator+rand+reset+2 +verilator+seed+15", "+test=capacity +seed=6 +verilator+rand+reset+2 +verilator+seed+16", "+test=contention +seed=7 +verilator+rand+reset+2 +verilator+seed+17", "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+18", "+test=crossings +seed=9 +period_ns=8.51 +verilator+rand+reset+2 +verilator+seed+19", "+test=ordering +seed=10 +period_ns=8.51 +verilator+rand+reset+2 +verilator+seed+20", "+test=backpressure +seed=11 +verilator+rand+reset+2 +verilator+seed+21", "+test=memory_faults +seed=12"]
   },
   "spec": "doc/spec.rst",
   "model": "model/srtp_model.py",
