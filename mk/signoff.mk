@@ -14,7 +14,7 @@ SIGNOFF_OUT = $(BUILD)/so_full
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 SIGNOFF_DFT = chain-check scan-sim mbist-sim reset-xcheck
-SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views views-check timing-reports
+SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views views-check timing-reports power-table
 
 # The scripts take the command's own extraction and workload activity. The
 # netlist simulations run on the final layout, in a folder of their own so
@@ -53,3 +53,13 @@ signoff-steps:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG)
 	@grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'
+
+# POWER TABLE
+# Power by cell class from the sign-off run's power check, for runs/.
+POWER_TABLE ?= runs/power_r37.txt
+POWER_SOURCE ?= layout r37
+
+.PHONY: power-table
+
+power-table:
+	$(PYTHON_EXE) scripts/power_table.py $(SIGNOFF_OUT) --source "$(POWER_SOURCE)" --output $(POWER_TABLE)

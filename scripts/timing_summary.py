@@ -50,7 +50,7 @@ def_sum = digest.hexdigest()
 commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
 changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
                          check=True).stdout.splitlines()
-tree = "clean" if not changes else f"with {len(changes)} tracked file{'s' if len(changes) > 1 else ''} changed"
+tree = "clean" if not changes else "with these tracked files changed: " + ", ".join(line[3:] for line in changes)
 
 # SIGN-OFF FIGURES
 # The sign-off run must have judged this very DEF.
