@@ -111,6 +111,13 @@ The core period is set once, as `core_clk`'s `period_ns` in `design.json`.
 The constraints of every mode, synthesis, the layout flow and the benches read
 it there (`doc/constraints.rst`).
 
+`make power-117` runs the sign-off power check alone under the 117.5 MHz
+limits with the core clock at 8.51 ns, on the final layout of `build/flow` or
+of the build folder that `POWER_117_BUILD` names, and prints the power. It
+runs from a project folder in `build/flow/power_117` that
+`scripts/grade_project.py` derives from this one, with only `core_clk`'s
+period changed. On layout r37 it gave 46.65 mW in 7 minutes.
+
 Earlier releases are built from their own commits:
 
     git worktree add ../tevel-2.0 05ae27a
