@@ -1,11 +1,12 @@
 # SIGN-OFF
 # make signoff builds the layout and judges it: the sign-off command runs whole
 # on it under the 125 MHz limits, followed by the project's own scripts, the
-# netlist simulations, the hand-off views with their check, and the timing
-# reports of every mode. Every step runs whatever the earlier ones gave, and
-# the run fails if the command's verdict is neither PASS nor OPEN or if any
-# step fails. SIGNOFF_CONFIG=signoff/tevel_chip.toml judges the same layout
-# under the 117.5 MHz limits.
+# netlist simulations, the hand-off views with their check, the timing
+# reports of every mode, the power table and the power at 117.5 MHz. Every
+# step runs whatever the earlier ones gave, and the run fails if the command's
+# verdict is neither PASS nor OPEN or if any step fails.
+# SIGNOFF_CONFIG=signoff/tevel_chip.toml judges the same layout under the
+# 117.5 MHz limits.
 
 SIGNOFF_DEF = $(DEF_DIR)/final.def
 SIGNOFF_GDS = $(FINAL_DIR)/$(DESIGN).gds
