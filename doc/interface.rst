@@ -562,6 +562,36 @@ runs a March C- test on all 14 memories at once, and ``STATUS`` gives the result
 When ``mbist_mode`` falls the chip clears every tag slot before it takes packets
 again. The test overwrites every context, so the host must reload them.
 
+Memory test timing
+~~~~~~~~~~~~~~~~~~
+
+The test and the tag clear have fixed lengths, counted in rising edges of
+``core_clk`` at the pins.
+
+* A ring request reaches the core at the first ``core_clk`` edge after the
+  ``ring_clk`` edge that comes two cycles after the one that takes the
+  request's last symbol. That ``core_clk`` edge is edge 0 of the request.
+* A write to ``BIST_START`` starts the test at its edge 4, where ``STATUS`` bit
+  1 falls and bit 2 rises. The test takes 5,135 cycles, so bit 2 falls and bits
+  1 and 3 rise at edge 5,139.
+* A ``STATUS`` read returns the bits as they stand after its own edge 2.
+* The chip sees ``mbist_mode`` low at the second ``core_clk`` edge after it
+  falls at the pin. If it falls during a test, the test runs to its end, and
+  the chip sees it low at the edge at which ``STATUS`` shows the test done.
+* The tag clear and the return to traffic take 518 cycles. The chip takes the
+  first entry of the receive FIFO 518 cycles after the edge at which it sees
+  ``mbist_mode`` low.
+* A read of the receive FIFO reaches ``rx_ready`` at the fourth ``rx_clk``
+  rising edge after the ``core_clk`` edge that makes it. ``rx_ready`` rises
+  there if the read leaves 12 free entries.
+
+Each count takes a crossing at the first edge of the receiving clock after the
+sending clock's edge, and simulation without delays gives exactly these
+counts. On the chip, where an edge of the receiving clock comes within 4 ns of
+the sending edge at the pins, on either side, a crossing may be taken one edge
+earlier or later, because the clocks' insertion delays differ and the
+synchronizer can resolve either way.
+
 Resets
 ------
 
