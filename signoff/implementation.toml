@@ -166,7 +166,7 @@ reason = "request and response words are held from before the request or acknowl
 # POWER
 
 [power]
-workload = "test=workload,verilator+rand+reset+0"
+workload = "test=workload,verilator+rand+reset+2,verilator+seed+15"
 mode = "func"
 
 # DRC
