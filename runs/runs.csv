@@ -55,3 +55,4 @@ r35f,r35e with each SRAM on its own buffer (clean builds of a58aa01 and 3d7d600)
 r35g,r35f with the SRAMs aimed 0.13 ns ahead (clean builds of d4f6425 and 21f27a6),2400,final GDS,-0.074,,,,,,,slack 76 of 78 (AES round in func and mbist); clock trees within their limits
 r36,2.1 RTL with each FIFO entry a register of its generate block (clean build of e2af2fb),2400,final GDS,0.212,0.000,0.133,,0,1.068,52.65,SIGNOFF FAIL (28 passed; gatesim: synthesized-netlist runs meet the locked bench fault); power 48.06 mW; make clock-tree: u_ctx_hash2's SRAM 59 ps late at the fast corner
 r37,r36 with the ECO stage setting each SRAM clock ahead at both corners (clean builds of d40a22d and f669d2f),2400,final GDS,0.212,0.000,0.133,,0,1.068,52.65,SIGNOFF OPEN (28 passed; gatesim: synthesized-netlist runs meet the locked bench fault); power 48.05 mW (46.65 mW at 8.51 ns); all 14 SRAMs 31 to 250 ps ahead; core_clk skew 0.528 ns
+r37r,r37 judged with the fixed bench (clean build of fc18383; final DEF equal),2400,final GDS,0.212,0.000,0.133,,0,1.068,52.65,SIGNOFF PASS (29 passed; nothing pending); gatesim 24 of 24; mutants 27 of 30 and 17 of 20; power 48.05 mW (46.65 mW at 8.51 ns); make signoff passed every step in 80 minutes

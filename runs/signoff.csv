@@ -24,7 +24,7 @@ tevel_chip_125,exceptions,27
 tevel_chip_125,hold_slack_ns,0.132988
 tevel_chip_125,max_delays_ns,38
 tevel_chip_125,period_ns,8
-tevel_chip_125,power_mw,48.0531
+tevel_chip_125,power_mw,48.0511
 tevel_chip_125,setup_slack_ns,0.21203
 tevel_chip_125,synth_cells,36051
 tevel_chip_125,timed_endpoints,134359
