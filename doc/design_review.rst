@@ -525,6 +525,60 @@ four faults; the routed layout showed a fifth (GR-5).
        250 ps ahead in every mode and corner; run record 29)
      - closed
 
+Sixth round, on the bench fixes of release 2.1
+----------------------------------------------
+
+Release 2.1 fixes three faults of the bench itself: the transmit link judged
+before the power-up reset reaches it, the resets test comparing a cut write
+with the wrong memory's row, and a memory test whose length the specification
+did not give. The bench diff was read against the specification's Resets and
+Memory test mode sections and against the RTL's reset synchronizers, looking
+for any judgement that the fixes skip but the specification fixes. The 40 ns
+window, the ring and receive checks and the resets fix were found sound (run
+record 30). Two faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - BR-1
+     - The first version of the memory test exit check allowed one edge
+       early or late at each crossing whose edges come within 4 ns. At
+       8.0 ns a ring cycle is exactly 5 core cycles, so in sign-off's
+       memory_faults run every request meets the core edge 0.52 ns later and
+       the window was the nominal rx_ready rise plus or minus 10 ns. A test
+       1 cycle short, 1 long or 2 long (FLUSH timer 5 or 7, RAMP_OFF timer
+       5) passed the bench.
+     - moderate
+     - Simulation has no insertion delays, so the bench takes every count
+       exactly and the tolerance stays a note on the chip in the
+       specification. Each BIST pass also sends one STATUS read aimed just
+       before or just after the end of the test.
+     - memory_faults: the RAMP_OFF timer 2 long is caught from all 21 bench
+       seeds at both periods, and so is the draw's mutant at 8.0 ns. A test
+       1 cycle long is caught from 19 of 21 seeds at 8.0 ns, 1 cycle short
+       from 14, since reads land on whole ring cycles and rx_ready moves in
+       10 ns steps
+     - open for one cycle (``bench_bist_length_one_cycle``)
+   * - BR-2
+     - ``power_up`` never sets ``link_idle_check``, so the transmit abort and
+       rx_ready low that the Resets section fixes from 40 ns after the pins
+       fall are not judged during the power-up reset. This is older than the
+       fixes, and no RTL fault was found that only the power-up reset would
+       show.
+     - minor
+     - None in this release, whose bench changes are limited to the three
+       listed faults. The next bench judges the power-up reset as it does
+       every later one.
+     - every later reset is judged, in resets, crossings and memory_faults
+     - open (``bench_power_up_reset_unjudged``)
+
 How the states were taken
 -------------------------
 

@@ -56,6 +56,12 @@ round to the final GDS, and then runs these steps in order on it:
 #. The hand-off views (``make views``) and their check (``views-check``).
 #. The timing reports of every mode and corner (``timing-reports``), which
    also write ``runs/timing_summary.rst``.
+#. The power table by cell class and unit (``power-table``), from the
+   command's power check, into ``runs/power_r37.txt``.
+#. The power at 117.5 MHz (``power-117``): the command's power check alone
+   under ``signoff/tevel_chip.toml``, run from a project folder in
+   ``build/flow/power_117`` that ``scripts/grade_project.py`` derives with
+   the core clock at 8.51 ns.
 
 Every step runs whatever the earlier ones gave. The run ends with the
 command's verdict line and a PASS or FAIL line for each step, kept in

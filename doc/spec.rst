@@ -1333,7 +1333,7 @@ Release 2.1's gates are open in shift, since their test enables force them,
 so shift power stays close to release 2.0's. On r37 the IR drop script reads
 191.0 mW in shift and 40.0 mW on the workload at the slow corner, with
 drops of VDD 1.459%, VSS 1.431% in shift and VDD 0.231%, VSS 0.222% at 1.25 times the workload
-(``make signoff`` of ``f669d2f``, run record 29; r36 read the same). The sign-off command's
+(``make signoff`` of ``fc18383``, run record 30; ``f669d2f`` and r36 read the same). The sign-off command's
 power check, at the typical corner, gives 48.1 mW for the workload
 against release 2.0's 82.0 mW.
 
