@@ -1,19 +1,19 @@
 name,figure,value
 tevel_chip,bench_cycles_per_packet,1728
 tevel_chip,bench_lookup_cycles,9
-tevel_chip,cell_area_um2,1.11119e+06
-tevel_chip,core_area_um2,5.84454e+06
-tevel_chip,die_area_um2,9.8596e+06
-tevel_chip,excepted_endpoints,40432
+tevel_chip,cell_area_um2,1.06762e+06
+tevel_chip,core_area_um2,5.75165e+06
+tevel_chip,die_area_um2,9.7344e+06
+tevel_chip,excepted_endpoints,39448
 tevel_chip,exceptions,27
-tevel_chip,hold_slack_ns,0.136854
+tevel_chip,hold_slack_ns,0.132988
 tevel_chip,max_delays_ns,38
 tevel_chip,period_ns,8
-tevel_chip,power_mw,82.0307
-tevel_chip,setup_slack_ns,0.061453
-tevel_chip,synth_cells,46568
-tevel_chip,timed_endpoints,130954
-tevel_chip,wire_length_um,6.15519e+06
+tevel_chip,power_mw,48.0511
+tevel_chip,setup_slack_ns,0.21203
+tevel_chip,synth_cells,36051
+tevel_chip,timed_endpoints,134359
+tevel_chip,wire_length_um,5.71159e+06
 tevel_chip_125,bench_cycles_per_packet,1728
 tevel_chip_125,bench_lookup_cycles,9
 tevel_chip_125,cell_area_um2,1.06762e+06
