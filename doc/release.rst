@@ -6,16 +6,13 @@ Release 2.1
 
 Release 2.1 of ``tevel_chip`` is the 125 MHz grade at lower power: release
 2.0's function, ports, pinout order, memories and clocks, with the clocks of
-the register banks that hold their value gated. It is layout r37, built by
-``make signoff`` from commit ``f669d2f``. ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of that commit, with an empty build
-folder, passed every step, and its whole sign-off run under
-``signoff/tevel_chip_125.toml`` ended SIGNOFF OPEN: every check passed, the
-power goal among them at 48.1 mW, but ``gatesim``, whose runs on the
-synthesized netlist meet the locked bench's transmit-link fault from the
-check's third random start. That item is in ``tb/pending``; it needs a new
-bench, and the bench is locked for this release. Release 2.1 is therefore
-not signed off (run record 29).
+the register banks that hold their value gated. It is layout r37. ``make
+signoff SIGNOFF_ARGS=--record`` in a clean clone of commit ``fc18383``, with an
+empty build folder, rebuilt r37's final DEF and passed every step, and its
+whole sign-off run under ``signoff/tevel_chip_125.toml`` ended **SIGNOFF
+PASS** with nothing pending, the power goal met at 48.1 mW. The release run
+(``--release``) on the same build's files ended SIGNOFF PASS, 30 passed with the record's 17 figures within 2%, and the
+whole run under the 117.5 MHz limits ended SIGNOFF PASS, 29 passed (run record 30).
 
 What changed
 ~~~~~~~~~~~~
@@ -46,6 +43,16 @@ What changed
 * The view check keeps its reason for the 0.25 ns setup allowance, now
   measured: the model writer's own delay calculation, not its load index
   (run record 28).
+* The bench fixes three of its own faults, one commit each (run record 30,
+  design review BR-1 and BR-2): it leaves the transmit link unjudged until
+  40 ns after the power-up reset pins fall, the resets test takes a cut
+  write's old value from the memory it wrote, and memory_faults checks the
+  memory test timing that the specification now gives to the core cycle.
+  The workload run starts from Verilator's random state again.
+* ``make power-117`` measures the power at 117.5 MHz from committed files,
+  and ``make power-table`` writes the power table, both steps of ``make
+  signoff``. Each generated record names its commit and the files that
+  differed from it.
 
 Figures
 ~~~~~~~
@@ -61,7 +68,7 @@ Figures
      - at most 62.0 mW
      - 48.1 mW
      - 82.0 mW
-   * - workload power at 117.5 MHz (power check alone, run record 29)
+   * - workload power at 117.5 MHz (``make power-117``)
      -
      - 46.7 mW
      -
@@ -117,19 +124,15 @@ Figures
 What is open
 ~~~~~~~~~~~~
 
-* ``gatesim`` on the synthesized netlist: the locked bench judges the
-  transmit link before the link reset has reached it
-  (``bench_tx_before_link_reset``). A new bench must leave the link unjudged
-  until then.
+* Two weaknesses of the bench stay in ``tb/pending``: a memory test one cycle
+  long or short is caught from only some bench seeds, and the power-up reset
+  is not judged at the ports (design review BR-1 and BR-2).
+* The ECO session's two scenes without parasitics made hold repair put in
+  about 574 more hold buffers than the modes need. The fix is for the next
+  release (run record 30).
 * Clock skew and the AES round's setup margin depend on details of the
   tree: from the same flow, r35f missed the skew limit by 0.038 ns and r35g
   missed setup by 0.074 ns (run record 28).
-* The release run (``--release``) on the release build ended SIGNOFF FAIL
-  with 29 checks passed, the record among them, and ``gatesim`` failed: the
-  release bars allow nothing open (run record 29).
-* Under the 117.5 MHz limits, the period-dependent checks were run on r37
-  and passed. The two limits files differ only in the core period, and the
-  other checks were not run again under ``signoff/tevel_chip.toml``.
 * The power check's workload is lightly loaded (traffic in 332 us of
   805 us), so the cut at full load is smaller than at this workload.
 
