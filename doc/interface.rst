@@ -116,7 +116,7 @@ Clocks
      - Period
      - Relation
    * - ``core_clk``
-     - 8.0 ns (125 MHz grade) or 8.51 ns (117.5 MHz grade), at most
+     - at least 8.0 ns (125 MHz grade) or 8.51 ns (117.5 MHz grade)
      - asynchronous to the others
    * - ``rx_clk``
      - 10 ns
@@ -126,7 +126,9 @@ Clocks
      - asynchronous to the others
 
 Every clock must run whenever its reset is released, and during the whole
-minimum reset length, because every reset is taken in synchronously.
+minimum reset length, because every reset is taken in synchronously. Only
+``ring_clk`` may stop, while ``ring_rst_n`` is held after its minimum length,
+and it must run for the minimum length again before the release.
 
 Link framing
 ------------
@@ -186,7 +188,8 @@ Receive lengths
 
 The transmit descriptor echoes ``dir`` and ``leg`` and gives the output length.
 A packet is sent only whole. Dropped packets leave no trace on the transmit link,
-and each drop increments one statistics counter.
+and each drop increments one statistics counter, except a packet that a link
+reset clears from the receive FIFO.
 
 Abort
 ~~~~~
@@ -250,7 +253,8 @@ default transforms: AES-128 counter mode (section 4.1.1) and HMAC-SHA1 with an
 80-bit tag (section 4.2). The host loads session keys, not master keys, so key
 derivation (section 4.3) stays outside the chip. The RTP header must have
 version 2. The header length is 12 bytes plus four per CSRC, plus the extension
-(4 bytes and four per extension word) when X is set.
+(4 bytes and four per extension word) when X is set. Packets leave in the
+order in which they arrived.
 
 .. list-table:: Stream transforms
    :header-rows: 1
@@ -295,8 +299,9 @@ has been accepted.
   ROC + 1 when s_l - 32,768 > seq and ROC otherwise. The index is v * 65536 + seq.
 * An all-zero window means that no packet has been accepted yet. The first
   packet then uses the loaded ROC and its own sequence number, with no replay
-  check. The host can therefore load ROC, s_l and window as zero for a new
-  stream whose first sequence number it does not know.
+  check. Its commit keeps the loaded ROC, sets s_l to its sequence number and
+  sets the window to 1. The host can therefore load ROC, s_l and window as
+  zero for a new stream whose first sequence number it does not know.
 * Unprotect only: with h = ROC * 65536 + s_l, an index above h is new. Otherwise
   d = h - index, and the packet is dropped as ``OLD`` if d >= 64 or as ``REPLAY``
   if window bit d is set.
@@ -335,7 +340,9 @@ A packet that meets several causes counts once, under the first that applies in
 this order: ``DROP_FRAME``, ``DROP_HEADER``, ``DROP_MISS``, ``DROP_REPLAY`` or
 ``DROP_OLD``, ``DROP_STALE``, ``DROP_AUTH``. A packet cut by an abort or by a
 link or core reset counts as ``DROP_ABORT`` (a core reset then clears the
-counters too).
+counters too). A packet cut by a link reset counts nothing more if it has
+already counted as sent, and nothing at all if the core had not begun to read
+it.
 
 An abort that arrives while the chip discards the words of a packet, after a
 descriptor of illegal length or after a packet that reached its length without
@@ -345,7 +352,8 @@ packet with a bad header that an abort cuts counts as ``DROP_ABORT``.
 
 A packet whose ``last`` comes early ends at that word. A packet whose ``last`` is
 missing ends at the word that its length gives, and the words up to the next
-``last`` are discarded with it. 
+``last`` are discarded with it.
+
 Contexts
 --------
 
@@ -423,9 +431,11 @@ Lookup latency
 
 The lookup takes 9 core cycles, from the cycle in which the word that completes
 the SSRC stands in the core's receive register, delivered by the receive FIFO,
-to the cycle in which key, salt and index are registered at the AES inputs. ``LOOKUP_MAX`` records the worst
-case since reset. Lookups have priority on every context memory. Commit writes
-and ring accesses wait for a free cycle.
+to the cycle in which key, salt and index are registered at the AES inputs.
+``LOOKUP_MAX`` records the worst case since reset. A packet dropped as
+``DROP_FRAME``, ``DROP_HEADER`` or ``DROP_ABORT`` may or may not have made a
+lookup. Lookups have priority on every context memory. Commit writes and ring
+accesses wait for a free cycle.
 
 Register ring
 -------------
@@ -455,8 +465,9 @@ first, with the more significant bit on wire 1. The idle symbol is 00.
 
 A memory address has the memory select in bits 15:12 and the row in bits 8:0. A
 register address is in bits 7:0. The host sends one request at a time and waits
-for its response. A request that starts before the previous response has been
-sent is ignored.
+for its response. A request whose start symbol the chip samples before the
+``ring_clk`` edge that launches the previous response's last symbol is ignored.
+One sampled at that edge or later is taken.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -474,7 +485,10 @@ sent is ignored.
      - read
      - bit 0 memory test mode seen, 1 drained, 2 BIST running, 3 BIST done,
        4 BIST fail, 5 tag clear running, bits 29:16 failing memories (select
-       0 to 11, then 12 and 13 for the packet buffers)
+       0 to 11, then 12 and 13 for the packet buffers). Outside memory test
+       mode bits 0, 1, 2 and 5 are low. Bits 3, 4 and 29:16 keep the last
+       test's result until a core reset, and bits 3 and 4 clear when a test
+       starts.
    * - 02
      - ``BIST_START``
      - write
@@ -501,13 +515,14 @@ sent is ignored.
      - worst lookup latency in core cycles
 
 Counters are 32 bits wide and saturate. A protect or unprotect packet counts
-when its last word enters the transmit FIFO. ``LOOKUP_MAX`` is cleared only by
-a core reset, not by ``CONTROL``.
+when its last word enters the transmit FIFO. Core reset and ``CONTROL`` bit 0
+clear the counters. ``LOOKUP_MAX`` is cleared only by a core reset, not by
+``CONTROL``.
 
-These give an error response with read data zero: reading a write-only
-register, writing a read-only one, a register address above FF (hex), a memory
-select above 11 and a row with bits 11:9 set. Core reset and ``CONTROL`` bit 0 clear
-them. An unknown register gives an error response.
+These give an error response, with zero data for a read and the write data as
+received for a write: reading a write-only register, writing a read-only one,
+a register address above FF (hex), a memory select above 11 and a row with
+bits 11:9 set. An unknown register gives an error response.
 
 Requests that meet
 ------------------
@@ -524,12 +539,13 @@ Requests that meet
    * - Lookup and ring access
      - The lookup goes first. The ring access waits for a free cycle after any
        waiting commit.
-   * - Ring write to a context row with a packet of that stream in flight
+   * - Ring write to a context row (select 0 to 10) with a packet of that
+       stream in flight
      - The packet is marked stale. It never commits and gives no tentative state
        to later packets, and later packets use the new context. This holds for any
        number of writes. A stale packet is dropped as ``DROP_STALE``, except a
        protect packet that had already started to stream out, which is sent whole
-       because part of it has left.
+       because part of it has left. A write to a tag row makes no packet stale.
    * - Ring write to a tag row during a lookup of that row
      - The order is free. The lookup sees either the old or the new row.
    * - Two packets of one stream in flight
@@ -554,7 +570,7 @@ Memory test mode
 
 The tag memory holds random data at power-up. Before the first packet the host
 must clear it, either by writing zero to all 512 tag rows or by entering and
-leaving memory test mode, which clears every slot.
+leaving memory test mode, which writes zero to every tag row.
 
 ``mbist_mode`` high requests the memory test. The chip stops taking packets,
 finishes those it holds and then sets ``STATUS`` bit 1. ``BIST_START`` then
@@ -581,6 +597,10 @@ The test and the tag clear have fixed lengths, counted in rising edges of
 * The tag clear and the return to traffic take 518 cycles. The chip takes the
   first entry of the receive FIFO 518 cycles after the edge at which it sees
   ``mbist_mode`` low.
+* Memory test mode is seen, and ``STATUS`` bit 0 is set, until edge 516 after
+  the edge at which the chip sees ``mbist_mode`` low. A memory access whose
+  edge 0 comes 514 or more cycles after that edge is carried out, and an
+  earlier one is refused.
 * A read of the receive FIFO reaches ``rx_ready`` at the fourth ``rx_clk``
   rising edge after the ``core_clk`` edge that makes it. ``rx_ready`` rises
   there if the read leaves 12 free entries.
@@ -614,13 +634,22 @@ stages of the slowest clock (``ring_clk``) and the return of each handshake.
        10 comes when the reset reaches the handshake before the core's
        acknowledge has returned to the ring side, so the request may have been
        carried out or not, never in part, and the host reads back what it needs.
-       A request whose acknowledge had returned is answered as usual. A protect
-       packet cut while it was being sent still commits its index, so the index
-       is never used twice. Memory contents survive.
+       A request whose acknowledge had returned is answered as usual. A packet
+       commits at its tag decision, before its last word is sent. Unless a ring
+       write has dropped the commit (see `Requests that meet`_), a packet sent
+       whole has therefore committed, and so has a protect packet of which a
+       word of the tag left the chip before the reset pin fell. Any other packet
+       that the reset cuts may or may not have committed. Memory contents
+       survive.
    * - ``link_rst_n``
      - Clears both link interfaces and both FIFOs. The packet being received and
        the packet being sent are dropped, and the transmit link shows an abort.
-       Packets inside the core continue and are sent after the release.
+       Packets waiting whole in either FIFO are lost as well, and those in the
+       receive FIFO count nothing. A packet whose last word has entered the
+       transmit FIFO has already counted as sent, also when the reset cuts it on
+       the link. The packet being received counts ``DROP_ABORT`` once the core
+       has begun to read it, and nothing before. Packets inside the core
+       continue and are sent after the release.
    * - ``ring_rst_n``
      - Clears the ring interface and its handshake. A request in progress is
        either completed in the core or not started, never done in part. A
