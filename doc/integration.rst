@@ -1,30 +1,49 @@
 Integration notes
 =================
 
-Tevel-SRTP is a 3,140 um square die in IHP SG13G2 with 72 pads: 52 signal
+Tevel-SRTP is a 3,120 um square die in IHP SG13G2 with 72 pads: 52 signal
 pads and 20 supply pads, each with a 70 x 70 um bond pad on TopMetal2. The core
 runs from 1.2 V and the pads from 3.3 V. These notes are for the package, board
 and test engineers who connect it. The behaviour at the pins and in the ring
 registers is specified in :doc:`interface`, and the timing budgets are
 derived in :doc:`constraints`.
 
-The final layout is r32, built by ``make signoff`` from a clean checkout of
-commit 1d624b7. The whole sign-off run on it gives SIGNOFF PASS, and every
-script and simulation that ``make signoff`` runs after it passes. Each figure
-below names the layout that it comes from.
+The final layout is r37, built by ``make signoff`` from a clean checkout of
+commit fc18383. The whole sign-off run on it gives SIGNOFF PASS under the
+limits of both grades, and every script and simulation that ``make signoff``
+runs after it passes (run record 30). Each figure below names the layout that
+it comes from.
 
 Pinout
 ------
 
 The table lists every pad in its place on the die: the south side from west
 to east, the east and west sides from south to north, and the north side from
-west to east. Bond pad centres are in um from the die's lower left corner,
-105 um in from the die edge, at a pitch of 135 um on the south side, 103 um on
-the east and west sides and 368 um on the north side. ``scripts/pinout.tcl``
-writes the table from the final layout (``make pinout``), so the pad order is
-that of the DEF which was signed off.
+west to east. Bond pad centres are in um from the die's lower left corner.
+``scripts/pinout.tcl`` writes the table from the final layout (``make
+pinout``), so the pad order is that of the DEF which was signed off.
 
-.. csv-table:: Pads of layout r32
+.. list-table:: Bond pads, layout r37
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Pitch
+     - Centre from the die edge
+   * - south
+     - 18
+     - 134 um
+     - 105 um
+   * - east and west
+     - 24 each
+     - 102 um
+     - 105 um
+   * - north
+     - 6
+     - 365 um
+     - 105 um
+
+.. csv-table:: Pads of layout r37
    :file: pinout.csv
    :header-rows: 1
    :widths: 6 5 11 7 7 7 30 27
@@ -57,37 +76,38 @@ Supplies and power
      - 3.6 V
      - -40 C (SRAMs characterized at -55 C)
 
-.. list-table:: Power and static IR drop, layout r32
+.. list-table:: Power and static IR drop, layout r37
    :header-rows: 1
 
    * - Case
      - Figure
      - Source
    * - Core power, back-to-back 1,200-byte packets over random streams
-     - 78.4 mW at the typical corner
-     - sign-off power check (bench run ``test=workload``)
+     - 48.05 mW at the typical corner and 125 MHz
+     - sign-off power check (bench run ``test=workload``),
+       ``runs/power_r37.txt``
+   * - Core power, the same workload at 117.5 MHz
+     - 46.65 mW at the typical corner
+     - ``make power-117``
    * - Core power, the same workload at the slow corner
-     - 64.0 mW
+     - 40.0 mW
      - ``make ir-drop`` (workload case)
    * - Core power, scan shift with all four groups at 50% flop toggle
-     - 207 mW at the slow corner
+     - 191.0 mW at the slow corner
      - ``make ir-drop`` (shift case)
    * - IR drop, 1.25 times the workload
-     - VDD 0.23% (2.5 mV), VSS 0.23% (2.5 mV), limit 2% per rail
+     - VDD 0.231%, VSS 0.222%, limit 2% per rail
      - ``make ir-drop``
    * - IR drop, scan shift
-     - VDD 1.48% (15.9 mV), VSS 1.56% (16.9 mV)
+     - VDD 1.459%, VSS 1.431%
      - ``make ir-drop``
-   * - IR drop, sign-off's own analysis of the workload
-     - VDD 0.16% (1.96 mV), VSS 0.16% (1.94 mV)
-     - sign-off ir check
 
 ``make ir-drop`` feeds each supply pad at its bond-side pin, so the drop
 includes the pad ring's rails and the drawn joins from every supply pad to
-its ring line (``runs/12_supply_joins.rst``). Every case is within the limit
-on r32, with shift on VSS the closest at 1.56%. On r23, which had no drawn
-joins, shift reached 2.85% on VDD. Sign-off's own analysis leaves out the
-pads' own current. The I/O supply IOVDD is not analysed.
+its ring line (``runs/12_supply_joins.rst``). Every case is within the limit,
+with shift on VDD the closest. The sign-off command's own IR check passes
+too. It leaves out the pads' own current. The I/O supply IOVDD is not
+analysed.
 
 Power-up and reset
 ------------------
@@ -145,53 +165,55 @@ and 50 ps of hold uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 19 19
+   :widths: 35 65
 
    * - Signals
      - What the far end must meet at the chip's pins
-     - Margin, slow
-     - Margin, fast
    * - ``rx_data``, ``rx_valid``, ``rx_last`` into the chip
      - change only from 0 to 4.5 ns after each rising ``rx_clk`` edge
-     - setup +2.09 ns, hold +1.33 ns
-     - hold +0.44 ns
    * - ``rx_ready`` out of the chip, against ``rx_clk``
      - sampled with at most 4.0 ns of setup before the next ``rx_clk`` edge and
        no hold after it
-     - setup +0.22 ns, hold +4.74 ns
-     - hold +1.75 ns
    * - ``tx_data``, ``tx_valid``, ``tx_last`` out of the chip, against
        ``tx_clk``
      - sampled with at most 4.0 ns of setup before the next ``tx_clk`` edge and
        no hold after it
-     - setup +1.69 ns, hold +2.10 ns
-     - hold +0.56 ns
    * - ``ring_in`` into the chip
      - change only from 0 to 20 ns after each rising ``ring_clk`` edge
-     - setup +16.6 ns, hold +1.34 ns
-     - hold +0.40 ns
    * - ``ring_out`` out of the chip
      - sampled with at most 20 ns of setup before the next ``ring_clk`` edge
        and no hold after it
-     - setup +10.5 ns, hold +6.92 ns
-     - hold +2.65 ns
 
-Margins are the worst port slack of ``make timing-reports`` on r32 (mode func,
-``ports.tsv`` of each session). In func ``rx_data[7:0]`` also reach the scan
+Every port meets these budgets on r37 in every mode and corner. In setup the
+closest port is ``rx_ready``, whose path is also the worst setup path of the
+chip. Hold at the ports is bounded by the chip's worst hold path.
+
+.. list-table:: Port margins, layout r37
+   :header-rows: 1
+
+   * - Check
+     - Worst
+     - Source
+   * - setup at the slow corner, every port
+     - +0.212 ns (``rx_ready``)
+     - ``runs/timing_summary.rst``, func and mbist
+   * - hold at the slow and fast corners, every port
+     - +0.133 ns or more
+     - ``runs/timing_summary.rst``, worst hold of every mode
+
+``make timing-reports`` writes each port's own slack to ``ports.tsv`` of each
+session in ``build/flow/timing``. In func ``rx_data[7:0]`` also reach the scan
 inputs of registers on other clocks, and for those pins ``ports.tsv`` gives
-that path (worst +0.28 ns, into a ``core_clk`` register under its
-``set_max_delay`` bound). The receive setup margin is therefore read at the
-data pins of the receive registers in ``setup_endpoints.tsv``. The summary
-by mode is in ``runs/timing_summary.rst``.
+that path, into a ``core_clk`` register under its ``set_max_delay`` bound.
+The receive setup margin is therefore read at the data pins of the receive
+registers in ``setup_endpoints.tsv``.
 
 ``tx_ready`` and ``mbist_mode`` are synchronized inside the chip and may come
 from any clock. Flow control on both links has an 8-word skid: the FPGA must
 stop within 8 words after ``rx_ready`` falls at its pins, and the chip sends at
 most 8 words after the ``rx_clk`` edge at which it first sees ``tx_ready`` low.
 The FPGA may send receive aborts at any time and in any number, also while
-``rx_ready`` is low, since they do not count against the skid. Release 1.0
-honoured only one abort in each period of ``rx_ready`` low (doc/interface.rst,
-Abort).
+``rx_ready`` is low, since they do not count against the skid.
 The output pad takes about 4.4 ns into 10 pF at the slow corner, so a heavier
 board load eats directly into the ``rx_ready`` margin.
 
@@ -205,59 +227,66 @@ the ``core_clk`` pad at 100 MHz (``test_clk``). The chip divides it into four
 ``test_mode`` high every reset pad drives its registers directly, and the
 ``rx_clk`` and ``ring_clk`` pads are not used.
 
-.. list-table:: Chains of layout r32
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
      - Group
      - Scan in
      - Scan out
-     - Flops
    * - 0
      - 0
      - ``rx_data[0]``
      - ``tx_data[0]``
-     - 1,213
    * - 1
      - 0
      - ``rx_data[1]``
      - ``tx_data[1]``
-     - 1,212
    * - 2
      - 1
      - ``rx_data[2]``
      - ``tx_data[2]``
-     - 1,214
    * - 3
      - 1
      - ``rx_data[3]``
      - ``tx_data[3]``
-     - 1,214
    * - 4
      - 2
      - ``rx_data[4]``
      - ``tx_data[4]``
-     - 1,214
    * - 5
      - 2
      - ``rx_data[5]``
      - ``tx_data[5]``
-     - 1,214
    * - 6
      - 3
      - ``rx_data[6]``
      - ``tx_data[6]``
-     - 1,214 (2 lockup latches)
    * - 7
      - 3
      - ``rx_data[7]``
      - ``tx_data[7]``
-     - 1,214
 
-Chain lengths are those of ``make chain-check`` on r32, the same as the
-stitch's own table. A load therefore takes at least 1,214 tester cycles
-(48.6 us). The other link and ring pins belong to group 3 and are inputs and
-outputs of its registers in both scan modes.
+The other link and ring pins belong to group 3 and are inputs and outputs of
+its registers in both scan modes. A load takes at least as many tester cycles
+as the longest chain holds flops, and a shorter load leaves the last flops of
+that chain unloaded.
+
+.. list-table:: Chains of layout r37
+   :header-rows: 1
+
+   * - Figure
+     - r37
+     - Source
+   * - flops in each chain
+     - 1,215 to 1,216 (9,724 in all)
+     - ``make chain-check``, ``make scan-sim``
+   * - lockup latches
+     - 2
+     - ``make chain-check``
+   * - tester cycles for one load
+     - at least 1,216 (48.6 us)
+     - longest chain
 
 Test-mode entry and shift:
 
@@ -283,8 +312,10 @@ patterns.
 netlist and runs one load, capture and unload in this way. Every unloaded
 captured bit is compared with what its flop should have taken, which is the
 value at its ``D`` pin, or its loaded bit where a clock gate stayed closed.
-It passes on r32, where every group makes 1,223 shifts and one capture in the
-load and all 9,709 captured bits agree.
+The simulation fails unless every group makes the same number of shifts and
+then one capture in the load. It passes on r37, where all 9,724 captured bits
+agree and 232 of the 680 clock gates are open in capture (run records 29 and
+30).
 
 Memory test over the ring
 -------------------------
@@ -312,8 +343,7 @@ Memory reads and writes over the ring are refused with an error response
 while memory test mode is seen, so a failing memory is identified by its
 ``STATUS`` bit, not by reading it back. ``make mbist-sim`` runs the test on the
 final netlist, with every memory good and then with one of four faults. On
-r32 it passes all 14 memories in 45.1 us and flags each fault in its own
-memory.
+r37 it passes all 14 memories and flags each fault in its own memory.
 
 Hand-off views
 --------------
@@ -335,7 +365,7 @@ same checksums, and the manifest can confirm a file that an integrator holds.
    * - ``tevel_chip.gds``
      - final layout with seal ring and fill
    * - ``tevel_chip.lef``
-     - abstract: 3,140 x 3,140 um, signal pins on Metal5 at the I/O cells' pad
+     - abstract: 3,120 x 3,120 um, signal pins on Metal5 at the I/O cells' pad
        pins, supply pins on TopMetal2 at the bond pads
    * - ``tevel_chip.v``
      - final netlist, without bond pads, corners and pad fillers
@@ -372,12 +402,8 @@ insertion. The test modes are timed with their SDC on the netlist and SPEF.
   under ``func.sdc`` without derates. 50 ps is the hold uncertainty, the
   smallest margin that the constraints keep. Where the model gives less
   setup slack than the netlist it may do so by up to the setup uncertainty,
-  250 ps. On r34 the slow model gives 53 ps less setup slack at
-  ``ring_out[0]``, since its table does not hold the 10 pF board load and
-  interpolates between 7 and 12 pF; every other check agrees within 33 ps. On r32 each corner had 100 such
-  checks, 16 of them under a bound. Checks against a clock agreed to 10 ps
-  (slow), 5 ps (typical) and 2 ps (fast), and the bounds to 31, 12 and 6 ps,
-  with the model the more pessimistic on every bound.
+  250 ps, because the model writer calculates the transmit pads' delays with
+  its own delay calculator (run record 28). The check passes on r37.
 * Each mode's SDC loads on the final netlist with no name that matches
   nothing.
 * Every file still matches the manifest.

@@ -5,11 +5,11 @@ Tevel-SRTP is the SRTP media protection chip of a conferencing gateway. It sits
 inline between the gateway's media processor and its network FPGA and protects
 or unprotects RTP packets for up to 512 streams. It is built in IHP SG13G2 as one
 flat level, ``tevel_chip``, with 72 pads, 14 single-port SRAMs and about
-46,000 standard cells after synthesis (see `Size`_). Release 2.0 runs its core
+36,000 standard cells after synthesis (see `Size`_). Release 2.1 runs its core
 at 125 MHz (8.0 ns), and the same layout also serves the 117.5 MHz (8.51 ns)
-grade of releases 1.0 and 1.1 (see `Core period`_). What is seen at the pins and registers is specified in
-:doc:`interface`. This document describes how the chip is built and why its
-sizes and margins are what they are.
+grade (see `Core period`_). What is seen at the pins and registers is
+specified in :doc:`interface`. This document describes how the chip is built
+and why its sizes and margins are what they are.
 
 Data flow
 ---------
@@ -307,10 +307,11 @@ join segments clocked by different trees.
 
 The RTL assigns whole units to the four core clock groups, which leaves the
 groups up to 16% apart. All four group clocks are ``core_clk`` in functional
-mode, so the stitch moves single flops to another group's clock mux, with their
-scan enable, until every group holds a quarter of the flops. On r32 the eight
-chains hold 1,212 to 1,214 flops (``make chain-check``). The moves add paths
-between staggered groups in capture, which capture timing covers.
+mode, so the stitch moves flops, or a clock gate with its flops, to another
+group's clock mux, with their scan enables, until every group holds a quarter
+of the flops. On r37 the eight chains hold 1,215 to 1,216 flops (``make
+chain-check``). The moves add paths between staggered groups in capture,
+which capture timing covers.
 
 Memory test
 ~~~~~~~~~~~
