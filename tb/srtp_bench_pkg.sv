@@ -1834,6 +1834,8 @@ package srtp_bench_pkg;
         span = tx_start_times[count - 1] - tx_start_times[warm];
         cycles = int'(span / core_period / (count - 1 - warm));
         $display("FIGURE cycles_per_packet %0d", cycles);
+        $display("FIGURE traffic_from_ns %0d", int'(tx_start_times[warm]));
+        $display("FIGURE traffic_to_ns %0d", int'(tx_start_times[count - 1]));
         if (cycles > 1800)
           fail($sformatf("workload: %0d core cycles a packet, over 1800", cycles));
       end
