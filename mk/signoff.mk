@@ -2,7 +2,9 @@
 # make signoff builds the layout and judges it: the sign-off command runs whole
 # on it under the 125 MHz limits, followed by the project's own scripts, the
 # netlist simulations, the hand-off views with their check, the timing
-# reports of every mode, the power table and the power at 117.5 MHz. Every
+# reports of every mode, the power table and the power at 117.5 MHz. The
+# power of the workload's traffic interval is measured ahead of the scripts,
+# for the IR drop. Every
 # step runs whatever the earlier ones gave, and the run fails if the command's
 # verdict is neither PASS nor OPEN or if any step fails.
 # SIGNOFF_CONFIG=signoff/tevel_chip.toml judges the same layout under the
@@ -15,12 +17,13 @@ SIGNOFF_OUT = $(BUILD)/so_full
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
 SIGNOFF_DFT = chain-check scan-sim mbist-sim reset-xcheck
-SIGNOFF_STEPS = signoff-run $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views views-check timing-reports power-table power-117
+SIGNOFF_STEPS = signoff-run power-traffic $(SIGNOFF_SCRIPTS) $(SIGNOFF_DFT) views views-check timing-reports power-table power-117
 
-# The scripts take the command's own extraction and workload activity. The
-# netlist simulations run on the final layout, in a folder of their own so
-# that a netlist written from the placed database is never taken for it.
-SIGNOFF_STEP_VARS = IR_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+# The scripts take the command's own extraction, and the IR drop script the
+# activity of the traffic interval. The netlist simulations run on the final
+# layout, in a folder of their own so that a netlist written from the placed
+# database is never taken for it.
+SIGNOFF_STEP_VARS = IR_ACTIVITY=$(TRAFFIC_OUT)/activity/activity.tcl \
   SCAN_ODB=$(SIGNOFF_ODB) DFT_BUILD=$(BUILD)/dft_final
 
 # Every step judges the layout that the command read. None of them remakes

@@ -40,14 +40,15 @@ if { $spef ne "" && (!$routed || [file mtime $spef] < [file mtime $def_file]) } 
 switch $case {
   workload {
     # The bench's workload run on the netlist gives the activity, from a
-    # file named by ACTIVITY or else from the sign-off command's power run.
-    # Static drop is linear in the load current, so the drop at 1.25 times
-    # the workload's power is 1.25 times the drop at its power.
+    # file named by ACTIVITY or else from the power run of its traffic
+    # interval (make power-traffic). Static drop is linear in the load
+    # current, so the drop at 1.25 times the traffic power is 1.25 times the
+    # drop at its power.
     read_sdc $root/constraints/func.sdc
     set scale 1.25
     set activity [expr { [info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : "" }]
     if { $activity eq "" } {
-      set activity [lindex [glob -nocomplain $root/build/flow/so_full/activity/activity.tcl] 0]
+      set activity [lindex [glob -nocomplain $root/build/flow/so_traffic/activity/activity.tcl] 0]
     }
     set scope [expr { [info exists ::env(ACTIVITY_SCOPE)] ? $::env(ACTIVITY_SCOPE) : "" }]
     if { $activity eq "vectorless" } {
@@ -58,9 +59,20 @@ switch $case {
     } elseif { [string match *.tcl $activity] } {
       # The sign-off command's power run leaves the activity of every pin as
       # a Tcl file that sets it in the namespace so.
+      # Its run's report gives the interval that the activity was counted
+      # over.
       namespace eval ::so {}
       source $activity
-      set activity_note "workload activity of the sign-off command's power run"
+      set report_file [file join [file dirname [file dirname $activity]] report.json]
+      if { [catch { set report_text [read [open $report_file]] }] } {
+        puts "FAIL  no report of the power run beside $activity"
+        exit 1
+      }
+      if { [regexp {activity is counted from ([0-9.]+) to ([0-9.]+) ns} $report_text -> from_ns to_ns] } {
+        set activity_note [format "workload activity from %.1f to %.1f us" [expr { $from_ns / 1e3 }] [expr { $to_ns / 1e3 }]]
+      } else {
+        set activity_note "workload activity of the whole run"
+      }
     } elseif { [string match *.saif $activity] } {
       read_saif -scope $scope $activity
       set activity_note "workload SAIF [file tail $activity]"

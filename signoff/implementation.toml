@@ -164,10 +164,8 @@ from = ["u_core.u_ring_if.request*", "u_core.u_ctx_loader.rq_status*", "u_core.u
 reason = "request and response words are held from before the request or acknowledge rises until the other side has taken them"
 
 # POWER
-
-[power]
-workload = "test=workload,verilator+rand+reset+2,verilator+seed+15"
-mode = "func"
+# Each grade's configuration names its power run, since the functional IR
+# case takes the traffic interval of the same run.
 
 # DRC
 # The kit's extra rules take over an hour on this die and a release run of a
