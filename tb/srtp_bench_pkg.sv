@@ -41,6 +41,15 @@ package srtp_bench_pkg;
     bit [17:0]  words[$];
   endclass
 
+  // An unprotect packet kept for its replay
+  class sent_packet;
+    int         stream;
+    bit [47:0]  index;
+    bytes_t     rtp;
+    bytes_t     packet_bytes;
+    expectation expected;
+  endclass
+
   // THE BENCH
   class tevel_bench;
 
@@ -398,6 +407,14 @@ package srtp_bench_pkg;
         bit deliverable = e.outcome == SENT && !e.cut;
         if (deliverable && same_words(words, e.words)) begin
           void'(expect_q.pop_front());
+          resolve(e, 1);
+          return;
+        end
+        // a drop that carries the words it must not send
+        if (e.outcome != SENT && e.words.size() > 0 && same_words(words, e.words)) begin
+          void'(expect_q.pop_front());
+          fail($sformatf("tx: packet %0d came out, expected %s", e.id, e.outcome.name()));
+          e.outcome = SENT;
           resolve(e, 1);
           return;
         end
@@ -1745,6 +1762,184 @@ package srtp_bench_pkg;
       check_statistics("rollover");
       for (int s = a; s <= g; s++)
         check_sequence_rows(s);
+      buffer_shift_replays();
+    endtask
+
+    // BUFFER ORDER SHIFTED BY A PACKET WITHOUT COMMIT
+    // Short packets back to back take the two packet buffers in turn. A packet that makes no commit, by a
+    // tag failure or a replay, shifts which of the earlier commits each buffer saw last. Every lookup must
+    // still see the newest committed state of its context, so the rows follow the model and every
+    // unprotect packet that was sent is dropped when it comes again.
+    sent_packet kept_packets[$];
+
+    function int short_length();
+      return rand_range(12, 40);
+    endfunction
+
+    function sent_packet send_kept(int s, bit [47:0] index, bit corrupt = 0);
+      sent_packet kept = new;
+      kept.stream = s;
+      kept.index = index;
+      kept.rtp = make_rtp(s, short_length(), index[15:0], 0, -1);
+      kept.packet_bytes = wire_form(s, kept.rtp, index);
+      if (corrupt) begin
+        int tag_end = kept.packet_bytes.size() - 1;
+        kept.packet_bytes[tag_end] ^= 8'h01;
+      end
+      kept.expected = send_wire(streams[s].protect, streams[s].leg, kept.packet_bytes);
+      kept_packets.push_back(kept);
+      return kept;
+    endfunction
+
+    // The same wire bytes again. A drop carries the words that it must not send.
+    function expectation resend(sent_packet kept);
+      int s = kept.stream;
+      expectation e = expect_packet(streams[s].protect, streams[s].leg, kept.packet_bytes);
+      if (e.outcome != SENT) begin
+        e.words.push_back(descriptor(0, streams[s].leg, kept.rtp.size()));
+        pack_words(kept.rtp, e.words);
+      end
+      enqueue(e, frame_words(streams[s].protect, streams[s].leg, kept.packet_bytes));
+      return e;
+    endfunction
+
+    task replay_kept(string where);
+      expectation replays[$];
+      outcome_t   wanted[$];
+      sent_packet sources[$];
+      foreach (kept_packets[i]) begin
+        sent_packet kept = kept_packets[i];
+        expectation e;
+        if (streams[kept.stream].protect || !kept.expected.delivered)
+          continue;
+        e = resend(kept);
+        if (e.outcome != DROP_REPLAY && e.outcome != DROP_OLD)
+          fail($sformatf("bench: the model accepts packet %0d of stream %0d again (index %h)", kept.expected.id,
+                         kept.stream, kept.index));
+        replays.push_back(e);
+        wanted.push_back(e.outcome);
+        sources.push_back(kept);
+        wait_queue_below(3);
+      end
+      settle(5000.0);
+      foreach (replays[i])
+        if (replays[i].delivered)
+          fail($sformatf("%s: replay of packet %0d (stream %0d, index %h) was sent, expected %s", where,
+                         sources[i].expected.id, sources[i].stream, sources[i].index, wanted[i].name()));
+      $display("BENCH %s: %0d accepted unprotect packets replayed", where, replays.size());
+      kept_packets = {};
+    endtask
+
+    task buffer_shift_replays();
+      int xp = add_loaded_stream(1, 4'd11, 8);
+      int yu = add_loaded_stream(0, 4'd12, 9);
+      int xu = add_loaded_stream(0, 4'd13, 10);
+      int zp = add_loaded_stream(1, 4'd14, 11);
+      int wu = add_loaded_stream(0, 4'd15, 12);
+      int saved_gap = rx_gap_percent;
+      int saved_ready = tx_ready_mode;
+      int mix[$];
+      int late_stream[$];
+      bit [47:0] late_index[$];
+      bit [47:0] index;
+      set_sequence_state(xp, 32'h0, 16'h3098, 64'hFFFF);
+      set_sequence_state(yu, 32'(rand_range(0, 4000)), 16'(rand32()), 64'h1);
+      set_sequence_state(xu, 32'hFFFF_FFFF, 16'h0440, 64'h1);
+      set_sequence_state(wu, 32'(rand_range(0, 4000)), 16'(rand32()), 64'h1);
+      for (int s = xp; s <= wu; s++)
+        load_stream(s);
+      rx_gap_percent = 0;
+      tx_ready_mode = 0;
+
+      // protect X at ROC 0 twice, Y fails its tag and then passes, X again once Y has committed
+      void'(send_kept(xp, next_index(xp)));
+      void'(send_kept(xp, next_index(xp)));
+      void'(send_kept(yu, next_index(yu), 1));
+      void'(send_kept(yu, next_index(yu)));
+      settle(2000.0);
+      repeat (9)
+        void'(send_kept(xp, next_index(xp)));
+      settle(3000.0);
+      check_sequence_rows(xp);
+
+      // the same with unprotect X, back to back and with a pause before X comes again
+      for (int pause = 0; pause < 2; pause++) begin
+        void'(send_kept(xu, next_index(xu)));
+        void'(send_kept(xu, next_index(xu)));
+        void'(send_kept(yu, next_index(yu), 1));
+        void'(send_kept(yu, next_index(yu)));
+        if (pause)
+          settle(2000.0);
+        repeat (4)
+          void'(send_kept(xu, next_index(xu)));
+        settle(3000.0);
+        check_sequence_rows(xu);
+        replay_kept("buffer shift");
+      end
+
+      // X at ROC FFFF_FFFF jumps ahead, Y fails its tag and another context commits, and then a late
+      // packet of X between its two must not take s_l back
+      for (int pause = 0; pause < 2; pause++) begin
+        void'(send_kept(xu, next_index(xu)));
+        index = next_index(xu, 25);
+        void'(send_kept(xu, index));
+        void'(send_kept(yu, next_index(yu), 1));
+        void'(send_kept(zp, next_index(zp)));
+        if (pause)
+          settle(2000.0);
+        void'(send_kept(xu, index - 48'd9));
+        settle(3000.0);
+        check_sequence_rows(xu);
+        void'(send_kept(xu, next_index(xu)));
+        settle(3000.0);
+        check_sequence_rows(xu);
+        replay_kept("buffer shift");
+      end
+
+      // a random mix of tag failures, replays and late packets over three unprotect streams and a
+      // protect one
+      mix = '{yu, xu, zp, wu};
+      for (int i = 0; i < 48; i++) begin
+        int s = pick(mix);
+        int choice = rand_range(0, 99);
+        int late = -1;
+        foreach (late_stream[k])
+          if (late_stream[k] == s)
+            late = k;
+        if (streams[s].protect) begin
+          void'(send_kept(s, next_index(s)));
+        end else if (choice < 10) begin
+          void'(send_kept(s, next_index(s), 1));
+        end else if (choice < 20 && kept_packets.size() > 0) begin
+          sent_packet earlier = kept_packets[rand_range(0, kept_packets.size() - 1)];
+          if (earlier.stream == s)
+            void'(resend(earlier));
+          else
+            void'(send_kept(s, next_index(s)));
+        end else if (choice < 35 && late >= 0) begin
+          void'(send_kept(s, late_index[late]));
+          late_stream.delete(late);
+          late_index.delete(late);
+        end else begin
+          int step = rand_range(1, 3);
+          index = next_index(s, step);
+          for (int k = 1; k < step; k++) begin
+            late_stream.push_back(s);
+            late_index.push_back(index - 48'(k));
+          end
+          void'(send_kept(s, index));
+        end
+        wait_queue_below(3);
+      end
+      settle(3000.0);
+      for (int s = xp; s <= wu; s++)
+        check_sequence_rows(s);
+      replay_kept("buffer shift");
+      for (int s = xp; s <= wu; s++)
+        check_sequence_rows(s);
+      check_statistics("buffer shift");
+      rx_gap_percent = saved_gap;
+      tx_ready_mode = saved_ready;
     endtask
 
     // RELOAD WITH A PACKET IN FLIGHT
