@@ -28,6 +28,7 @@ package srtp_bench_pkg;
     int        loss_mask;       // counters that may count a loss
     bit        delivered;
     realtime   first_word_time = -1.0;
+    realtime   last_word_time = -1.0;
     function new(int id, bit protect);
       this.id = id;
       this.protect = protect;
@@ -85,8 +86,10 @@ package srtp_bench_pkg;
       rng_seed(seed);
       if (test_name == "capacity")
         watchdog_ns = 12.0e6;
-      if (test_name == "ordering" || test_name == "crossings")
+      if (test_name == "crossings")
         watchdog_ns = 6.0e6;
+      if (test_name == "ordering")
+        watchdog_ns = 8.0e6;
     endfunction
 
     // BENCH STATE
@@ -530,6 +533,7 @@ package srtp_bench_pkg;
           end
         end
         if (rx_word_index == rx_current.words.size()) begin
+          rx_current.expected.last_word_time = $realtime;
           rx_have_current = 0;
           if (rx_current_cut)
             rx_current.expected.cut = 1;
@@ -3010,6 +3014,246 @@ package srtp_bench_pkg;
       check_sequence_rows(s);
     endtask
 
+    // RING WRITE AT THE TAG DECISION
+    // A ring write to one row of a stream's context, aimed a core cycle at a time across the tag decision
+    // of one of its unprotect packets. A context row written with its own content makes the packet stale,
+    // or comes after its commit, so the packet is dropped as DROP_STALE with no commit, or sent and
+    // committed. A sequence row may instead lose the commit of a packet that is sent, in the cycle of its
+    // tag pass or the cycle after, and the host's row stays. A tag row is no context row, so the packet is
+    // sent and committed. Each packet is sent again after the rows are read.
+    int decision_sweep_before = 40;
+    int decision_sweep_after = 4;
+    int decision_latency = 0;
+
+    localparam int DECISION_STALE = 0;
+    localparam int DECISION_COMMITTED = 1;
+    localparam int DECISION_UNCOMMITTED = 2;
+    localparam int DECISION_OTHER = 3;
+
+    // Offset n puts the request's edge 0 at the n-th core_clk edge after the rx_clk edge that takes the
+    // packet's last word. The frame starts at a falling edge of ring_clk and the packet at one of rx_clk,
+    // and at 8.51 ns the core edges slide past both, so some pair within 40 ring cycles fits any offset.
+    // Pairs with edges closer than 50 ps are passed over.
+    function bit aim_request(input int offset, input int words, input realtime ring_fall, input realtime core_rise,
+                             input realtime rx_rise, output realtime frame, output realtime first_word);
+      int lead = int'($ceil((offset * core_period + 10.0 * words - 42 * 40.0 - RING_REQUEST_DELAY) / 40.0)) + 2;
+      if (lead < 1)
+        lead = 1;
+      for (int m = 0; m < 40; m++) begin
+        realtime request;
+        realtime edge_zero;
+        realtime low;
+        realtime last_word;
+        frame = ring_fall + 40.0 * (lead + m);
+        request = frame + 42 * 40.0 + RING_REQUEST_DELAY;
+        edge_zero = core_rise + core_period * ($floor((request - core_rise) / core_period) + 1);
+        low = edge_zero - offset * core_period;
+        last_word = rx_rise + 10.0 * $ceil((low + 0.05 - rx_rise) / 10.0);
+        first_word = last_word - 5.0 - 10.0 * (words - 1);
+        if (edge_zero - request > 0.05 && edge_zero - request < core_period - 0.05
+            && last_word < low + core_period - 0.05 && first_word > $realtime + 20.0)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    task decision_step(input int s, input int sel, input int row, input int offset, input bit [63:0] value,
+                       output int outcome);
+      int         pointer = streams[s].pointer;
+      bit [3:0]   leg = streams[s].leg;
+      bit [63:0]  stale_rows[2];
+      bit [63:0]  commit_rows[2];
+      bit [63:0]  seq0;
+      bit [63:0]  seq1;
+      bit [47:0]  index;
+      bytes_t     rtp;
+      bytes_t     packet_bytes;
+      link_packet packet;
+      expectation e;
+      expectation again;
+      realtime    ring_fall;
+      realtime    frame;
+      realtime    first_word;
+      realtime    request;
+      int         measured;
+      string      fate;
+
+      // the packet, and the rows that each outcome leaves
+      stale_rows = '{shadow[SEL_SEQ0][pointer], shadow[SEL_SEQ1][pointer]};
+      index = next_index(s);
+      rtp = make_rtp(s, 50, index[15:0], 0, -1);
+      packet_bytes = wire_form(s, rtp, index);
+      packet = frame_words(0, leg, packet_bytes);
+      e = expect_packet(0, leg, packet_bytes);
+      if (e.outcome != SENT)
+        fail($sformatf("bench: decision step at offset %0d expects %s", offset, e.outcome.name()));
+      e.may_lose = 1;
+      e.loss_mask = 1 << counter_index(DROP_STALE, 0);
+      e.loss_counted = 1;
+      commit_rows = '{shadow[SEL_SEQ0][pointer], shadow[SEL_SEQ1][pointer]};
+      if (sel == SEL_SEQ0 || sel == SEL_SEQ1) begin
+        stale_rows[sel - SEL_SEQ0] = value;
+        commit_rows[sel - SEL_SEQ0] = value;
+      end
+
+      // aim the write and the packet
+      wait_link_quiet();
+      begin_edge_log();
+      @(negedge vif.ring_clk);
+      ring_fall = $realtime;
+      if (core_edges.size() == 0 || rx_edges.size() == 0
+          || !aim_request(offset, packet.words.size(), ring_fall, core_edges[0], rx_edges[0], frame, first_word)) begin
+        fail($sformatf("bench: no ring frame and packet start give core offset %0d", offset));
+        edge_logging = 0;
+        outcome = DECISION_OTHER;
+        return;
+      end
+      fork
+        launch_at(first_word, e, packet);
+        begin
+          wait_until(frame - 20.0);
+          mem_write(sel, row, value);
+        end
+      join
+      request = ring_sent_time + RING_REQUEST_DELAY;
+      measured = crossing_edge(core_edges, request) - crossing_edge(core_edges, e.last_word_time + 5.0) + 1;
+      edge_logging = 0;
+      if (measured != offset || ring_frame_start < frame - 0.01 || ring_frame_start > frame + 0.01)
+        fail($sformatf("bench: decision step aimed at core offset %0d (frame at %0.2f ns) met offset %0d (frame at %0.2f ns)",
+                       offset, frame, measured, ring_frame_start));
+
+      // the rows, with the window row of other writes judged at the end of the sweep
+      settle(1000.0);
+      if (sel == SEL_SEQ0 || sel == SEL_SEQ1) begin
+        read_sequence_rows(pointer, seq0, seq1);
+      end else begin
+        ring_access(2'b10, mem_address(SEL_SEQ0, pointer), 64'h0, 2'b00, seq0);
+        seq1 = (seq0 == commit_rows[0]) ? commit_rows[1] : stale_rows[1];
+      end
+      if (!e.delivered && seq0 == stale_rows[0] && seq1 == stale_rows[1])
+        outcome = DECISION_STALE;
+      else if (e.delivered && seq0 == commit_rows[0] && seq1 == commit_rows[1])
+        outcome = DECISION_COMMITTED;
+      else if (e.delivered && seq0 == stale_rows[0] && seq1 == stale_rows[1])
+        outcome = DECISION_UNCOMMITTED;
+      else
+        outcome = DECISION_OTHER;
+      fate = e.delivered ? "sent" : "dropped";
+      if (outcome == DECISION_OTHER || (outcome == DECISION_UNCOMMITTED && sel != SEL_SEQ0 && sel != SEL_SEQ1)
+          || (outcome == DECISION_STALE && sel == SEL_TAG))
+        fail($sformatf("decision sweep: memory %0d written at core offset %0d, packet %0d (index %h) %s, rows %h %h (stale %h %h, committed %h %h)",
+                       sel, offset, e.id, index, fate, seq0, seq1, stale_rows[0], stale_rows[1], commit_rows[0],
+                       commit_rows[1]));
+
+      // the chip's rows stand from here, and the packet comes again
+      adopt_sequence_rows(s, seq0, seq1);
+      if ({seq0[63:32], seq0[31:16]} > streams[s].sender_index)
+        streams[s].sender_index = {seq0[63:32], seq0[31:16]};
+      again = expect_packet(0, leg, packet_bytes);
+      if (outcome == DECISION_COMMITTED && sel != SEL_SEQ0 && sel != SEL_SEQ1 && again.outcome != DROP_REPLAY)
+        fail($sformatf("bench: the model takes the committed packet %0d as %s", e.id, again.outcome.name()));
+      if (again.outcome != SENT) begin
+        again.words.push_back(descriptor(0, leg, rtp.size()));
+        pack_words(rtp, again.words);
+      end
+      enqueue(again, packet);
+      wait_link_quiet();
+      wait_until(again.last_word_time + (decision_latency + 40) * core_period);
+      settle(300.0);
+      if (again.outcome != SENT && again.delivered)
+        fail($sformatf("decision sweep: memory %0d written at core offset %0d, the replay of packet %0d was sent, expected %s",
+                       sel, offset, e.id, again.outcome.name()));
+    endtask
+
+    // One sweep from ROC 3 and window 1, over offsets first to last. A group of rows takes its members in
+    // turn. Sequence rows are written with new values, the others with their own.
+    task decision_sweep(input int s, input int sel, input int group, input int first, input int last,
+                        output int stale_last, output int commit_first);
+      int    pointer = streams[s].pointer;
+      string line = "";
+      string letters = "scux";
+      int    lost_first = 1 << 30;
+      int    lost_last = -1;
+      stale_last = -1;
+      commit_first = 1 << 30;
+      set_sequence_state(s, 32'd3, 16'(rand32()), 64'h1);
+      mem_write(SEL_SEQ0, pointer, context_row(streams[s].keys, SEL_SEQ0));
+      mem_write(SEL_SEQ1, pointer, context_row(streams[s].keys, SEL_SEQ1));
+      for (int offset = first; offset <= last; offset++) begin
+        int member = sel + offset % group;
+        int row = (member == SEL_TAG) ? tag_place(s) / 2 : pointer;
+        bit [63:0] value = shadow[member][row];
+        int outcome;
+        if (member == SEL_SEQ0)
+          value[31:16] = value[31:16] + 16'd40;
+        else if (member == SEL_SEQ1)
+          value = rand64() | 64'h1;
+        decision_step(s, member, row, offset, value, outcome);
+        line = {line, letters.substr(outcome, outcome)};
+        if (outcome == DECISION_STALE && offset > stale_last)
+          stale_last = offset;
+        if (outcome == DECISION_COMMITTED && offset < commit_first)
+          commit_first = offset;
+        if (outcome == DECISION_UNCOMMITTED) begin
+          if (offset < lost_first)
+            lost_first = offset;
+          lost_last = offset;
+        end
+      end
+      $display("BENCH decision sweep on memory %0d (%0d rows) at core offsets %0d to %0d: last stale %0d, first committed %0d, outcomes %s (s stale, c committed, u sent without commit, x other)",
+               sel, group, first, last, stale_last, commit_first, line);
+      check_sequence_rows(s);
+
+      // The tag pass moves by one core cycle with the phase of rx_clk against core_clk, so its two cycles
+      // can fall on three offsets.
+      if ((sel == SEL_SEQ0 || sel == SEL_SEQ1) && lost_last >= 0
+          && (lost_last - lost_first > 2 || stale_last > lost_first || commit_first < lost_last))
+        fail($sformatf("decision sweep: memory %0d lost the commit of a sent packet at core offsets %0d to %0d, stale up to %0d, committed from %0d",
+                       sel, lost_first, lost_last, stale_last, commit_first));
+      if (sel != SEL_TAG && (stale_last < 0 || commit_first > last))
+        fail($sformatf("decision sweep: memory %0d at core offsets %0d to %0d did not cross the tag decision", sel, first, last));
+    endtask
+
+    task ordering_decision_sweeps();
+      int d = add_loaded_stream(0, 4'd15, 45);
+      int latency;
+      int stale_last;
+      int commit_first;
+      int low;
+      int high;
+      bit [47:0] index;
+      expectation e;
+      set_sequence_state(d, 32'd3, 16'(rand32()), 64'h1);
+      load_stream(d);
+      settle(3000.0);
+
+      // core cycles from the last word in to the first word out
+      begin_edge_log();
+      index = next_index(d);
+      e = send_wire(0, streams[d].leg, wire_form(d, make_rtp(d, 50, index[15:0], 0, -1), index));
+      settle(2000.0);
+      latency = crossing_edge(core_edges, tx_start_times[tx_start_times.size() - 1])
+                - crossing_edge(core_edges, e.last_word_time + 5.0);
+      decision_latency = latency;
+      edge_logging = 0;
+      $display("BENCH decision sweep: %0d core cycles from the last word in to the first word out", latency);
+
+      // the key row across the whole window, the other rows around its decision
+      decision_sweep(d, SEL_KEY0, 1, latency - decision_sweep_before, latency + decision_sweep_after, stale_last,
+                     commit_first);
+      if (stale_last < 0 || commit_first > latency + decision_sweep_after)
+        return;
+      low = stale_last - 3;
+      high = (commit_first > stale_last) ? commit_first + 3 : stale_last + 4;
+      decision_sweep(d, SEL_SALT0, 2, low, high, stale_last, commit_first);
+      decision_sweep(d, SEL_HASH0, 5, low, high, stale_last, commit_first);
+      decision_sweep(d, SEL_SEQ0, 1, low, high, stale_last, commit_first);
+      decision_sweep(d, SEL_SEQ1, 1, low, high, stale_last, commit_first);
+      decision_sweep(d, SEL_TAG, 1, low, high, stale_last, commit_first);
+      check_statistics("decision sweeps");
+      check_sequence_rows(d);
+    endtask
+
     task test_ordering();
       int u = add_loaded_stream(0, 4'd3, 40);
       int r = add_loaded_stream(0, 4'd6, 41);
@@ -3038,6 +3282,7 @@ package srtp_bench_pkg;
       ordering_ring_sweep(k, SEL_SEQ1, 24);
       ordering_read_sweep(w, u, 40);
       ordering_read_sweep(k, u, 40);
+      ordering_decision_sweeps();
       void'(send_next(q, 100));
       settle(3000.0);
       check_statistics("ordering");
