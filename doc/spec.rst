@@ -166,9 +166,18 @@ tentative state. The earlier packet's tag decision picks one before the later
 packet enters the crypto pass. If the chosen index differs from the one that its
 keystream was started with, the keystream is discarded and made again.
 
-A commit write waits in its record until the sequence memories have a free
-cycle. Until then a lookup of the same context takes the waiting record in place
-of the memory, so it never sees a stale state.
+A packet that passes puts its commit into its slot's commit entry, which is
+written to both sequence memories in their next free cycles. The entry stays
+valid after the write, because a lookup that read the memory just before the
+write comes to cycle 7 after it. At cycle 7 a lookup takes the valid entry of
+its context in place of the memory words, so it never sees a stale state.
+
+A commit voids the other slot's entry of the same context, so at most one entry
+of a context is valid. Without this, an older entry would stand in for the
+memory once the newer one is replaced by another context's commit, and the
+commit after it would lose window bits or step s_l back. The voided entry's
+waiting write, if any, is older and still goes first. A ring write to a context
+row voids the entries of that context and drops their waiting writes.
 
 At ROC 0 a packet whose sequence number lies more than 32,768 above s_l is
 estimated at ROC FFFF_FFFF (hex), as the plain estimate gives. Its tag then

@@ -157,7 +157,7 @@ module seq_unit (
   logic [1:0]  alt_verdict;
   seq_state_t  alt_after;
 
-  // COMMIT ENTRIES (one per slot, kept after the write as the newest committed state)
+  // COMMIT ENTRIES (one per slot, kept after the write as the newest committed state of its context)
   logic [1:0]  entry_valid;
   logic [8:0]  entry_ctx      [2];
   seq_state_t  entry_state    [2];
@@ -216,6 +216,10 @@ module seq_unit (
   end
 
   // COMMIT ENTRY NEXT STATE
+  // A commit voids the other slot's entry of its context, which would otherwise stand in
+  // for the memory once this entry is replaced. A waiting write of that entry is older and
+  // still goes first.
+  logic [1:0]  entry_superseded;
   logic [1:0]  entry_valid_next;
   logic [8:0]  entry_ctx_next   [2];
   seq_state_t  entry_state_next [2];
@@ -224,7 +228,8 @@ module seq_unit (
   always_comb begin
     entry_newest_next = entry_newest;
     for (int i = 0; i < 2; i++) begin
-      entry_valid_next[i] = entry_valid[i] && !entry_ring_hit[i];
+      entry_superseded[i] = commit_now[!i[0]] && (rec_ctx[!i[0]] == entry_ctx[i]);
+      entry_valid_next[i] = entry_valid[i] && !entry_ring_hit[i] && !entry_superseded[i];
       entry_ctx_next[i]   = entry_ctx[i];
       entry_state_next[i] = entry_state[i];
       if (commit_now[i]) begin
@@ -289,7 +294,8 @@ module seq_unit (
   end
 
   // COMMITTED BASE (cycle 7)
-  // Newest matching commit entry, as it stands after this edge, else the SRAM words.
+  // The matching commit entry, as it stands after this edge, else the SRAM words. At most
+  // one entry of a context is valid.
   logic [1:0] base_entry_match;
   logic       base_entry_pick;
   seq_state_t base_committed;
@@ -297,10 +303,7 @@ module seq_unit (
   always_comb begin
     for (int i = 0; i < 2; i++)
       base_entry_match[i] = entry_valid_next[i] && (entry_ctx_next[i] == base_ctx);
-    if (&base_entry_match)
-      base_entry_pick = entry_newest_next;
-    else
-      base_entry_pick = base_entry_match[1];
+    base_entry_pick = base_entry_match[1];
   end
 
   // COMMITTED BASE, GATED (power table u_seq_unit)

@@ -430,6 +430,64 @@ module tb_seq_unit;
     pulse_retire(1'b0);
     pulse_retire(1'b1);
 
+    // OLDER ENTRY OF A CONTEXT AFTER THE SLOT ORDER SHIFTS
+    // X passes 3099 on slot 1 and 309A on slot 0. Y fails on slot 1 and passes on slot 0,
+    // which replaces X's newer entry. X's later lookups must see 309A from the memory words,
+    // never 3099 from the entry left on slot 1.
+    lookup(1'b1, 9'd70, 1'b0, 16'h3099, 32'd0, 16'h3098, 64'hFFFF, 32'h0003_0046);
+    mark = write_count;
+    pulse_pass(1'b1);
+    expect_commit("shifted order X 3099", mark, 9'd70, {32'd0, 16'h3099, 16'h0046}, 64'h1_FFFF);
+    pulse_retire(1'b1);
+    lookup(1'b0, 9'd70, 1'b0, 16'h309A, 32'd0, 16'h3099, 64'h1_FFFF, 32'h0003_0046);
+    mark = write_count;
+    pulse_pass(1'b0);
+    expect_commit("shifted order X 309A", mark, 9'd70, {32'd0, 16'h309A, 16'h0046}, 64'h3_FFFF);
+    pulse_retire(1'b0);
+    lookup(1'b1, 9'd71, 1'b0, 16'h0010, 32'd0, 16'h000F, 64'd1, 32'h0003_0047);
+    pulse_fail(1'b1);
+    pulse_retire(1'b1);
+    lookup(1'b0, 9'd71, 1'b0, 16'h0011, 32'd0, 16'h000F, 64'd1, 32'h0003_0047);
+    mark = write_count;
+    pulse_pass(1'b0);
+    expect_commit("shifted order Y", mark, 9'd71, {32'd0, 16'h0011, 16'h0047}, 64'h5);
+    pulse_retire(1'b0);
+    lookup(1'b1, 9'd70, 1'b0, 16'h309A, 32'd0, 16'h309A, 64'h3_FFFF, 32'h0003_0046);
+    check("shifted order replay of 309A", lk_verdict, 1);
+    pulse_retire(1'b1);
+    lookup(1'b1, 9'd70, 1'b0, 16'h309B, 32'd0, 16'h309A, 64'h3_FFFF, 32'h0003_0046);
+    check("shifted order 309B verdict", lk_verdict, 0);
+    mark = write_count;
+    pulse_pass(1'b1);
+    expect_commit("shifted order X 309B", mark, 9'd70, {32'd0, 16'h309B, 16'h0046}, 64'h7_FFFF);
+    pulse_retire(1'b1);
+
+    // SUPERSEDED ENTRY STILL WRITES FIRST
+    // Both commits of one context wait. The older one is written first, and lookups take
+    // the newer entry over stale memory words.
+    grant_enable = 1'b0;
+    lookup(1'b0, 9'd72, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0003_0048);
+    pulse_pass(1'b0);
+    pulse_retire(1'b0);
+    lookup(1'b1, 9'd72, 1'b0, 16'd11, 32'd1, 16'd9, 64'd1, 32'h0003_0048);
+    check("superseded base from entry", lk_index, 48'h0001_000B);
+    pulse_pass(1'b1);
+    pulse_retire(1'b1);
+    lookup(1'b0, 9'd72, 1'b0, 16'd11, 32'd1, 16'd9, 64'd1, 32'h0003_0048);
+    check("superseded entry not used", lk_verdict, 1);
+    pulse_retire(1'b0);
+    mark = write_count;
+    grant_enable = 1'b1;
+    repeat (6) @(negedge clk);
+    check("superseded writes", write_count - mark, 4);
+    check("superseded first seq0", write_data[mark], {32'd1, 16'd10, 16'h0048});
+    check("superseded first seq1", write_data[mark + 1], 64'h3);
+    check("superseded second seq0", write_data[mark + 2], {32'd1, 16'd11, 16'h0048});
+    check("superseded second seq1", write_data[mark + 3], 64'h7);
+    lookup(1'b1, 9'd72, 1'b0, 16'd11, 32'd1, 16'd9, 64'd1, 32'h0003_0048);
+    check("superseded after writes", lk_verdict, 1);
+    pulse_retire(1'b1);
+
     $display("tb_seq_unit: %0d checks, %0d failures", checks, failures);
     if (failures != 0)
       $fatal(1, "tb_seq_unit FAILED");
