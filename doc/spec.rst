@@ -176,8 +176,8 @@ A commit voids the other slot's entry of the same context, so at most one entry
 of a context is valid. Without this, an older entry would stand in for the
 memory once the newer one is replaced by another context's commit, and the
 commit after it would lose window bits or step s_l back. The voided entry's
-waiting write, if any, is older and still goes first. A ring write to a context
-row voids the entries of that context and drops their waiting writes.
+waiting write, if any, is older and still goes first. A ring write to a
+sequence row voids the entries of that context and drops their waiting writes.
 
 At ROC 0 a packet whose sequence number lies more than 32,768 above s_l is
 estimated at ROC FFFF_FFFF (hex), as the plain estimate gives. Its tag then
@@ -187,6 +187,16 @@ A ring write to a context row sets the stale flag of every packet in flight on
 that context. We replaced the one-bit generation of the first plan by this flag,
 because a generation bit returns to its old value after two writes, and a host
 that writes the sequence words first can reach an even count before the commit.
+
+The tag decision in ``pkt_ctrl`` reads the stale flag one cycle before the tag
+pass reaches ``seq_unit``, and a ring write noticed in that same cycle counts at
+once. The decision and the commit therefore always agree. A packet decided stale
+never commits, and an unprotect one is dropped as ``DROP_STALE``. A packet
+decided to pass commits, except when a sequence row (select 9 or 10) of its
+context is written in the cycle of its tag pass or the cycle after. Then the
+commit is dropped and the host's data stays. A later write to a key, salt or
+hash row leaves the commit as it is, because the commit holds only sequence
+state.
 
 Memories
 --------
@@ -1407,8 +1417,9 @@ a time. It leaves out:
 - lookups closer than 7 cycles, the shortest packet from SSRC word to SSRC word;
 - when a packet retires. The tag outcome is free, decisions come in packet order
   at any cycle after e8, and a packet retires once decided and written;
-- the rule that a ring write in the cycle of a tag pass or the cycle after drops
-  that commit. The model writes a waiting commit before any ring write.
+- the rule that a ring write to a sequence row in the cycle of a tag pass or the
+  cycle after drops that commit. The model writes a waiting commit before any
+  ring write.
 
 Decisions that the models forced:
 

@@ -23,6 +23,7 @@ module ctx_loader (
   input  logic        mem_ack,
   input  logic [63:0] mem_rdata,
   output logic        ring_ctx_write,   // pulse the cycle after a ring write to a context SRAM row
+  output logic        ring_seq_write,   // with ring_ctx_write, for select 9 or 10
   output logic [8:0]  ring_ctx_row,
 
   // STATISTICS EVENTS
@@ -175,6 +176,7 @@ module ctx_loader (
   assign mem_wdata = write_data;
 
   assign ring_ctx_write = mem_ack && mem_we && (mem_sel <= 4'd10);
+  assign ring_seq_write = ring_ctx_write && (mem_sel >= 4'd9);
   assign ring_ctx_row   = mem_row;
 
   // REQUEST DECODE

@@ -43,7 +43,7 @@ module seq_unit (
   output logic [31:0]  res_roc,         // res_index[47:16]
   output logic         res_changed,     // res_index differs from lk_index, keystream must restart with res_iv
   output logic [127:0] res_iv,          // valid with res_valid
-  output logic [1:0]   stale,           // per slot, level until the slot is looked up again
+  output logic [1:0]   stale,           // per slot, from the ring write's own cycle until the slot is looked up again
 
   // COMMIT WRITES (to ctx_lookup)
   output logic         commit_req,
@@ -54,6 +54,7 @@ module seq_unit (
 
   // RING WRITES TO CONTEXT ROWS (from ctx_loader, the cycle after the write edge)
   input  logic         ring_ctx_write,
+  input  logic         ring_seq_write,  // with ring_ctx_write, to a sequence row (select 9 or 10)
   input  logic [8:0]   ring_ctx_row
 );
 
@@ -166,19 +167,23 @@ module seq_unit (
   logic        entry_newest;
 
   // RING WRITE MATCHES
+  // Any context row makes a packet stale. Only a sequence row drops the commit of a packet
+  // already decided or voids an entry, because other rows leave the committed state as it is.
   logic [1:0] rec_ring_hit;
-  logic [1:0] entry_ring_hit;
+  logic [1:0] rec_seq_hit;
+  logic [1:0] entry_seq_hit;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      rec_ring_hit[i]   = ring_ctx_write && (ring_ctx_row == rec_ctx[i]);
-      entry_ring_hit[i] = ring_ctx_write && (ring_ctx_row == entry_ctx[i]);
+      rec_ring_hit[i]  = ring_ctx_write && (ring_ctx_row == rec_ctx[i]);
+      rec_seq_hit[i]   = ring_seq_write && (ring_ctx_row == rec_ctx[i]);
+      entry_seq_hit[i] = ring_seq_write && (ring_ctx_row == entry_ctx[i]);
     end
   end
 
   // COMMIT QUEUE
-  // The older waiting entry writes first. A commit whose row a ring write hits while it
-  // waits is dropped, the host data wins. The ring match only masks the request, so the
+  // The older waiting entry writes first. A ring write to a sequence row of a waiting commit
+  // drops it, and the host's data stays. The ring match only masks the request, so the
   // write fields come straight from registers.
   logic [1:0] entry_waiting;
   logic       write_pick;
@@ -192,7 +197,7 @@ module seq_unit (
       write_pick = entry_waiting[1];
   end
 
-  assign commit_req   = entry_waiting[write_pick] && !entry_ring_hit[write_pick];
+  assign commit_req   = entry_waiting[write_pick] && !entry_seq_hit[write_pick];
   assign commit_sel   = !entry_pending[write_pick][0];
   assign commit_row   = entry_ctx[write_pick];
   assign commit_wdata = commit_sel
@@ -211,7 +216,7 @@ module seq_unit (
       fail_now[i]   = tag_fail && (tag_slot == i[0]);
       retire_now[i] = retire && (retire_slot == i[0]);
       commit_now[i] = pass_now[i] && rec_valid[i] && rec_hit[i] && !rec_stale[i] && !rec_pending[i]
-                    && (rec_verdict[i] == VERDICT_OK) && !rec_ring_hit[i];
+                    && (rec_verdict[i] == VERDICT_OK) && !rec_seq_hit[i];
     end
   end
 
@@ -229,7 +234,7 @@ module seq_unit (
     entry_newest_next = entry_newest;
     for (int i = 0; i < 2; i++) begin
       entry_superseded[i] = commit_now[!i[0]] && (rec_ctx[!i[0]] == entry_ctx[i]);
-      entry_valid_next[i] = entry_valid[i] && !entry_ring_hit[i] && !entry_superseded[i];
+      entry_valid_next[i] = entry_valid[i] && !entry_seq_hit[i] && !entry_superseded[i];
       entry_ctx_next[i]   = entry_ctx[i];
       entry_state_next[i] = entry_state[i];
       if (commit_now[i]) begin
@@ -253,7 +258,7 @@ module seq_unit (
       for (int i = 0; i < 2; i++) begin
         if (commit_now[i]) begin
           entry_pending[i] <= 2'b11;
-        end else if (entry_ring_hit[i]) begin
+        end else if (entry_seq_hit[i]) begin
           entry_pending[i] <= 2'b00;
         end else if (commit_grant && (write_pick == i[0])) begin
           entry_pending[i] <= commit_sel ? {1'b0, entry_pending[i][0]} : {entry_pending[i][1], 1'b0};
@@ -492,7 +497,9 @@ module seq_unit (
     assign rec_after[slot] = after;
   end
 
-  assign stale = rec_valid & rec_stale;
+  // A ring write counts in its own cycle here. The tag decision in pkt_ctrl reads this one
+  // cycle before tag_pass, when rec_stale does not yet show that write but commit_now will.
+  assign stale = rec_valid & (rec_stale | (rec_hit & rec_ring_hit));
 
   // FINAL RESULT
   logic result_new;

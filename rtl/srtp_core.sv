@@ -368,6 +368,7 @@ module srtp_core (
   logic [127:0] res_iv;
   logic [1:0]   stale;
   logic         ring_ctx_write;
+  logic         ring_seq_write;
   logic [8:0]   ring_ctx_row;
 
   seq_unit u_seq_unit (
@@ -411,6 +412,7 @@ module srtp_core (
     .commit_wdata   (commit_wdata),
     .commit_grant   (commit_grant),
     .ring_ctx_write (ring_ctx_write),
+    .ring_seq_write (ring_seq_write),
     .ring_ctx_row   (ring_ctx_row)
   );
 
@@ -709,6 +711,7 @@ module srtp_core (
     .mem_ack        (mem_ack),
     .mem_rdata      (mem_rdata),
     .ring_ctx_write (ring_ctx_write),
+    .ring_seq_write (ring_seq_write),
     .ring_ctx_row   (ring_ctx_row),
     .ev_protected   (ev_protected),
     .ev_unprotected (ev_unprotected),

@@ -33,6 +33,7 @@ module tb_ctx_loader;
   logic        mem_ack = 1'b0;
   logic [63:0] mem_rdata = '0;
   logic        ring_ctx_write;
+  logic        ring_seq_write;
   logic [8:0]  ring_ctx_row;
   logic        ev_protected = 1'b0;
   logic        ev_unprotected = 1'b0;
@@ -73,6 +74,7 @@ module tb_ctx_loader;
   // changes at the falling edge, because a change at the rising edge races the clock gates.
   int          mem_requests = 0;
   int          ring_writes = 0;
+  int          ring_seq_writes = 0;
   logic [8:0]  last_ring_row;
   int          bist_pulses = 0;
   int          ack_before_request = 0;
@@ -82,6 +84,8 @@ module tb_ctx_loader;
       ring_writes   <= ring_writes + 1;
       last_ring_row <= ring_ctx_row;
     end
+    if (ring_seq_write)
+      ring_seq_writes <= ring_seq_writes + 1;
     if (bist_start)
       bist_pulses <= bist_pulses + 1;
   end
@@ -297,6 +301,15 @@ module tb_ctx_loader;
     check("mem read status", status, 2'b00);
     check("mem read data", data, {4'd0, 4'd9, 23'd0, 9'h123, 24'hABCDEF});
     check("mem read does not mark", ring_writes - count, 1);
+    check("key row is no sequence write", ring_seq_writes, 0);
+    request(2'b11, 16'h8066, 64'h77, status, data);
+    check("last hash row is no sequence write", ring_seq_writes, 0);
+    request(2'b11, 16'h9066, 64'h77, status, data);
+    check("seq0 row is a sequence write", ring_seq_writes, 1);
+    request(2'b11, 16'hA066, 64'h77, status, data);
+    check("seq1 row is a sequence write", ring_seq_writes, 2);
+    check("sequence writes mark the context row", ring_writes - count, 4);
+    check("sequence write row", last_ring_row, 9'h066);
     count = mem_requests;
     request(2'b10, 16'hC000, 64'd0, status, data);
     check("mem select 12", status, 2'b01);

@@ -69,6 +69,7 @@ module tb_ctx_lookup;
   logic               mem_ack;
   logic [63:0]        mem_rdata;
   logic               ring_ctx_write;
+  logic               ring_seq_write;
   logic [8:0]         ring_ctx_row;
   logic               tag_clear_start = 1'b0;
   logic               tag_clear_busy;
@@ -86,6 +87,7 @@ module tb_ctx_lookup;
   logic [63:0]        tag_rdata;
 
   assign ring_ctx_write = mem_ack & mem_we & (mem_sel <= 4'd10);
+  assign ring_seq_write = ring_ctx_write & (mem_sel >= 4'd9);
   assign ring_ctx_row   = mem_row;
 
   ctx_lookup u_lookup (.*);

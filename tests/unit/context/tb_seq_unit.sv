@@ -45,6 +45,7 @@ module tb_seq_unit;
   logic [63:0]  commit_wdata;
   logic         commit_grant;
   logic         ring_ctx_write = 1'b0;
+  logic         ring_seq_write = 1'b0;
   logic [8:0]   ring_ctx_row = '0;
   logic         grant_enable = 1'b1;
 
@@ -148,12 +149,28 @@ module tb_seq_unit;
     retire = 1'b0;
   endtask
 
-  task automatic ring_write(input logic [8:0] row);
+  task automatic ring_write(input logic [8:0] row, input logic seq_row = 1'b0);
     @(negedge clk);
     ring_ctx_write = 1'b1;
+    ring_seq_write = seq_row;
     ring_ctx_row   = row;
     @(negedge clk);
     ring_ctx_write = 1'b0;
+    ring_seq_write = 1'b0;
+  endtask
+
+  // Tag pass of a slot with a ring write to a row in the same cycle.
+  task automatic pass_with_ring_write(input logic slot, input logic [8:0] row, input logic seq_row);
+    @(negedge clk);
+    tag_pass       = 1'b1;
+    tag_slot       = slot;
+    ring_ctx_write = 1'b1;
+    ring_seq_write = seq_row;
+    ring_ctx_row   = row;
+    @(negedge clk);
+    tag_pass       = 1'b0;
+    ring_ctx_write = 1'b0;
+    ring_seq_write = 1'b0;
   endtask
 
   // One lookup against a given committed state, checked at once, then retired.
@@ -401,13 +418,13 @@ module tb_seq_unit;
     check("stale in estimate cycle", stale, 2'b01);
     pulse_retire(1'b0);
 
-    // RING WRITE DROPS A WAITING COMMIT
+    // SEQUENCE ROW WRITE DROPS A WAITING COMMIT
     grant_enable = 1'b0;
     lookup(1'b0, 9'd34, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0002_0022);
     pulse_pass(1'b0);
     pulse_retire(1'b0);
     check("waiting commit requests", commit_req, 1);
-    ring_write(9'd34);
+    ring_write(9'd34, 1'b1);
     check("waiting commit dropped", commit_req, 0);
     mark = write_count;
     grant_enable = 1'b1;
@@ -487,6 +504,63 @@ module tb_seq_unit;
     lookup(1'b1, 9'd72, 1'b0, 16'd11, 32'd1, 16'd9, 64'd1, 32'h0003_0048);
     check("superseded after writes", lk_verdict, 1);
     pulse_retire(1'b1);
+
+    // RING WRITE IN THE CYCLE OF THE TAG DECISION
+    // The decision reads stale one cycle before tag_pass, and must see a write of that cycle.
+    lookup(1'b0, 9'd80, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0004_0050);
+    @(negedge clk);
+    ring_ctx_write = 1'b1;
+    ring_ctx_row   = 9'd80;
+    #1;
+    check("decision cycle write seen at once", stale, 2'b01);
+    @(negedge clk);
+    ring_ctx_write = 1'b0;
+    check("decision cycle write held", stale, 2'b01);
+    mark = write_count;
+    pulse_fail(1'b0);
+    repeat (4) @(negedge clk);
+    check("decision cycle write no commit", write_count - mark, 0);
+    pulse_retire(1'b0);
+    lookup(1'b1, 9'd81, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0004_0051);
+    @(negedge clk);
+    ring_ctx_write = 1'b1;
+    ring_ctx_row   = 9'd82;
+    #1;
+    check("decision cycle other row", stale, 2'b00);
+    @(negedge clk);
+    ring_ctx_write = 1'b0;
+    pulse_retire(1'b1);
+
+    // KEY ROW WRITE AFTER THE TAG DECISION KEEPS THE COMMIT
+    // In the cycle of tag_pass, and while the commit waits.
+    lookup(1'b0, 9'd83, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0004_0053);
+    mark = write_count;
+    pass_with_ring_write(1'b0, 9'd83, 1'b0);
+    expect_commit("key write at tag pass", mark, 9'd83, {32'd1, 16'd10, 16'h0053}, 64'h3);
+    pulse_retire(1'b0);
+    grant_enable = 1'b0;
+    lookup(1'b1, 9'd84, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0004_0054);
+    pulse_pass(1'b1);
+    ring_write(9'd84, 1'b0);
+    check("key write keeps waiting commit", commit_req, 1);
+    pulse_retire(1'b1);
+    lookup(1'b0, 9'd84, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0004_0054);
+    check("key write keeps entry", lk_verdict, 1);
+    pulse_retire(1'b0);
+    mark = write_count;
+    grant_enable = 1'b1;
+    expect_commit("key write while waiting", mark, 9'd84, {32'd1, 16'd10, 16'h0054}, 64'h3);
+
+    // SEQUENCE ROW WRITE AT TAG PASS DROPS THE COMMIT
+    lookup(1'b1, 9'd85, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0004_0055);
+    mark = write_count;
+    pass_with_ring_write(1'b1, 9'd85, 1'b1);
+    repeat (4) @(negedge clk);
+    check("seq write at tag pass no commit", write_count - mark, 0);
+    pulse_retire(1'b1);
+    lookup(1'b0, 9'd85, 1'b0, 16'd10, 32'd1, 16'd9, 64'd1, 32'h0004_0055);
+    check("seq write at tag pass uses SRAM", lk_verdict, 0);
+    pulse_retire(1'b0);
 
     $display("tb_seq_unit: %0d checks, %0d failures", checks, failures);
     if (failures != 0)
