@@ -59,11 +59,15 @@ signoff-run:
 	@grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'
 
 # POWER TABLE
-# Power by cell class from the sign-off run's power check, for runs/.
-POWER_TABLE ?= runs/power_r37.txt
-POWER_SOURCE ?= layout r37
+# Power by cell class from the sign-off run's power check and from the
+# traffic interval's, for runs/.
+POWER_TABLE ?= runs/power_r38.txt
+POWER_TRAFFIC_TABLE ?= runs/power_r38_traffic.txt
+POWER_SOURCE ?= layout r38
 
 .PHONY: power-table
 
 power-table:
 	$(PYTHON_EXE) scripts/power_table.py $(SIGNOFF_OUT) --source "$(POWER_SOURCE)" --output $(POWER_TABLE)
+	$(PYTHON_EXE) scripts/power_table.py $(TRAFFIC_OUT) --source "$(POWER_SOURCE), traffic interval" \
+	  --periods-from $(SIGNOFF_OUT)/report.json --output $(POWER_TRAFFIC_TABLE)

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("run", help="run folder of the sign-off command")
 parser.add_argument("--output", help="report file, stdout if not given")
 parser.add_argument("--source", default="", help="what the run was, such as the layout and commit")
+parser.add_argument("--periods-from", help="report.json of a whole run of the same layout, for a power run without clock periods")
 arguments = parser.parse_args()
 
 core = "u_core"
@@ -100,8 +101,15 @@ def pin_activity(instance, pin):
 
 
 # CLOCK RATES
+period_figures = figures
+if arguments.periods_from:
+    if not os.path.isfile(arguments.periods_from):
+        fail(f"{arguments.periods_from} is missing")
+    with open(arguments.periods_from) as handle:
+        period_figures = {key: value["value"] if isinstance(value, dict) else value
+                          for key, value in json.load(handle).get("figures", {}).items()}
 clock_rates = {}
-for key, value in figures.items():
+for key, value in period_figures.items():
     match = re.fullmatch(r"period_(.+)_ns", key)
     if match and isinstance(value, (int, float)) and value > 0:
         clock_rates[match.group(1)] = 2e9 / value
