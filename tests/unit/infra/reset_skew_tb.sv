@@ -47,6 +47,8 @@ module reset_skew_tb;
     test_mode = 1'b0;
     #(0.1);
     {core_rst_n, link_rst_n, ring_rst_n} = 3'b000;
+    wait (bench != null);
+    bench.reset_pins_low_at = $realtime;
   end
 
   // CLOCKS
