@@ -283,6 +283,50 @@ foreach macro $macros {
     lappend steps $step
     incr sram_steps
   }
+
+  # An SRAM clocked earlier than the skew limit allows gets a buffer beside
+  # its clock pins, which delays it alone. Routed, r38's u_ctx_salt0 led its
+  # read registers by 0.27 ns against the tree step's 0.22 ns at most and was
+  # the earliest core_clk sink, 0.608 ns before the latest. A buffer that
+  # would bring the lead under the margin at either corner is taken back.
+  set clock_pins [lmap name {A_CLK A_BIST_CLK} { $macro findITerm $name }]
+  set pin_box [$clock_pin getBBox]
+  set added 0
+  while { $slow_arrival < $earliest_allowed && $added < 2 } {
+    set net [$clock_pin getNet]
+    set index 1
+    while { [$block findInst "[$macro getName]_clock_delay$index"] ne "NULL" } {
+      incr index
+    }
+    set name "[$macro getName]_clock_delay$index"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    foreach pin $clock_pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    lassign [sram_timing $macro $registers func_slow] new_slow_arrival new_slow_lead new_slow_latest new_slow_first
+    lassign [sram_timing $macro $registers func_fast] new_fast_arrival new_fast_lead new_fast_latest new_fast_first
+    if { min($new_slow_lead, $new_fast_lead) < $lead_margin } {
+      foreach pin $clock_pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      lappend steps [format "not %s (leads %.3f ns and %.3f ns)" $name $new_slow_lead $new_fast_lead]
+      break
+    }
+    lassign [list $new_slow_arrival $new_slow_lead $new_fast_lead] slow_arrival slow_lead fast_lead
+    lappend steps "$name added"
+    incr added
+    incr sram_steps
+  }
   if { [llength $steps] > 0 } {
     append message [format "; %s: now %.3f ns and %.3f ns" [join $steps ", "] $slow_lead $fast_lead]
   }

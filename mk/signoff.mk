@@ -61,9 +61,9 @@ signoff-run:
 # POWER TABLE
 # Power by cell class from the sign-off run's power check and from the
 # traffic interval's, for runs/.
-POWER_TABLE ?= runs/power_r38.txt
-POWER_TRAFFIC_TABLE ?= runs/power_r38_traffic.txt
-POWER_SOURCE ?= layout r38
+POWER_TABLE ?= runs/power_r39.txt
+POWER_TRAFFIC_TABLE ?= runs/power_r39_traffic.txt
+POWER_SOURCE ?= layout r39
 
 .PHONY: power-table
 
