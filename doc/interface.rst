@@ -541,11 +541,14 @@ Requests that meet
        waiting commit.
    * - Ring write to a context row (select 0 to 10) with a packet of that
        stream in flight
-     - The packet is marked stale. It never commits and gives no tentative state
-       to later packets, and later packets use the new context. This holds for any
-       number of writes. A stale packet is dropped as ``DROP_STALE``, except a
-       protect packet that had already started to stream out, which is sent whole
-       because part of it has left. A write to a tag row makes no packet stale.
+     - A write that comes before the packet's tag decision marks it stale. It
+       never commits and gives no tentative state to later packets, and later
+       packets use the new context. This holds for any number of writes. A stale
+       packet is dropped as ``DROP_STALE``, except a protect packet that had
+       already started to stream out, which is sent whole because part of it has
+       left. A write after the tag decision leaves the packet sent and its commit
+       made, except in the sequence row case below. A write to a tag row makes no
+       packet stale.
    * - Ring write to a tag row during a lookup of that row
      - The order is free. The lookup sees either the old or the new row.
    * - Two packets of one stream in flight
