@@ -37,7 +37,7 @@ another layout.
    * - ``ir-drop``
      - ``scripts/ir_drop.tcl``
      - Static drop under 2% of 1.08 V on VDD and on VSS, at 1.25 times the
-       workload's power and in shift.
+       power of the workload's traffic interval and in shift.
 
 Full sign-off run
 -----------------
@@ -49,6 +49,11 @@ round to the final GDS, and then runs these steps in order on it:
    --out build/flow/so_full`` (``SIGNOFF_CONFIG=signoff/tevel_chip.toml``
    judges the same layout under the 117.5 MHz limits). The run empties its output folder first, so its
    log is kept beside it in ``build/flow/signoff.log``.
+#. The power of the workload's traffic interval (``power-traffic``): the
+   command's power check alone under ``signoff/tevel_chip_125_traffic.toml``,
+   from the start of the fifth packet sent to the start of the last
+   (``traffic_from_ns`` and ``traffic_to_ns``, which the bench prints), into
+   ``build/flow/so_traffic``.
 #. The five scripts above.
 #. The chain check and the netlist simulations of scan shift, memory BIST and
    reset (``chain-check``, ``scan-sim``, ``mbist-sim``, ``reset-xcheck``) on
@@ -56,8 +61,9 @@ round to the final GDS, and then runs these steps in order on it:
 #. The hand-off views (``make views``) and their check (``views-check``).
 #. The timing reports of every mode and corner (``timing-reports``), which
    also write ``runs/timing_summary.rst``.
-#. The power table by cell class and unit (``power-table``), from the
-   command's power check, into ``runs/power_r37.txt``.
+#. The power tables by cell class and unit (``power-table``), from the
+   command's power check into ``runs/power_r39.txt`` and from the traffic
+   interval's into ``runs/power_r39_traffic.txt``.
 #. The power at 117.5 MHz (``power-117``): the command's power check alone
    under ``signoff/tevel_chip.toml``, run from a project folder in
    ``build/flow/power_117`` that ``scripts/grade_project.py`` derives with
@@ -93,8 +99,8 @@ The scripts take some of their inputs from the command's output folder:
    * - ``ir-drop``
      - ``build/flow/def/final.def``, slow-corner Liberty,
        ``build/flow/so_full/parasitics/slow_1p08V_125C.spef`` and the
-       workload activity ``build/flow/so_full/activity/activity.tcl``
-       (``IR_ACTIVITY``)
+       traffic interval's activity ``build/flow/so_traffic/activity/activity.tcl``
+       (``IR_ACTIVITY``) with the ``report.json`` beside its folder
    * - netlist checks
      - ``build/flow/results/ihp-sg13g2/tevel_chip/eco/6_final.odb``
        (``SCAN_ODB``), with the kit's cell and SRAM models
@@ -213,10 +219,13 @@ the pin's width on the pin's centre. The solver takes the pad cell's pins as
 one node, so everything from the cell's core-side pin on, the joins across the
 gap, the core ring and the pad ring's rails, is in the model.
 
-* Workload. The activity is the bench's workload run on the final netlist,
-  from the sign-off command's power run (``activity/activity.tcl``) or from a
-  VCD or SAIF named by ``IR_ACTIVITY``. The drop is linear in the load current, so the figure is 1.25 times
-  the drop at the workload's power. The map shows the drop at the workload's
+* Workload. The activity is the bench's workload run on the final netlist
+  over its traffic interval, where 1,200-byte packets follow back to back,
+  from the power run of ``make power-traffic`` (``activity/activity.tcl``,
+  whose run's report gives the interval) or from a VCD or SAIF named by
+  ``IR_ACTIVITY``. The script fails on an activity file without its run's
+  report. The drop is linear in the load current, so the figure is 1.25
+  times the drop at the interval's power. The map shows the drop at that
   power.
 * Shift. Every flop output toggles in half of the 40 ns shift cycles. The shift
   clock trees take their rates from the mode's clock definitions, and the logic
