@@ -56,3 +56,5 @@ r35g,r35f with the SRAMs aimed 0.13 ns ahead (clean builds of d4f6425 and 21f27a
 r36,2.1 RTL with each FIFO entry a register of its generate block (clean build of e2af2fb),2400,final GDS,0.212,0.000,0.133,,0,1.068,52.65,SIGNOFF FAIL (28 passed; gatesim: synthesized-netlist runs meet the locked bench fault); power 48.06 mW; make clock-tree: u_ctx_hash2's SRAM 59 ps late at the fast corner
 r37,r36 with the ECO stage setting each SRAM clock ahead at both corners (clean builds of d40a22d and f669d2f),2400,final GDS,0.212,0.000,0.133,,0,1.068,52.65,SIGNOFF OPEN (28 passed; gatesim: synthesized-netlist runs meet the locked bench fault); power 48.05 mW (46.65 mW at 8.51 ns); all 14 SRAMs 31 to 250 ps ahead; core_clk skew 0.528 ns
 r37r,r37 judged with the fixed bench (clean build of fc18383; final DEF equal),2400,final GDS,0.212,0.000,0.133,,0,1.068,52.65,SIGNOFF PASS (29 passed; nothing pending); gatesim 24 of 24; mutants 27 of 30 and 17 of 20; power 48.05 mW (46.65 mW at 8.51 ns); make signoff passed every step in 80 minutes
+r38,2.2 RTL with the two sequence-state mends (make gds of 112bb3c),2400,final GDS,0.210,0.000,0.110,,0,1.063,52.58,sign-off slack 78 of 78; make clock-tree FAIL: core_clk skew 0.608 ns (u_ctx_salt0's clock 0.27 ns ahead of its read registers)
+r39,r38 with the ECO stage delaying SRAM clocks earlier than the skew limit allows (clean build of 54af772),2400,final GDS,0.210,0.000,0.111,,0,1.063,52.58,SIGNOFF PASS (29 passed; nothing pending); power 47.45 mW whole workload; core_clk skew 0.504 ns; shift_clk2 insertion 3.499 ns
