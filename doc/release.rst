@@ -1,6 +1,120 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of ``tevel_chip`` is release 2.1 with two faults of the sequence
+state mended, by which a packet that was accepted and sent could lose its
+commit, so that a replay of it was accepted later. It keeps 2.1's ports,
+pinout order, memories, clocks and die. It is layout r39. ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``54af772``, with an
+empty build folder, built r39 and passed every step, and its whole sign-off
+run under ``signoff/tevel_chip_125.toml`` ended **SIGNOFF PASS** with nothing
+pending. The whole run under the 117.5 MHz limits on the same build's
+files ended SIGNOFF PASS, 29 passed. The release run (``--release``) was not
+made (run record 31).
+
+What changed
+~~~~~~~~~~~~
+
+* ``seq_unit``: a commit voids the other slot's commit entry of the same
+  context, so a lookup never takes an older entry for the newest committed
+  state (``b0de5c5``).
+* ``seq_unit`` and ``ctx_loader``: the tag decision sees a ring write of its
+  own cycle, so the decision and the commit always agree, and only a write
+  to a sequence row drops the commit of a packet already decided
+  (``112bb3c``). The interface note says that a ring write marks a packet
+  stale only before its tag decision.
+* The bench's rollover run checks two streams whose slot order a packet
+  without a commit has shifted, and its ordering run sweeps ring writes to
+  each row of a stream across an unprotect packet's tag decision. Both
+  failed on release 2.1's RTL.
+* The functional IR case takes 1.25 times the power of the workload's
+  traffic interval (``make power-traffic``), not of the whole run. The
+  power goal stays on the whole run.
+* The ECO stage also delays the clock of an SRAM that is earlier than the
+  skew limit allows, which layout r38 needed (``54af772``).
+* ``reset_skew_tb`` gives the bench its reset pins' fall time again.
+* The interface note states the rules that a verifier had to guess, and the
+  integration notes give the delivered layout's figures.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.2 (r39)
+     - Release 2.1 (r37)
+   * - workload power at 125 MHz, whole run
+     - at most 62.0 mW
+     - 47.4 mW
+     - 48.1 mW
+   * - workload power at 125 MHz, traffic interval
+     -
+     - 73.0 mW
+     - 73.4 mW
+   * - workload power at 117.5 MHz, whole run (``make power-117``)
+     -
+     - 46.1 mW
+     - 46.7 mW
+   * - setup, slow corner, every mode
+     - 0 or more
+     - +0.210 ns (the rx_ready output; core paths from +0.325 ns)
+     - +0.212 ns
+   * - hold, slow and fast corners, every mode
+     - 0 or more
+     - +0.111 ns
+     - +0.133 ns
+   * - clock insertion
+     - at most 3.5 ns
+     - 3.499 ns (shift_clk2)
+     - 3.370 ns
+   * - clock skew
+     - at most 0.6 ns
+     - 0.538 ns (shift_clk3)
+     - 0.528 ns
+   * - SRAM clock against its read registers
+     - no later
+     - 25 to 226 ps ahead
+     - 31 to 250 ps ahead
+   * - cells after synthesis
+     - about 31,000 planned
+     - 36,287
+     - 36,051
+   * - hold buffers
+     - under 10% of cell area
+     - 3.26%
+     - 3.15%
+   * - IR drop, 1.25 times the traffic interval
+     - under 2% per rail
+     - VDD 0.309%, VSS 0.345%
+     - VDD 0.309%, VSS 0.345% (whole run 0.231%, 0.222%)
+   * - IR drop, shift
+     - under 2% per rail
+     - VDD 1.694%, VSS 1.836%
+     - VDD 1.459%, VSS 1.431%
+   * - throughput, lookup
+     - 1,800 cycles a packet, 9 cycles
+     - 1,728, 9
+     - 1,728, 9
+   * - mutants
+     - 26 of 30, 14 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+
+Open
+~~~~
+
+No sign-off item is pending. The bench lists three weaknesses in
+``tb/pending``, among them the sequence row sweep's allowance of one offset
+more than the specification's two. Clock insertion on shift_clk2 is
+3.499 ns against 3.5 ns. The ECO session's extra scenes remain (README,
+Open items).
+
 Release 2.1
 -----------
 
@@ -469,7 +583,7 @@ Figures
      - at most 1,800 cycles a packet
      - 1,730
    * - power, functional workload
-     - 
+     -
      - 78.4 mW
 
 Rebuilding
