@@ -8,11 +8,11 @@ and test engineers who connect it. The behaviour at the pins and in the ring
 registers is specified in :doc:`interface`, and the timing budgets are
 derived in :doc:`constraints`.
 
-The final layout is r37, built by ``make signoff`` from a clean checkout of
-commit fc18383. The whole sign-off run on it gives SIGNOFF PASS under the
-limits of both grades, and every script and simulation that ``make signoff``
-runs after it passes (run record 30). Each figure below names the layout that
-it comes from.
+The final layout is r39 (release 2.2), built by ``make signoff`` from a clean
+checkout of commit 54af772. The whole sign-off run on it gives SIGNOFF PASS
+under the limits of both grades, and every script and simulation that ``make
+signoff`` runs after it passes (run record 31). Each figure below names the
+layout that it comes from.
 
 Pinout
 ------
@@ -23,7 +23,7 @@ west to east. Bond pad centres are in um from the die's lower left corner.
 ``scripts/pinout.tcl`` writes the table from the final layout (``make
 pinout``), so the pad order is that of the DEF which was signed off.
 
-.. list-table:: Bond pads, layout r37
+.. list-table:: Bond pads, layout r39
    :header-rows: 1
 
    * - Side
@@ -43,7 +43,7 @@ pinout``), so the pad order is that of the DEF which was signed off.
      - 365 um
      - 105 um
 
-.. csv-table:: Pads of layout r37
+.. csv-table:: Pads of layout r39
    :file: pinout.csv
    :header-rows: 1
    :widths: 6 5 11 7 7 7 30 27
@@ -76,38 +76,44 @@ Supplies and power
      - 3.6 V
      - -40 C (SRAMs characterized at -55 C)
 
-.. list-table:: Power and static IR drop, layout r37
+.. list-table:: Power and static IR drop, layout r39
    :header-rows: 1
 
    * - Case
      - Figure
      - Source
-   * - Core power, back-to-back 1,200-byte packets over random streams
-     - 48.05 mW at the typical corner and 125 MHz
+   * - Core power, whole workload run (eight context loads, then 24
+       back-to-back 1,200-byte packets over random streams)
+     - 47.45 mW at the typical corner and 125 MHz
      - sign-off power check (bench run ``test=workload``),
-       ``runs/power_r37.txt``
-   * - Core power, the same workload at 117.5 MHz
-     - 46.65 mW at the typical corner
+       ``runs/power_r39.txt``
+   * - Core power, the whole workload run at 117.5 MHz
+     - 46.08 mW at the typical corner
      - ``make power-117``
-   * - Core power, the same workload at the slow corner
-     - 40.0 mW
+   * - Core power, the workload's traffic interval (464.3 to 726.9 us)
+     - 73.04 mW at the typical corner and 125 MHz
+     - ``make power-traffic``, ``runs/power_r39_traffic.txt``
+   * - Core power, the traffic interval at the slow corner
+     - 61.0 mW
      - ``make ir-drop`` (workload case)
    * - Core power, scan shift with all four groups at 50% flop toggle
-     - 191.0 mW at the slow corner
+     - 219.0 mW at the slow corner
      - ``make ir-drop`` (shift case)
-   * - IR drop, 1.25 times the workload
-     - VDD 0.231%, VSS 0.222%, limit 2% per rail
+   * - IR drop, 1.25 times the traffic interval
+     - VDD 0.309%, VSS 0.345%, limit 2% per rail
      - ``make ir-drop``
    * - IR drop, scan shift
-     - VDD 1.459%, VSS 1.431%
+     - VDD 1.694%, VSS 1.836%
      - ``make ir-drop``
 
-``make ir-drop`` feeds each supply pad at its bond-side pin, so the drop
-includes the pad ring's rails and the drawn joins from every supply pad to
-its ring line (``runs/12_supply_joins.rst``). Every case is within the limit,
-with shift on VDD the closest. The sign-off command's own IR check passes
-too. It leaves out the pads' own current. The I/O supply IOVDD is not
-analysed.
+The functional IR case takes the workload's traffic interval, where packets
+follow back to back, because the context loads at the start of the run
+dilute the whole run's average. ``make ir-drop`` feeds each supply pad at its
+bond-side pin, so the drop includes the pad ring's rails and the drawn joins
+from every supply pad to its ring line (``runs/12_supply_joins.rst``). Every
+case is within the limit, with shift on VSS the closest. The sign-off
+command's own IR check reads 1.325 mV (0.110%) at the whole run's power. It
+leaves out the pads' own current. The I/O supply IOVDD is not analysed.
 
 Power-up and reset
 ------------------
@@ -184,22 +190,22 @@ and 50 ps of hold uncertainty.
      - sampled with at most 20 ns of setup before the next ``ring_clk`` edge
        and no hold after it
 
-Every port meets these budgets on r37 in every mode and corner. In setup the
+Every port meets these budgets on r39 in every mode and corner. In setup the
 closest port is ``rx_ready``, whose path is also the worst setup path of the
-chip. Hold at the ports is bounded by the chip's worst hold path.
+chip. In hold the closest port is ``scan_en`` in capture at the fast corner.
 
-.. list-table:: Port margins, layout r37
+.. list-table:: Port margins, layout r39
    :header-rows: 1
 
    * - Check
      - Worst
      - Source
    * - setup at the slow corner, every port
-     - +0.212 ns (``rx_ready``)
+     - +0.210 ns (``rx_ready``)
      - ``runs/timing_summary.rst``, func and mbist
    * - hold at the slow and fast corners, every port
-     - +0.133 ns or more
-     - ``runs/timing_summary.rst``, worst hold of every mode
+     - +0.291 ns (``scan_en``, capture, fast corner)
+     - ``ports.tsv`` of every mode and corner
 
 ``make timing-reports`` writes each port's own slack to ``ports.tsv`` of each
 session in ``build/flow/timing``. In func ``rx_data[7:0]`` also reach the scan
@@ -272,11 +278,11 @@ its registers in both scan modes. A load takes at least as many tester cycles
 as the longest chain holds flops, and a shorter load leaves the last flops of
 that chain unloaded.
 
-.. list-table:: Chains of layout r37
+.. list-table:: Chains of layout r39
    :header-rows: 1
 
    * - Figure
-     - r37
+     - r39
      - Source
    * - flops in each chain
      - 1,215 to 1,216 (9,724 in all)
@@ -313,9 +319,8 @@ netlist and runs one load, capture and unload in this way. Every unloaded
 captured bit is compared with what its flop should have taken, which is the
 value at its ``D`` pin, or its loaded bit where a clock gate stayed closed.
 The simulation fails unless every group makes the same number of shifts and
-then one capture in the load. It passes on r37, where all 9,724 captured bits
-agree and 232 of the 680 clock gates are open in capture (run records 29 and
-30).
+then one capture in the load. It passes on r39, where all 9,724 captured bits
+agree and 296 of the 680 clock gates are open in capture (run record 31).
 
 Memory test over the ring
 -------------------------
@@ -343,7 +348,7 @@ Memory reads and writes over the ring are refused with an error response
 while memory test mode is seen, so a failing memory is identified by its
 ``STATUS`` bit, not by reading it back. ``make mbist-sim`` runs the test on the
 final netlist, with every memory good and then with one of four faults. On
-r37 it passes all 14 memories and flags each fault in its own memory.
+r39 it passes all 14 memories and flags each fault in its own memory.
 
 Hand-off views
 --------------
@@ -403,7 +408,7 @@ insertion. The test modes are timed with their SDC on the netlist and SPEF.
   smallest margin that the constraints keep. Where the model gives less
   setup slack than the netlist it may do so by up to the setup uncertainty,
   250 ps, because the model writer calculates the transmit pads' delays with
-  its own delay calculator (run record 28). The check passes on r37.
+  its own delay calculator (run record 28). The check passes on r39.
 * Each mode's SDC loads on the final netlist with no name that matches
   nothing.
 * Every file still matches the manifest.

@@ -5,7 +5,7 @@ Tevel-SRTP is the SRTP media protection chip of a conferencing gateway. It sits
 inline between the gateway's media processor and its network FPGA and protects
 or unprotects RTP packets for up to 512 streams. It is built in IHP SG13G2 as one
 flat level, ``tevel_chip``, with 72 pads, 14 single-port SRAMs and about
-36,000 standard cells after synthesis (see `Size`_). Release 2.1 runs its core
+36,000 standard cells after synthesis (see `Size`_). Release 2.2 runs its core
 at 125 MHz (8.0 ns), and the same layout also serves the 117.5 MHz (8.51 ns)
 grade (see `Core period`_). What is seen at the pins and registers is
 specified in :doc:`interface`. This document describes how the chip is built
@@ -328,7 +328,7 @@ The RTL assigns whole units to the four core clock groups, which leaves the
 groups up to 16% apart. All four group clocks are ``core_clk`` in functional
 mode, so the stitch moves flops, or a clock gate with its flops, to another
 group's clock mux, with their scan enables, until every group holds a quarter
-of the flops. On r37 the eight chains hold 1,215 to 1,216 flops (``make
+of the flops. On r39 the eight chains hold 1,215 to 1,216 flops (``make
 chain-check``). The moves add paths between staggered groups in capture,
 which capture timing covers.
 
@@ -400,9 +400,10 @@ the SRAMs (run record 25).
 
 Release 2.1's clock gates take the hold muxes of the gated banks away, and
 its RTL synthesizes at 8.0 ns to 36,051 cells with the signal pads by
-sign-off's count, 23% fewer than release 2.0's. Its layout r37 holds 55,754
-placed cells, among them 144 gates and their 536 copies, and 1.068 mm2 of
-standard cells (run records 28 and 29).
+sign-off's count, 23% fewer than release 2.0's (run record 28). With the
+sequence-state mends of release 2.2 the RTL synthesizes to 36,287 cells by
+the same count. Its layout r39 holds 56,601 placed cells, among them 144
+gates and their 536 copies, and 1.063 mm2 of standard cells (run record 31).
 
 The tables come from ``scripts/count_cells.tcl`` on r32's netlist (run record
 14 gives the script). Against r23's netlist, before the ``ctx_loader`` reset
@@ -642,7 +643,7 @@ which at 52% allows a core of at most 2,409 um. The core is 2,400 um and the
 die 3,120 um. The pad order and sides are release 2.0's, the bond positions
 follow the smaller die (``doc/pinout.csv``), and the macro strips, the pad
 ring and the grid are placed again by the scripts' own queries. The final
-layout r37 measures 52.65% (``make die-util``).
+layout r39 measures 52.57% (``make die-util``).
 
 .. code-block:: text
 
@@ -1069,8 +1070,11 @@ Notes on the plan:
   by less than 30 ps at either corner, the stage takes out its delay
   buffers and then puts a buffer on the gate of its earliest read
   registers, as long as the SRAM's clock stays within the skew limit of the
-  latest core_clk register. ``make clock-tree`` reports the lead of every
-  SRAM in every mode and corner (on r37, 31 to 250 ps).
+  latest core_clk register. An SRAM clocked earlier than that limit less
+  50 ps allows gets up to two buffers beside its clock pins, and a buffer
+  that would bring its lead under 30 ps at either corner is taken back
+  (run record 31). ``make clock-tree`` reports the lead of every SRAM in
+  every mode and corner (on r39, 25 to 226 ps).
 
 Grid sizes
 ~~~~~~~~~~
@@ -1349,13 +1353,21 @@ The worst shift pins, 15.7 mV on VDD and 15.5 mV on VSS, lie in the logic
 band near (1,310, 1,320) um, and the workload's worst pins are at the
 ``tx_clk`` pad (run record 25).
 
-Release 2.1's gates are open in shift, since their test enables force them,
-so shift power stays close to release 2.0's. On r37 the IR drop script reads
-191.0 mW in shift and 40.0 mW on the workload at the slow corner, with
-drops of VDD 1.459%, VSS 1.431% in shift and VDD 0.231%, VSS 0.222% at 1.25 times the workload
-(``make signoff`` of ``fc18383``, run record 30; ``f669d2f`` and r36 read the same). The sign-off command's
-power check, at the typical corner, gives 48.1 mW for the workload
-against release 2.0's 82.0 mW.
+Release 2.1's gates are open in shift, since their test enables force them.
+The workload run loads eight contexts over the ring before its packets, so
+its average power understates the functional peak. Since release 2.2 the
+functional case takes the run's traffic interval, from the start of the
+fifth packet sent to the start of the last, where packets follow back to
+back. ``make power-traffic`` runs the sign-off command's power check on that
+interval alone, and the IR drop script reads its activity.
+
+On r39 the script reads 219.0 mW in shift and 61.0 mW on the traffic
+interval at the slow corner, with drops of VDD 1.694%, VSS 1.836% in shift
+and VDD 0.309%, VSS 0.345% at 1.25 times the traffic interval (``make
+signoff`` of ``54af772``, run record 31). At the typical corner the power
+check gives 47.45 mW for the whole run, against release 2.0's 82.0 mW, and
+73.04 mW for the traffic interval. The sign-off command's own IR check reads
+1.325 mV (0.110%) at the whole run's power.
 
 Model checking
 --------------
