@@ -680,11 +680,11 @@ layout r39 measures 52.57% (``make die-util``).
 * The ``core_clk`` pad is at the southwest corner. Its tree runs a trunk to the
   centre of the logic band and branches to the 14 macro clock pins and the
   registers. The shift-clock divider and the ``core_clk`` muxes sit next to the
-  pad. On r32 every tree reaches its sinks within 3.01 ns of its pad
+  pad. On r39 every tree reaches its sinks within 3.499 ns of its pad
   (``shift_clk2`` at the slow corner), against the 3.5 ns allowed, and
-  ``core_clk`` within 2.55 ns with 0.23 ns of skew. The largest skew is
-  0.53 ns, of ``shift_clk3`` at the slow corner, whose earliest sink is the
-  lockup latch of chain 6 (``make clock-tree``, limit 0.6 ns).
+  ``core_clk`` within 3.085 ns with 0.504 ns of skew. The largest skew is
+  0.538 ns, of ``shift_clk3`` at the slow corner, whose earliest sink is the
+  lockup latch of chain 6 (``make clock-tree``, limit 0.6 ns, run record 31).
 
 Power
 -----
@@ -1080,7 +1080,8 @@ Grid sizes
 ~~~~~~~~~~
 
 We size the grid for shift, which draws about 200 mW at the slow corner
-(207 mW on r32), so about 190 mA on each rail. The pads are fixed by the pinout. The
+(207 mW on r32 and 219 mW on r39, by the IR script's propagated activity),
+so about 190 mA to 200 mA on each rail. The pads are fixed by the pinout. The
 west and east sides each have one VDD pad, 360 um north of the side's middle,
 and the north and south sides two each. Resistances are the technology LEF's.
 
