@@ -1081,7 +1081,7 @@ Grid sizes
 
 We size the grid for shift, which draws about 200 mW at the slow corner
 (207 mW on r32 and 219 mW on r39, by the IR script's propagated activity),
-so about 190 mA to 200 mA on each rail. The pads are fixed by the pinout. The
+so about 190 to 205 mA on each rail. The pads are fixed by the pinout. The
 west and east sides each have one VDD pad, 360 um north of the side's middle,
 and the north and south sides two each. Resistances are the technology LEF's.
 
